@@ -1,0 +1,210 @@
+Specification
+=============
+
+Rowanberry-MCR is the flit-mode multicast replicator of a PCIe 6.0 switch. It takes multicast TLPs from the switch's
+central buffer, looks up the group's port mask, checks and debits each destination port's flow-control credits, and
+copies the TLP to up to eight x4 egress ports. Each port builds its own flits, with its own sequence number, CRC and
+FEC, and sends one 256-byte flit every eight cycles at 1.0625 GHz (272 Gb/s).
+
+The block is built at two levels: the top ``mcr_top`` and eight copies of the hardened partition ``mcr_port``
+(``u_port0`` to ``u_port7``, west to east). Ports and registers are listed in the interface document.
+
+Clocks
+------
+
+============  ===========  ===========================================================================
+Clock         Period       Use
+============  ===========  ===========================================================================
+``clk``       941 ps       Every register, counter, table, buffer and SRAM, at both levels.
+``axi_clk``   1882 ps      The AXI4-Lite slave only. ``clk`` divided by two, rising edges aligned.
+scan shift    10 ns        Both clock ports in mode ``shift``.
+============  ===========  ===========================================================================
+
+The slave reaches the core-domain registers over synchronous paths of one core cycle. No clock is asynchronous to
+another, and no signal is synchronized between ``clk`` and ``axi_clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each level passes the reset it uses through
+``mcr_reset_sync``, two flip-flops in series clocked by the domain's clock, with no asynchronous clear. Both assertion
+and release therefore take effect on the second rising edge after ``rst_n`` changes, and every other flip-flop uses the
+synchronizer's output as an ordinary synchronous reset. A domain is *in reset* while its synchronized reset is
+asserted. In ``test_mode`` the synchronizer is bypassed, and the reset port drives the reset directly.
+
+Because the top and each partition synchronize ``rst_n`` separately, their resets can start and end one cycle apart.
+Every exchange between the levels that follows a reset tolerates that cycle (see Credits).
+
+A core reset alone clears every core-domain register, counter, table entry and credit, discards every beat in flight,
+and leaves the AXI slave running. While the core is in reset, ``in_ready`` and ``eg_valid`` are low and credit messages
+are ignored. An AXI reset alone clears the slave's own state, drops an access in progress without a response, and
+changes no register. While either domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low.
+An access presented in the first cycle after both resets have ended is served normally.
+
+Data path
+---------
+
+A TLP enters as beats of eight dwords. The top registers the beat (``mcr_ingress``), looks up the group's mask in
+``mcr_group_table`` and ANDs it with ``PORT_ENABLE``, then checks credits for every destination port in one cycle
+(``mcr_credit``). A TLP whose mask is empty, because its group is unused or at or above ``GROUP_ENTRIES``, is taken at
+full rate, counted in ``DROP_COUNT``, and sent nowhere.
+
+``mcr_lane_launch`` drives the beat into two outward lanes, west to ``u_port3`` and east to ``u_port4``. Bit i of a lane's
+mask belongs to the i-th partition from the middle. Each partition registers the lane, keeps the beat when bit 0 of the
+mask is set, and forwards the registered beat with the mask shifted down by one. The lanes have no back-pressure: the top
+launches a beat only when every destination has buffer space for it.
+
+In the partition, ``mcr_buffer`` writes kept beats into four ``mcr_sram_2p`` (one 256-bit beat at each of 128 addresses)
+and keeps each beat's TLP boundaries in flip-flops. ``mcr_packer`` reads beats in order and fills the TLP region of the
+port's flits. ``mcr_crc64`` and ``mcr_fec`` compute the check bytes as the flit goes out, and ``mcr_flit_out`` adds the
+data-link bytes and drives the egress through a skid buffer.
+
+Credits
+-------
+
+Link credits
+~~~~~~~~~~~~
+
+Each port has three pools of posted credits: a dedicated pool for VC0, a dedicated pool for VC1, and a shared pool. Each
+pool holds header credits (8 bits) and data credits (12 bits). All pools are zero after a core reset, and the port is
+*not loaded*.
+
+After its reset ends, each partition raises ``cr_init``. The link layer answers with one load message for each pool, the
+shared pool last, and each load sets the pool to the credits that the link partner has free, net of flits that the link
+layer has already taken. The shared-pool load also carries, on ``cr_seq``, the sequence number of the next flit that the
+link layer expects. The port is loaded from the shared-pool load on, and ``cr_init`` then falls. Increments that arrive
+while the port is not loaded are ignored, because the load that follows counts them. The link layer sends a load only in
+answer to ``cr_init``.
+
+A TLP needs one header credit and ``in_data_fc`` data credits at each destination port. It is charged wholly to one pool
+a port: the dedicated pool of its VC if that pool holds both amounts, else the shared pool if it holds both, else the TLP
+waits. A port that is not loaded holds no credits, so a TLP for it waits. The check and the debit for all destinations
+take one cycle, so the first beat of the next TLP sees the debited pools.
+
+The receiver of a flit charges an unmarked TLP to its shared pool. A copy charged to a dedicated pool is therefore
+preceded in the flit by one marker dword, 0x0000008D (byte 0 is 0x8D, the other bytes zero), which the link partner reads
+as the dedicated-credit marker of the TLP that follows. The marker carries no data credit. It takes a dword of the flit,
+so pacing and packing count it.
+
+Buffer credits
+~~~~~~~~~~~~~~
+
+The top counts the free beats of each partition's buffer. The count is zero after reset. The partition sends
+``buf_init`` in the first cycle after its reset ends, which sets the count to 128, and ``buf_free`` for each beat that it
+reads out of the buffer. A beat is launched to a port only when the count is at least one.
+
+Pacing
+~~~~~~
+
+A flit carries 59 TLP dwords in eight cycles, and a beat carries eight dwords a cycle. To keep a long TLP from building
+a backlog in the partition, the top paces each port with an allowance A, counted in eighths of a dword, signed, and set
+to the cap C = 64 (eight dwords, one beat) by reset. Each cycle
+
+    A' = min(A + 59, C) - 8 n
+
+where n is the number of dwords launched to the port in that cycle (eight on a full beat, ``in_end_dw`` + 1 on a last
+beat, and one more for a marker). A beat is launched to a port only when A is not negative. In steady state the port
+receives 59 dwords every eight cycles, exactly its flit rate.
+
+The cap sets how far a TLP can run ahead of its port's flits. A TLP of n dwords to an idle port leaves the ingress about
+(n - C/8) / 7.375 cycles after its first beat, while its closing flit ends 8 ceil(n/59) cycles after the first flit
+starts. The latency then peaks at n = 59k + 1, where 8 ceil(n/59) - n / 7.375 approaches 7.9 cycles, and the run-ahead
+adds C / 59 cycles. With the 13 cycles of pipeline in the first six rows of the latency table, the worst case is
+13 + 7.9 + C / 59 cycles: 22.0 for C = 64 and 23.1 for a cap of two beats. One beat is chosen, to keep two cycles for
+the pipeline stages that timing closure may add. It still lets the first two beats of a TLP from an idle port pass back
+to back.
+
+Collisions
+~~~~~~~~~~
+
+=====================================================  ===================================================================
+Event                                                  Outcome
+=====================================================  ===================================================================
+Credit increment in the cycle of a debit of the pool   Both apply.
+Buffer ``buf_free`` in the cycle of a launch           Both apply.
+Increment to a port that is not loaded                 Ignored.
+Load while loaded                                      Replaces the pool. Never sent by a conforming link layer.
+=====================================================  ===================================================================
+
+Packing
+-------
+
+Each port's flits carry a stream of dwords in its 59-dword TLP region (bytes 0 to 235). The stream holds, for each copy in
+the order the port received them, the marker if the copy is charged to a dedicated pool, and then every dword of the TLP.
+NOP dwords (0x00000000) may stand between TLPs, never inside a TLP and never between a marker and its TLP.
+
+Padding is decided one beat at a time. A flit starts when a dword of a TLP is ready. Each beat then carries the dwords
+that have reached the packer, and when no TLP is in progress the rest of the beat is filled with NOPs, while later beats
+of the same flit stay open for new TLPs. Inside a TLP the packer never pads. If the next dwords of a TLP are late, the
+beat is held with ``eg_valid`` low until they arrive, so the link layer must accept gaps inside a flit. Once offered, a
+beat stays on ``eg_data`` with ``eg_valid`` high until ``eg_ready`` takes it.
+
+Flit format
+-----------
+
+=============  ===========================================================================================
+Bytes          Content
+=============  ===========================================================================================
+0 to 235       TLP region: 59 dwords. Dword j is bytes 4j to 4j+3, and byte 4j is bits [7:0] of the dword.
+236 to 241     Data-link bytes: byte 236 is {6'b0, seq[9:8]}, byte 237 is seq[7:0], bytes 238 to 241 are zero.
+242 to 249     CRC-64 over bytes 0 to 241, most significant byte first.
+250 to 255     Reed-Solomon check bytes, two for each of three interleaved groups.
+=============  ===========================================================================================
+
+The sequence number is that of the shared-pool load for the first flit after a load, and increases by one, modulo 1024,
+for each later flit.
+
+The CRC uses the polynomial 0x42F0E1EBA9EA3693 (x^64 + x^62 + x^57 + ... + x + 1, the ECMA-182 polynomial). The register
+starts at all ones, bytes 0 to 241 enter in order with bit 7 of each byte first, nothing is reflected, and the result is
+not inverted. Byte 242 holds bits [63:56] of the result and byte 249 bits [7:0].
+
+The FEC is a shortened Reed-Solomon code over GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D),
+alpha = 0x02, and the generator g(x) = (x + 1)(x + alpha) = x^2 + 0x03 x + 0x02. Byte i of the flit belongs to group
+i mod 3. Group k's data are the bytes i < 250 of that group in increasing order, the first as the highest power. Its check
+bytes are the remainder r1 x + r0 of d(x) x^2 divided by g(x): r1 goes in the group's lower-numbered check byte and r0 in
+the higher (group 0: bytes 252 and 255, group 1: bytes 250 and 253, group 2: bytes 251 and 254). The remainder is what
+this register computes, starting from zero, for each data byte d in order:
+
+    f = d ^ r1,  r1 = r0 ^ (f * 0x03),  r0 = f * 0x02
+
+These choices follow the flit layout of the PCI Express Base Specification, Revision 6.0 (Physical Layer, Flit Mode):
+byte positions, a CRC of 8 bytes over 242 bytes, and three interleaved two-byte Reed-Solomon codes. The polynomial values
+and the data-link byte contents above are this block's own, and the reference model implements exactly them.
+
+Latency
+-------
+
+The latency of a TLP at a port runs from the cycle in which its last beat is taken on the ingress to the cycle in which
+the port transfers the last beat of the flit that holds the TLP's last dword. With ``eg_ready`` high, no earlier TLP
+waiting for that port and the port's credits available, it is at most 24 cycles, for every TLP length from 1 to 1028
+dwords.
+
+=====================================================  ==========  ======
+Stage                                                  Where       Cycles
+=====================================================  ==========  ======
+Ingress register and skid buffer, header fields        top         1
+Group table lookup, credit amounts                     top         1
+Credit check, debit and pacing, into the lane launch   top         1
+One lane register a partition, to the outermost        partitions  4
+Buffer write, buffer read, read register               partition   3
+Packer, CRC and FEC, egress register                   partition   3
+Closing flit, worst case                               partition   8
+Total, worst port                                                  21
+=====================================================  ==========  ======
+
+Registers
+---------
+
+The AXI4-Lite slave serves one access at a time. When a write (address and data) and a read are both waiting at the
+same ``axi_clk`` edge, the write is served first. Each access reads or writes its register in one core cycle.
+
+=====================================================  ===================================================================
+Event                                                  Outcome
+=====================================================  ===================================================================
+``GROUP[g]`` write in the cycle of a lookup of g       The lookup sees the old mask. The next lookup sees the new one.
+``PORT_ENABLE`` write during a TLP                     The TLP keeps the mask it was given at its first beat.
+Counter read in the cycle of its increment             The read returns the value before the increment.
+Access in the first cycle after a reset ends           Served. A read returns the register's reset value if it has not
+                                                       changed since.
+Write and read to one address waiting together         The write is served first, and the read returns the new value.
+=====================================================  ===================================================================

@@ -1,0 +1,40 @@
+include = "signoff/mcr_port.limits.toml"
+design = "designs/mcr_port.json"
+
+[files]
+synth = "build/flow/mcr_port/results/asap7/mcr_port/base/1_synth.v"
+odb = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.odb"
+gds = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcr_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcr_port.sdc"]
+
+# scan chains are stitched in the layout, and the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset from outside into the partition's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer during shift"
