@@ -1,0 +1,18 @@
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+// enable latch, open while CLK is low
+reg enable_latched;
+
+always @(CLK or ENA or SE) begin
+  if (!CLK)
+    enable_latched <= ENA | SE;
+end
+
+assign GCLK = CLK & enable_latched;
+
+endmodule
