@@ -23,8 +23,9 @@ Each port's link layer must:
   giving the credits free at the link partner net of the flits that the link layer has already taken, and with the
   sequence number of the next flit that it expects on ``cr_seq`` with the shared-pool load;
 - discard a partly received flit when ``cr_init`` rises and expect beat 0 of a new flit next;
-- send a load only in answer to ``cr_init``, and otherwise return credits as increments to the pool that the receiver
-  charged;
+- answer each rise of ``cr_init`` with exactly one set of loads, send a load only while ``cr_init`` is high, start the
+  whole set again after a reset that cut an answer short, and otherwise return credits as increments to the pool that
+  the receiver charged;
 - charge a TLP that follows the dedicated-credit marker dword (0x0000008D) to the dedicated pool of its VC and any other
   TLP to the shared pool, and pass the marker to the receiver's flow-control logic rather than to the transaction layer;
 - keep every pool within 255 header and 4095 data credits, the width of the block's counters.
@@ -34,8 +35,8 @@ Clocks and resets
 
 ``axi_clk`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk`` at the block's pins,
 because the AXI4-Lite slave and the registers exchange data over single-cycle paths. Both resets are asynchronous
-inputs and can be asserted and released at any time while the clocks run. Each takes effect at the second rising edge
-of its clock after it changes. Before the core reset is released, software must expect every register at its reset
+inputs and can be asserted and released at any time while the clocks run, and each must stay low for at least three
+periods of its clock. Each takes effect at the second rising edge of its clock after it changes. Before the core reset is released, software must expect every register at its reset
 value. After it, the group table must be written again, because a core reset clears it.
 
 Scan

@@ -33,12 +33,16 @@ synchronizer's output as an ordinary synchronous reset. A domain is *in reset* w
 asserted. In ``test_mode`` the synchronizer is bypassed, and the reset port drives the reset directly.
 
 Because the top and each partition synchronize ``rst_n`` separately, their resets can start and end one cycle apart.
-Every exchange between the levels that follows a reset tolerates that cycle (see Credits).
+Every exchange between the levels that follows a reset tolerates that cycle (see Credits). ``rst_n`` must be held low
+for at least three ``clk`` periods, so that every synchronizer sees it. A shorter pulse can reset one level and not
+another.
 
 A core reset alone clears every core-domain register, counter, table entry and credit, discards every beat in flight,
 and leaves the AXI slave running. While the core is in reset, ``in_ready`` and ``eg_valid`` are low and credit messages
-are ignored. An AXI reset alone clears the slave's own state, drops an access in progress without a response, and
-changes no register. While either domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low.
+are ignored. An AXI reset alone clears the slave's own state and sends no response to an access in progress. Such an
+access is either dropped or, if the slave has already passed it to the core, completed there whole, so that a register
+is written with all of its address, data and strobes or not at all. A core reset alone with an access in flight
+executes the access once, before or after the reset, and the slave answers it with OKAY. While either domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low.
 An access presented in the first cycle after both resets have ended is served normally.
 
 Data path
@@ -72,9 +76,12 @@ pool holds header credits (8 bits) and data credits (12 bits). All pools are zer
 After its reset ends, each partition raises ``cr_init``. The link layer answers with one load message for each pool, the
 shared pool last, and each load sets the pool to the credits that the link partner has free, net of flits that the link
 layer has already taken. The shared-pool load also carries, on ``cr_seq``, the sequence number of the next flit that the
-link layer expects. The port is loaded from the shared-pool load on, and ``cr_init`` then falls. Increments that arrive
-while the port is not loaded are ignored, because the load that follows counts them. The link layer sends a load only in
-answer to ``cr_init``.
+link layer expects. The port is loaded from the shared-pool load on, and ``cr_init`` falls in the second cycle after
+that load is on ``cr_*``. Each pool keeps its own loaded flag, and an increment is ignored unless its pool has been
+loaded since the reset, because that pool's load counts it. The link layer answers each rise of ``cr_init`` with exactly
+one set of loads and sends a load only in a cycle in which ``cr_init`` is high. A load that reaches a partition in reset
+is lost, so when ``cr_init`` falls with a reset before the shared-pool load was sent, the link layer answers the next
+rise with all three loads.
 
 A TLP needs one header credit and ``in_data_fc`` data credits at each destination port. It is charged wholly to one pool
 a port: the dedicated pool of its VC if that pool holds both amounts, else the shared pool if it holds both, else the TLP
@@ -208,3 +215,61 @@ Access in the first cycle after a reset ends           Served. A read returns th
                                                        changed since.
 Write and read to one address waiting together         The write is served first, and the read returns the new value.
 =====================================================  ===================================================================
+
+Floorplan
+---------
+
+The switch leaves the block a strip 100 um tall and about nine times as long, with the central buffer along its south
+edge and the eight port tiles along its north edge. The eight partitions sit in one row above a band about 8 um tall
+that runs along the whole south edge. ``u_port0`` to ``u_port3`` lie west of the middle in orientation R0 and
+``u_port4`` to ``u_port7`` east of it mirrored (MY), so that every partition's inner edge faces the middle. The top's
+centre region, about 60 um wide between ``u_port3`` and ``u_port4``, holds the ingress pipeline, the group table, the
+credit counters, the register block, the AXI4-Lite slave and the lane launch. Channels between partitions are 4 um.
+
+==========================  =======================================================================================
+Pins                        Edge
+==========================  =======================================================================================
+``in_*``, clocks, resets,   middle of the south edge
+``scan_en``, ``test_mode``
+``eg_*``, ``cr_*`` of p     north edge, above ``u_port<p>``
+``s_axi_*``                 west edge
+``scan_in``, ``scan_out``   south edge, below each partition (chains 32 to 35 near the middle)
+==========================  =======================================================================================
+
+Inside a partition, ``fan_in_*`` and ``ret_out_*`` are on the inner edge and ``fan_out_*`` and ``ret_in_*`` on the outer
+edge at the same heights, so that a lane hop crosses only the channel. ``eg_*`` and ``cr_*`` are on the north edge, and
+the clock, reset and scan pins on the south edge. The four SRAMs lie unrotated along the south side as two back-to-back
+pairs (R0 beside MY). The outer pairs' pin edges face the logic at either end of the row, and the inner pair's pins face
+each other across a 10 um channel that also holds their hold buffers. The packer, CRC and FEC logic sits in the middle of
+the partition, between the bump rows and under the egress pins.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M7 is vertical, so no top-level signal crosses a partition
+horizontally, which is why the wide datapath runs through the partitions' lanes and the global signals run in the band.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. The top's tree runs west and east along the band to the clock pin of each
+partition and to the centre region. Each partition builds its own tree, and the top balances the partitions' clock pins
+against its own flip-flops using the latency in each partition's timing view. Skew across all registers of both levels
+is held to 100 ps, measured by flat timing of both levels' netlists. Clock gates are ``mcr_clock_gate`` instances on the
+kit's ICG cell, with the test enable tied to ``scan_en``, on every wide register group that has an idle state.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 followpin rails, M5 vertical and M6 horizontal straps, and its supply pins on M6. The
+top grid adds M7 vertical straps over the whole die that land on the partitions' M6 pins, and M8 horizontal and M9
+vertical straps that carry power only. Bumps on a 50 um grid, VDD and VSS in a checkerboard, feed the grid at two rows,
+y = 25 um and y = 75 um.
+
+The static drop limit is 3% of 0.7 V on each rail at 1.25 times the power-virus power. Drop scales with current, so the
+two levels together may drop 2.4% at the virus power itself. It is shared as 0.6% inside the partition (its supply pins
+to its cells) and 1.8% at the top (bumps to the partition pins and the top's cells). Each SRAM is taken at 3 mW for the
+analysis.
+
+Scan
+----
+
+Both levels have full scan, with the first stage of each reset synchronizer left out. Each partition has four chains and
+the top four, stitched by placement. The scan flip-flop of the kit has only an inverting output, so chains invert.

@@ -1,0 +1,71 @@
+# Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only when a hash changes,
+# so a stage is redone when the content of its inputs changes, not their dates.
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+PORT_CORES ?= 8
+TOP_CORES ?= 6
+SIGNOFF_CORES ?= 8
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME)
+
+PORT_RTL := $(addprefix rtl/, mcr_port.v mcr_lane.v mcr_buffer.v mcr_packer.v mcr_crc64.v mcr_fec.v mcr_flit_out.v \
+  mcr_reset_sync.v mcr_clock_gate.v mcr_sram_2p.v)
+TOP_RTL := $(filter-out $(PORT_RTL), $(wildcard rtl/*.v)) rtl/mcr_reset_sync.v rtl/mcr_clock_gate.v
+BENCH := tb/mcr_model.sv tb/mcr_tb.sv rtl/macros/fakeregfile_128x64.v
+
+PORT_WORK := build/flow/mcr_port
+PORT_OUT := $(PORT_WORK)/results/asap7/mcr_port/base
+TOP_WORK := build/flow/mcr_top
+TOP_OUT := $(TOP_WORK)/results/asap7/mcr_top/base
+
+PORT_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_port/config.mk WORK_HOME=$(ROOT)/$(PORT_WORK) NUM_CORES=$(PORT_CORES)
+TOP_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_top/config.mk WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_CORES)
+
+.PHONY: ci bench model port-place top-synth top-place early floorplan-check clean FORCE
+
+ci: bench port-place early floorplan-check
+
+# stamps
+STAMP_port := $(PORT_RTL) constraints/mcr_port.sdc $(wildcard flow/mcr_port/*)
+STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc $(wildcard flow/mcr_top/*)
+
+build/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# function
+bench:
+	signoff run signoff/mcr_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_port.bench
+	signoff run signoff/mcr_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_top.bench
+
+model:
+	model/check.sh
+
+# partition through global placement
+port-place: $(PORT_OUT)/3_place.odb
+
+$(PORT_OUT)/3_place.odb: build/stamps/port.sha
+	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects
+	$(ORFS) $(PORT_FLOW) place
+
+# top synthesis, with the partition as a black box
+top-synth: $(TOP_OUT)/1_synth.v
+
+$(TOP_OUT)/1_synth.v: build/stamps/top_synth.sha
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	$(ORFS) $(TOP_FLOW) synth
+
+# constraints and taps before routing
+early: port-place top-synth
+	signoff run signoff/mcr_port.toml --early $(PORT_OUT)/3_place.odb -j $(SIGNOFF_CORES)
+	signoff run signoff/mcr_top.toml --early $(TOP_OUT)/1_synth.v -j $(SIGNOFF_CORES)
+
+floorplan-check: port-place
+	openroad -no_init -exit scripts/check_floorplan.tcl $(PORT_OUT)/3_place.odb
+
+clean:
+	rm -rf build/flow build/signoff build/stamps
