@@ -20,12 +20,12 @@ flop at drive 1). The die width is rounded up to 0.216 + 0.432 k um, so that it 
 =====================================  ================
 Item                                   Value
 =====================================  ================
-Cells, synthesized netlist             3113.8 um2
+Cells, synthesized netlist             2981.4 um2
 Scan swap                              230.4 um2
 Tap and end cells                      57.0 um2
 Four SRAMs (8.36 x 33.6 um)            1123.6 um2
-Core, at 53%                           97.00 x 88.02 um
-Die                                    99.576 x 90.18 um
+Core, at 53%                           94.16 x 88.02 um
+Die                                    96.552 x 90.18 um
 =====================================  ================
 
 ``flow/mcr_port/outline.tcl`` prints these figures from a synthesized database, and the result is entered as

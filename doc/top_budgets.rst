@@ -9,25 +9,25 @@ carry power only.
 Outline
 -------
 
-The bump pitch is 50 um and the strip holds two rows, at y = 25 um and y = 75 um, so the die is 100 um tall. The
-partition is 105.192 x 90.18 um. Its row is
+The bump pitch is 50 um and the strip holds two rows, at y = 25 um and y = 75 um, so the die is 100 um tall. The die
+is as wide as the partition row and a margin of 7.2 um at each end, which holds the input buffers of the AXI4-Lite pins
+on the west edge and the end cells of the rows. The partition is 99.576 x 90.18 um, so the row is
 
-    8 x 105.192 + 6 x 4 + 60 = 925.536 um
+    8 x 99.576 + 6 x 4 + 60 = 880.608 um
 
-wide (eight partitions, six channels of 4 um and the centre region of 60 um), and a margin of about 7.2 um on each side
-rounds the die to 940 um. The margins hold the input buffers of the AXI4-Lite pins on the west edge and the end cells
-of the rows.
+wide (eight partitions, six channels of 4 um and the centre region of 60 um), and the die is 895.008 um wide. The flow
+reads the partition's width from its abstract, so the die follows a new partition outline.
 
 =====================================  ================================================
 Item                                   Value
 =====================================  ================================================
-Die                                    940 x 100 um
-Core (rows)                            0.54 to 939.46 um by 0.54 to 99.36 um
+Die                                    895.008 x 100 um
+Core (rows)                            0.54 to 894.468 um by 0.54 to 99.36 um
 Partition row                          y = 7.584 um to 97.764 um
-``u_port0`` to ``u_port3``             R0, west edges at 7.248, 116.448, 225.648, 334.848 um
-``u_port4`` to ``u_port7``             MY, west edges at 500.016, 609.216, 718.416, 827.616 um
+``u_port0`` to ``u_port3``             R0, west edges at 7.200, 110.784, 214.368, 317.952 um
+``u_port4`` to ``u_port7``             MY, west edges at 477.504, 581.088, 684.672, 788.256 um
 Channels                               4.008 um
-Centre region                          x = 440.040 um to 500.016 um (59.976 um)
+Centre region                          x = 417.528 um to 477.504 um (59.976 um)
 =====================================  ================================================
 
 The partitions are placed by a query for the instances of ``mcr_port`` and are snapped to the routing grid, so that
@@ -42,7 +42,7 @@ wires from the west edge to the middle. Those are about 110 wires, against 150 M
 less two VDD and VSS pairs of M6 straps. The band also holds the input and output buffers of the pins on the south edge.
 
 The strip above the partitions is 2.236 um tall and holds four placement rows. Every egress and credit port gets a
-buffer there, 2,344 buffers of 0.075 um2, which fill about 17% of those rows. Each of these ports sits straight above
+buffer there, 2,344 buffers of 0.075 um2, which fill about 18% of those rows. Each of these ports sits straight above
 the partition pin that it serves, so its wire only crosses the strip.
 
 The channels between partitions hold no rows, since the 2 um row halo on each side of a partition covers them. A lane
@@ -51,17 +51,17 @@ hop crosses a channel on one M4 track.
 Pins
 ----
 
-=============================================  =========  ===================================================
-Ports                                          Edge       Placement
-=============================================  =========  ===================================================
-``in_*``, ``clk``, ``axi_clk``, ``rst_n``,     South      Spread over the centre region, clocks at the middle
-``axi_rst_n``, ``scan_en``, ``test_mode``
-``scan_in[35:32]``, ``scan_out[35:32]``        South      Ends of the centre region
-``eg_*``, ``cr_*`` of port p                   North      Above the partition pin of ``u_port<p>``, on M5
-``scan_in``, ``scan_out`` of chains 4p to      South      Below the partition pin of ``u_port<p>``, on M5
-4p + 3
-``s_axi_*``                                    West       1 um to 15.6 um, on M4
-=============================================  =========  ===================================================
+==========================================================  =====  =============================================
+Ports                                                       Edge   Placement
+==========================================================  =====  =============================================
+``in_*``                                                    South  Spread over the centre region
+``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``              South  Middle of the centre region
+``scan_en``, ``test_mode``                                  South  Middle of the centre region
+``scan_in[35:32]``, ``scan_out[35:32]``                     South  Ends of the centre region
+``eg_*``, ``cr_*`` of port p                                North  Above the pin of ``u_port<p>`` that it meets
+``scan_in``, ``scan_out`` of chains 4p to 4p + 3            South  Below the pin of ``u_port<p>`` that it meets
+``s_axi_*``                                                 West   1 um to 15.6 um
+==========================================================  =====  =============================================
 
 Pins on the north and south edges are on M5 and those on the west edge on M4.
 
@@ -79,8 +79,7 @@ Ports                                  Clock           Input (ps)      Output (p
 ``eg_*``, ``cr_*``                     ``clk``         0 to 425        0 to 425
 ``s_axi_*``                            ``axi_clk``     0 to 940        0 to 940
 ``scan_in``, ``scan_out``              ``clk``         0 to 380        0 to 380
-``scan_en``, ``test_mode``             ``clk``         0               (case analysis in signoff modes)
-``rst_n``, ``axi_rst_n``               none            at most 941 to every synchronizer, no hold check
+``scan_en``, ``test_mode``             ``clk``         0               none
 Every port, mode ``shift``             10 ns clocks    0 to 4000       0 to 4000
 =====================================  ==============  ==============  ==============
 
@@ -89,13 +88,15 @@ budget on those pins is 460 ps, so the top's share of the path is the remaining 
 
 The resets are asynchronous. In mode ``func`` only the two-flop synchronizers of the top and of the partitions sample
 them, and each path there is bounded to one core cycle. In mode ``shift`` the tester holds both resets released and
-``scan_en`` and ``test_mode`` at 1. In the implementation flow, which has no mode, ``scan_en`` and ``test_mode`` are left
-free so that the scan paths are repaired too. ``test_mode`` is static in operation, so no path starts at it there, and
-the reset bypass that it opens is not timed to the outputs.
+``scan_en`` and ``test_mode`` at 1. In the implementation flow, which has no mode, ``scan_en`` and ``test_mode`` are
+left free so that the scan paths are repaired too. ``test_mode`` is static in operation, so no path starts at it there,
+and the reset bypass that it opens is not timed to the outputs.
 
 The partition is read from an abstract written from its placed database: its LEF, and one Liberty view for each of the
-slow and fast corners, each from a session with that corner alone. The partition's clock port is left undriven in that
-session, and its ``test_mode`` is held at 0, because the top never toggles a reset through the bypass.
+slow, typical and fast corners, each from a session with that corner alone. The partition's clock port is left undriven
+in that session, and its ``test_mode`` is held at 0, because the top never toggles a reset through the bypass. While the
+partition has no clock tree, its views state no clock tree latency. Its unbuffered clock net would otherwise appear as
+1.2 ns of latency, which the top subtracts from every output arc of the partition while its own clocks are ideal.
 
 Power grid and IR drop
 ----------------------
@@ -121,7 +122,7 @@ one in three in the north strip. The vias from M6 to M7
 and from M7 to M8 have a cut pitch of 0.078 um, and those from M8 to M9 0.114 um, because the default pitch breaks the
 V6 and V8 spacing rules of the layout checks.
 
-The bumps stand in 19 columns at x = 20 + 50k um (k = 0 to 18) in both rows. The bump at column k is VDD in the row at
-25 um when k is even and in the row at 75 um when k is odd, and VSS in the other row. Each bump is a 16 um square supply
-pin on M9 over the M9 straps of its tile, and M9 keeps in each 50 um tile only the straps of the tile's bump. The flow
-writes the points on those straps under each pad, which are the power sources for IR analysis at sign-off.
+The bumps stand in 18 columns at x = 22.504 + 50k um (k = 0 to 17) in both rows. The bump at column k is VDD in the row
+at 25 um when k is even and in the row at 75 um when k is odd, and VSS in the other row. Each bump is a 16 um square
+supply pin on M9 over the M9 straps of its tile, and M9 keeps in each 50 um tile only the straps of the tile's bump. The
+flow writes the points on those straps under each pad, which are the power sources for IR analysis at sign-off.

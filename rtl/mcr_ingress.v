@@ -13,6 +13,7 @@ module mcr_ingress (
   input          in_vc,
   input  [8:0]   in_data_fc,
   output [6:0]   lookup_group,
+  output [8:0]   lookup_data_fc,
   input  [7:0]   lookup_mask,
   input  [7:0]   port_enable,
   output         check_valid,
@@ -25,6 +26,7 @@ module mcr_ingress (
   output [8:0]   check_data_fc,
   output [3:0]   check_dwords,
   input          check_taken,
+  output         check_load,
   output         tlp_taken
 );
 
@@ -69,7 +71,7 @@ wire check_free = ~check_valid_q | check_taken;
 wire beat_free = ~beat_valid | check_free;
 wire skid_load = accept & ~beat_free;
 wire beat_load = beat_free & (skid_valid | accept);
-wire check_load = check_free & beat_valid;
+assign check_load = check_free & beat_valid;
 wire skid_valid_next = ~beat_free & (skid_valid | accept);
 
 wire [3:0] beat_dwords = beat_eop ? {1'b0, beat_end_dw} + 4'd1 : 4'd8;
@@ -162,6 +164,7 @@ end
 
 assign in_ready = ready_q;
 assign lookup_group = beat_group;
+assign lookup_data_fc = beat_data_fc;
 assign check_valid = check_valid_q;
 assign check_data = check_data_q;
 assign check_sop = check_sop_q;

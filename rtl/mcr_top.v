@@ -85,6 +85,7 @@ wire [7:0]  ev_port_flit;
 
 // ingress pipeline
 wire [6:0]   lookup_group;
+wire [8:0]   lookup_data_fc;
 wire [7:0]   lookup_mask;
 wire         check_valid;
 wire [255:0] check_data;
@@ -95,6 +96,7 @@ wire [7:0]   check_mask;
 wire         check_vc;
 wire [8:0]   check_data_fc;
 wire [3:0]   check_dwords;
+wire         check_load;
 wire         launch;
 wire [7:0]   launch_ded;
 
@@ -230,33 +232,35 @@ mcr_regs #(
 
 // ingress and check stage
 mcr_ingress u_ingress (
-  .clk           (clk),
-  .rst_n         (core_rst_n),
-  .scan_en       (scan_en),
-  .cg_override   (cg_override),
-  .in_valid      (in_valid),
-  .in_ready      (in_ready),
-  .in_data       (in_data),
-  .in_sop        (in_sop),
-  .in_eop        (in_eop),
-  .in_end_dw     (in_end_dw),
-  .in_group      (in_group),
-  .in_vc         (in_vc),
-  .in_data_fc    (in_data_fc),
-  .lookup_group  (lookup_group),
-  .lookup_mask   (lookup_mask),
-  .port_enable   (port_enable),
-  .check_valid   (check_valid),
-  .check_data    (check_data),
-  .check_sop     (check_sop),
-  .check_eop     (check_eop),
-  .check_end_dw  (check_end_dw),
-  .check_mask    (check_mask),
-  .check_vc      (check_vc),
-  .check_data_fc (check_data_fc),
-  .check_dwords  (check_dwords),
-  .check_taken   (launch),
-  .tlp_taken     (ev_tlp_taken)
+  .clk            (clk),
+  .rst_n          (core_rst_n),
+  .scan_en        (scan_en),
+  .cg_override    (cg_override),
+  .in_valid       (in_valid),
+  .in_ready       (in_ready),
+  .in_data        (in_data),
+  .in_sop         (in_sop),
+  .in_eop         (in_eop),
+  .in_end_dw      (in_end_dw),
+  .in_group       (in_group),
+  .in_vc          (in_vc),
+  .in_data_fc     (in_data_fc),
+  .lookup_group   (lookup_group),
+  .lookup_data_fc (lookup_data_fc),
+  .lookup_mask    (lookup_mask),
+  .port_enable    (port_enable),
+  .check_valid    (check_valid),
+  .check_data     (check_data),
+  .check_sop      (check_sop),
+  .check_eop      (check_eop),
+  .check_end_dw   (check_end_dw),
+  .check_mask     (check_mask),
+  .check_vc       (check_vc),
+  .check_data_fc  (check_data_fc),
+  .check_dwords   (check_dwords),
+  .check_taken    (launch),
+  .check_load     (check_load),
+  .tlp_taken      (ev_tlp_taken)
 );
 
 mcr_group_table #(
@@ -281,6 +285,8 @@ mcr_credit u_credit (
   .check_vc      (check_vc),
   .check_data_fc (check_data_fc),
   .check_dwords  (check_dwords),
+  .check_load    (check_load),
+  .next_data_fc  (lookup_data_fc),
   .launch        (launch),
   .launch_ded    (launch_ded),
   .ret_cr_valid  (ret_cr_valid),

@@ -1,0 +1,52 @@
+MCR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MCR_FLOW := $(MCR_ROOT)/flow/mcr_port
+
+export DESIGN_NAME = mcr_port
+export DESIGN_NICKNAME = mcr_port
+export PLATFORM = asap7
+
+# design, with the RTL list that sign-off reads
+MCR_PORT_RTL ?= $(addprefix $(MCR_ROOT)/, $(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MCR_ROOT)/designs/mcr_port.json))
+export VERILOG_FILES = $(MCR_PORT_RTL)
+export SDC_FILE = $(MCR_ROOT)/constraints/mcr_port.sdc
+export MCR_PORT_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The platform sets DONT_USE_CELLS after this file is read, so it is overridden here. DFFHQx4 has no scan twin,
+# so every flop is mapped to DFFHQN, which the scan swap replaces with SDFH of the same polarity. SDF is allowed,
+# so that the resizer can size the scan flops. Synthesis never maps a plain flop to it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# floorplan
+export DIE_AREA = 0 0 96.552 90.180
+export CORE_AREA = 1.080 1.080 95.472 89.100
+export MCR_SRAM_CHANNEL = 10
+export MCR_LANE_PIN_LOW = 38
+export FOOTPRINT_TCL = $(MCR_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(MCR_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MCR_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MCR_FLOW)/pdn.tcl
+
+# placement, with the scan chains stitched by cell position
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(MCR_ROOT)/flow/scan_stitch.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
