@@ -6,13 +6,12 @@ ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-PORT_CORES ?= 8
+PORT_CORES ?= 6
 TOP_CORES ?= 6
 SIGNOFF_CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME)
 
-PORT_RTL := $(addprefix rtl/, mcr_port.v mcr_lane.v mcr_buffer.v mcr_packer.v mcr_crc64.v mcr_fec.v mcr_flit_out.v \
-  mcr_reset_sync.v mcr_clock_gate.v mcr_sram_2p.v)
+PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcr_port.json"))["files"]))')
 TOP_RTL := $(filter-out $(PORT_RTL), $(wildcard rtl/*.v)) rtl/mcr_reset_sync.v rtl/mcr_clock_gate.v
 BENCH := tb/mcr_model.sv tb/mcr_tb.sv rtl/macros/fakeregfile_128x64.v
 
@@ -65,7 +64,7 @@ early: port-place top-synth
 	signoff run signoff/mcr_top.toml --early $(TOP_OUT)/1_synth.v -j $(SIGNOFF_CORES)
 
 floorplan-check: port-place
-	openroad -no_init -exit scripts/check_floorplan.tcl $(PORT_OUT)/3_place.odb
+	openroad -no_init -db $(PORT_OUT)/3_place.odb -exit scripts/check_floorplan.tcl
 
 clean:
 	rm -rf build/flow build/signoff build/stamps

@@ -54,8 +54,12 @@ set test_inputs [get_ports {scan_in*}]
 set test_outputs [get_ports {scan_out*}]
 
 if { $mode == "shift" } {
-  set_input_delay {*}$outside 4000 [concat $lane_inputs $link_inputs $test_inputs [get_ports rst_n]]
-  set_output_delay {*}$outside 4000 [concat $lane_outputs $link_outputs $test_outputs]
+  set shift_inputs [concat $lane_inputs $link_inputs $test_inputs [get_ports rst_n]]
+  set shift_outputs [concat $lane_outputs $link_outputs $test_outputs]
+  set_input_delay {*}$outside -max 4000 $shift_inputs
+  set_input_delay {*}$outside -min 0 $shift_inputs
+  set_output_delay {*}$outside -max 4000 $shift_outputs
+  set_output_delay {*}$outside -min 0 $shift_outputs
 } else {
   # lane hops to the neighbouring partitions
   set_input_delay {*}$outside -max 470 $lane_inputs

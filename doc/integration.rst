@@ -10,7 +10,7 @@ Central buffer
 The central buffer sends each multicast TLP as beats of eight dwords, starting at dword 0 of a beat, and gives the
 group, the VC and the TLP's data credits (``in_data_fc``, from the TLP's Length field) with the first beat. It must hold
 a beat and its fields stable while ``in_valid`` is high and ``in_ready`` is low. ``in_ready`` is low while the core
-domain is in reset and for two cycles after ``rst_n`` falls.
+domain is in reset, from the fifth ``clk`` edge after ``rst_n`` falls.
 
 Link layers
 -----------
@@ -36,7 +36,8 @@ Clocks and resets
 ``axi_clk`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk`` at the block's pins,
 because the AXI4-Lite slave and the registers exchange data over single-cycle paths. Both resets are asynchronous
 inputs and can be asserted and released at any time while the clocks run, and each must stay low for at least three
-periods of its clock. Each takes effect at the second rising edge of its clock after it changes. Before the core reset is released, software must expect every register at its reset
+periods of its clock. The core reset reaches the core logic at the fourth rising edge of ``clk`` after ``rst_n`` changes, and the AXI reset
+reaches the slave at the second rising edge of ``axi_clk``. Before the core reset is released, software must expect every register at its reset
 value. After it, the group table must be written again, because a core reset clears it.
 
 Scan

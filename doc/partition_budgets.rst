@@ -20,11 +20,11 @@ flop at drive 1). The die width is rounded up to 0.216 + 0.432 k um, so that it 
 =====================================  ================
 Item                                   Value
 =====================================  ================
-Cells, synthesized netlist             2981.4 um2
-Scan swap                              230.4 um2
+Cells, synthesized netlist             2987.8 um2
+Scan swap                              230.6 um2
 Tap and end cells                      57.0 um2
 Four SRAMs (8.36 x 33.6 um)            1123.6 um2
-Core, at 53%                           94.16 x 88.02 um
+Core, at 53%                           94.30 x 88.02 um
 Die                                    96.552 x 90.18 um
 =====================================  ================
 
@@ -90,7 +90,7 @@ Ports                                  Mode            Input (ps)      Output (p
 ``eg_*``, ``cr_*``                     func            10 to 460       -10 to 460
 ``scan_in``, ``scan_out``              func            10 to 470       -10 to 470
 ``rst_n``                              func            0, bound 470
-Every port                             shift           4000            4000
+Every port                             shift           0 to 4000       0 to 4000
 =====================================  ==============  ==============  ==============
 
 ``rst_n`` is asynchronous in mode ``func``. Only the reset synchronizer's first stage samples it, and its path there is

@@ -39,13 +39,14 @@ The chains of a level are balanced to within one flip-flop. The flip-flops are t
 largest first, and each domain is cut into vertical strips by x, one strip for each chain that it feeds. Inside a
 strip, the west half is walked upwards and the east half downwards in horizontal bands, alternating direction from
 band to band, so a chain starts and ends at the same edge as its pins. A band is sqrt(3A/n) high for n flip-flops in
-an area A, which roughly minimizes the sum of the steps along and across the bands. Chain c takes the c-th
-``scan_in`` pin from the west and runs in the direction that gives the shorter wires to its two pins.
+an area A, which roughly minimizes the sum of the steps along and across the bands. A counts only the 5 um tiles that
+hold flip-flops, because at the top the flip-flops ring the partitions and leave most of a strip empty. Chain c takes
+the c-th ``scan_in`` pin from the west and runs in the direction that gives the shorter wires to its two pins.
 
-Counted as Manhattan distance between cell centres and to the pins, this gives 1.2 to 1.8 mm of scan wire a chain in a
-partition (about 2 um a flip-flop) and 1.7 to 2.7 mm at the top, where the pins of chains 32 to 35 sit in the middle of
-the south edge and the outer chains need a long wire to reach them. The same partition chains in name order would need
-6.7 to 22 mm each.
+Counted as Manhattan distance between cell centres and to the pins, this gives 1.4 to 1.7 mm of scan wire a chain in a
+partition (about 2 um a flip-flop). The same chains in name order would need 6.7 to 22 mm each. The top's chains take
+2.1 to 2.9 mm, because its pins sit in the middle of the south edge and the outer chains need a long wire to reach
+them.
 
 Clock domains and lockups
 -------------------------
@@ -79,13 +80,15 @@ chains 0 to 31 run through the partitions. The script:
    inverted when the chain has an odd number of inversions, and fails on any difference or unknown value.
 
 The shift runs in Icarus, with four states, unless ``SCAN_SIMULATOR=verilator`` is set. Verilator has two states and
-starts from random register values, but it takes a few minutes at the top where Icarus takes about 20.
+starts from random register values, but it takes 10 minutes at the top where Icarus takes 20.
 
 ``scripts/reset_xcheck.sh LEVEL SOURCE`` checks that reset alone settles every control output. SOURCE is an RTL folder
 (its ``*.v`` and ``macros/*.v``, with the project's ICG model) or a netlist, which is simulated with the cell models
-above. The bench ``tests/cases/reset_xcheck_tb.v`` starts with every register unknown, holds both resets low for 16
-``clk`` cycles with both clocks running, then releases them for 16 more, with ``test_mode``, ``scan_en`` and every other
-input at 0. From the eighth cycle on, it fails if any of these outputs is unknown at a falling edge of ``clk``:
+above and, at the top, with the partition's netlist as the third argument. The bench
+``tests/cases/reset_xcheck_tb.v`` starts with every register unknown, holds both resets low for 16 ``clk`` cycles with
+both clocks running, then releases them for 16 more, with ``test_mode``, ``scan_en`` and every other input at 0. From
+the eighth cycle on, which leaves the synchronizers and the reset delay stages time to act, it fails if any of these
+outputs is unknown at a falling edge of ``clk``:
 
 =========  ==================================================================================================
 Level      Outputs

@@ -27,10 +27,25 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each level passes the reset it uses through
-``mcr_reset_sync``, two flip-flops in series clocked by the domain's clock, with no asynchronous clear. Both assertion
-and release therefore take effect on the second rising edge after ``rst_n`` changes, and every other flip-flop uses the
-synchronizer's output as an ordinary synchronous reset. A domain is *in reset* while its synchronized reset is
-asserted. In ``test_mode`` the synchronizer is bypassed, and the reset port drives the reset directly.
+``mcr_reset_sync``, two flip-flops in series clocked by the domain's clock, with no asynchronous clear, so that
+assertion and release are both synchronous. The core logic of both levels takes its reset through two more flip-flops
+behind the synchronizer, and uses it as an ordinary synchronous reset. The AXI4-Lite slave sees the synchronizer's own
+output as well, so it learns of a core reset two cycles before the core logic enters it and of the release no earlier
+than the core logic leaves it. In ``test_mode`` the synchronizers and the delay are bypassed, and the reset port drives
+the reset directly.
+
+==============================================  =====================================  ===============================
+Signal                                          Asserted (``clk`` edge after change)   Released
+==============================================  =====================================  ===============================
+Core synchronizer output, seen by the slave     2                                      2
+Core logic reset, top and every partition       4                                      4
+``s_axi_awready``, ``wready``, ``arready``      low from the ``axi_clk`` edge after 2  high from the ``axi_clk`` edge
+                                                                                       after 4
+``in_ready``, ``eg_valid``                      low from 5                             as the logic allows after 4
+``axi_rst_n`` synchronizer output               2 (``axi_clk`` edges)                  2 (``axi_clk`` edges)
+==============================================  =====================================  ===============================
+
+A domain is *in reset* while its reset is asserted at the logic.
 
 Because the top and each partition synchronize ``rst_n`` separately, their resets can start and end one cycle apart.
 Every exchange between the levels that follows a reset tolerates that cycle (see Credits). ``rst_n`` must be held low
@@ -105,21 +120,24 @@ Pacing
 
 A flit carries 59 TLP dwords in eight cycles, and a beat carries eight dwords a cycle. To keep a long TLP from building
 a backlog in the partition, the top paces each port with an allowance A, counted in eighths of a dword, signed, and set
-to the cap C = 64 (eight dwords, one beat) by reset. Each cycle
+to C = 64 (eight dwords, one beat) by reset. In a cycle in which n dwords are launched to the port
 
-    A' = min(A + 59, C) - 8 n
+    A' = min(A + 59 - 8 n, 2 C)
 
-where n is the number of dwords launched to the port in that cycle (eight on a full beat, ``in_end_dw`` + 1 on a last
-beat, and one more for a marker). A beat is launched to a port only when A is not negative. In steady state the port
-receives 59 dwords every eight cycles, exactly its flit rate.
+and in a cycle with no launch to the port A' = min(A + 59, C). n is eight on a full beat, ``in_end_dw`` + 1 on a last
+beat, and one more for a marker. A beat is launched to a port only when A is not negative, so A stays between -13 and
+128. In steady state the port receives 59 dwords every eight cycles, exactly its flit rate.
 
-The cap sets how far a TLP can run ahead of its port's flits. A TLP of n dwords to an idle port leaves the ingress about
-(n - C/8) / 7.375 cycles after its first beat, while its closing flit ends 8 ceil(n/59) cycles after the first flit
-starts. The latency then peaks at n = 59k + 1, where 8 ceil(n/59) - n / 7.375 approaches 7.9 cycles, and the run-ahead
-adds C / 59 cycles. With the 13 cycles of pipeline in the first six rows of the latency table, the worst case is
-13 + 7.9 + C / 59 cycles: 22.0 for C = 64 and 23.1 for a cap of two beats. One beat is chosen, to keep two cycles for
-the pipeline stages that timing closure may add. It still lets the first two beats of a TLP from an idle port pass back
-to back.
+The cap is applied after the debit. Applied before it, as min(A + 59, C) - 8 n, it lets a port refill only to C, and a
+run of full beats then gets two beats in three cycles (5.3 dwords a cycle, a flit every 11 cycles). The higher cap in a
+cycle with a launch lets the port keep the allowance that a short last beat leaves unused.
+
+From an idle port, A falls by 5 with each full beat, so the first 13 beats of a TLP pass back to back. The allowance sets
+how far a TLP can run ahead of its port's flits. A TLP of n dwords leaves the ingress about (n - 8) / 7.375 cycles after
+its first beat, while its closing flit ends 8 ceil(n/59) cycles after the first flit starts. The latency then peaks at
+n = 59k + 1, where 8 ceil(n/59) - n / 7.375 approaches 7.9 cycles, and the run-ahead adds (C + 64) / 59 = 2.2 cycles.
+With the 13 cycles of pipeline in the first six rows of the latency table, the worst case is 13 + 7.9 + 2.2 = 23.1
+cycles, inside the bound of 24.
 
 Collisions
 ~~~~~~~~~~

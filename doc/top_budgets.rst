@@ -2,32 +2,32 @@ Top budgets
 ===========
 
 The top ``mcr_top`` is a strip of two bump rows. Its eight partitions stand in one row on a band of top-level cells
-along the south edge, four on each side of a centre region that holds the ingress pipeline, the group table, the credit
-counters, the registers, the AXI4-Lite slave and the lane launch. Signals of the top route on M1 to M7, and M8 and M9
-carry power only.
+along the south edge, four on each side of a centre region that holds the top's own logic: the ingress pipeline, the
+group table, the credit counters, the register block, the AXI4-Lite slave and the lane launch. Signals of the top route
+on M1 to M7, and M8 and M9 carry power only.
 
 Outline
 -------
 
 The bump pitch is 50 um and the strip holds two rows, at y = 25 um and y = 75 um, so the die is 100 um tall. The die
 is as wide as the partition row and a margin of 7.2 um at each end, which holds the input buffers of the AXI4-Lite pins
-on the west edge and the end cells of the rows. The partition is 99.576 x 90.18 um, so the row is
+on the west edge and the end cells of the rows. The partition is 96.552 x 90.18 um, so the row is
 
-    8 x 99.576 + 6 x 4 + 60 = 880.608 um
+    8 x 96.552 + 6 x 4 + 60 = 856.416 um
 
-wide (eight partitions, six channels of 4 um and the centre region of 60 um), and the die is 895.008 um wide. The flow
+wide (eight partitions, six channels of 4 um and the centre region of 60 um), and the die is 870.816 um wide. The flow
 reads the partition's width from its abstract, so the die follows a new partition outline.
 
 =====================================  ================================================
 Item                                   Value
 =====================================  ================================================
-Die                                    895.008 x 100 um
-Core (rows)                            0.54 to 894.468 um by 0.54 to 99.36 um
+Die                                    870.816 x 100 um
+Core (rows)                            0.54 to 870.276 um by 0.54 to 99.36 um
 Partition row                          y = 7.584 um to 97.764 um
-``u_port0`` to ``u_port3``             R0, west edges at 7.200, 110.784, 214.368, 317.952 um
-``u_port4`` to ``u_port7``             MY, west edges at 477.504, 581.088, 684.672, 788.256 um
+``u_port0`` to ``u_port3``             R0, west edges at 7.200, 107.760, 208.320, 308.880 um
+``u_port4`` to ``u_port7``             MY, west edges at 465.408, 565.968, 666.528, 767.088 um
 Channels                               4.008 um
-Centre region                          x = 417.528 um to 477.504 um (59.976 um)
+Centre region                          x = 405.432 um to 465.408 um (59.976 um)
 =====================================  ================================================
 
 The partitions are placed by a query for the instances of ``mcr_port`` and are snapped to the routing grid, so that
@@ -44,6 +44,10 @@ less two VDD and VSS pairs of M6 straps. The band also holds the input and outpu
 The strip above the partitions is 2.236 um tall and holds four placement rows. Every egress and credit port gets a
 buffer there, 2,344 buffers of 0.075 um2, which fill about 18% of those rows. Each of these ports sits straight above
 the partition pin that it serves, so its wire only crosses the strip.
+
+After global placement, the rows of the centre region are 54% full, those of the band 14% and those of the north strip
+18%. The placer puts the group table in the band west of the centre region and spreads the AXI4-Lite slave along the
+band towards its pins.
 
 The channels between partitions hold no rows, since the 2 um row halo on each side of a partition covers them. A lane
 hop crosses a channel on one M4 track.
@@ -83,6 +87,9 @@ Ports                                  Clock           Input (ps)      Output (p
 Every port, mode ``shift``             10 ns clocks    0 to 4000       0 to 4000
 =====================================  ==============  ==============  ==============
 
+The specification gives the scan ports no budget in mode ``func``. They take that of the ingress, whose pins share the
+south edge with them.
+
 An egress or credit port reaches a partition pin through one buffer and the 2.2 um of the north strip. The partition's
 budget on those pins is 460 ps, so the top's share of the path is the remaining 35 ps.
 
@@ -118,11 +125,10 @@ M9       vertical     1.6           8 um       50 um tiles in a checkerboard, on
 
 The pitch is that of one net, and the other net lies half a pitch away. M8 and M9 carry no signal. M5 straps are left
 out where they would cross the straight wire between a partition pin and the die pin that faces it, which leaves about
-one in three in the north strip. The vias from M6 to M7
-and from M7 to M8 have a cut pitch of 0.078 um, and those from M8 to M9 0.114 um, because the default pitch breaks the
-V6 and V8 spacing rules of the layout checks.
+one in three in the north strip. The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um, and those from
+M8 to M9 0.114 um, because the default pitch breaks the V6 and V8 spacing rules of the layout checks.
 
-The bumps stand in 18 columns at x = 22.504 + 50k um (k = 0 to 17) in both rows. The bump at column k is VDD in the row
+The bumps stand in 18 columns at x = 10.408 + 50k um (k = 0 to 17) in both rows. The bump at column k is VDD in the row
 at 25 um when k is even and in the row at 75 um when k is odd, and VSS in the other row. Each bump is a 16 um square
 supply pin on M9 over the M9 straps of its tile, and M9 keeps in each 50 um tile only the straps of the tile's bump. The
 flow writes the points on those straps under each pad, which are the power sources for IR analysis at sign-off.

@@ -96,14 +96,16 @@ proc scan_serpentine { flops from_south } {
     if { [llength $side] == 0 } {
       continue
     }
-    set xs [lmap flop $side { lindex $flop 1 }]
-    set ys [lmap flop $side { lindex $flop 2 }]
-    set width [expr { max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) }]
-    set y_low [tcl::mathfunc::min {*}$ys]
-    set height [expr { max(1, [tcl::mathfunc::max {*}$ys] - $y_low) }]
+    set y_low [tcl::mathfunc::min {*}[lmap flop $side { lindex $flop 2 }]]
 
-    # a band of sqrt(3 A / n) keeps the sum of the steps within and between bands near its minimum
-    set band [expr { max(270, int(sqrt(3.0 * $width * $height / [llength $side]))) }]
+    # A band of sqrt(3 A / n) keeps the sum of the steps within and between bands near its minimum. A counts only
+    # the 5 um tiles that hold flops, since at the top the flops ring the partitions.
+    set tiles [dict create]
+    foreach flop $side {
+      dict set tiles "[expr { [lindex $flop 1] / 5000 }] [expr { [lindex $flop 2] / 5000 }]" 1
+    }
+    set area [expr { [dict size $tiles] * 5000.0 * 5000.0 }]
+    set band [expr { max(270, int(sqrt(3.0 * $area / [llength $side]))) }]
     set bands [dict create]
     foreach flop $side {
       dict lappend bands [expr { ([lindex $flop 2] - $y_low) / $band }] $flop
@@ -177,7 +179,7 @@ foreach inst [$block getInsts] {
   # A reset synchronizer's first stage samples an asynchronous input. It stays out of the chains, and its SI
   # takes the D net, so that it is a plain flop whatever scan_en does.
   set data_port [expr { $data_net == "NULL" ? "" : [scan_root_port $data_net] }]
-  if { [lsearch -exact $reset_ports $data_port] >= 0 || [regexp {reset[^/]*/stage1\M} [$inst getName]] } {
+  if { [lsearch -exact $reset_ports $data_port] >= 0 || [regexp {reset[^/.]*[/.]stage1\M} [$inst getName]] } {
     if { $data_net != "NULL" } {
       $si connect $data_net
     }
@@ -283,6 +285,9 @@ for { set c 0 } { $c < $chain_count } { incr c } {
   lassign [$last getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if { [$last getGroup] != "NULL" } {
+    [$last getGroup] addInst $buffer
+  }
   set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
   if { $out_net == "NULL" } {
     set out_net [odb::dbNet_create $block "scan_out_buffered_$index"]

@@ -2,6 +2,7 @@ module mcr_axil (
   input         axi_clk,
   input         axi_rst_n,
   input         core_rst_n,
+  input         core_early_n,
 
   input         s_axi_awvalid,
   output        s_axi_awready,
@@ -52,12 +53,11 @@ reg        rvalid;
 reg        rerror;
 reg [31:0] rdata;
 
-// The core reset can change at the core edge between two axi_clk edges,
-// which leaves no time for a path to the ready ports. The readies follow
-// the copy taken at the axi_clk edge, and an access taken in that cycle
-// waits in its slot until the core is out of reset.
+// The core reset can change at the core edge between two axi_clk edges, which leaves no time for a path to
+// the ready ports. core_early_n asserts two core cycles ahead of core_rst_n and releases two cycles ahead of
+// it, so a copy of both taken at the axi_clk edge is low for the whole core reset.
 always @(posedge axi_clk) begin
-  core_running <= core_rst_n;
+  core_running <= core_rst_n & core_early_n;
 end
 
 // address and data slots

@@ -7,16 +7,21 @@ module mcr_credit (
   input         check_vc,
   input  [8:0]  check_data_fc,
   input  [3:0]  check_dwords,
-  input         check_load,
+  input         lookup_valid,
   input  [8:0]  next_data_fc,
   output        launch,
   output [7:0]  launch_ded,
-  input  [7:0]  ret_cr_valid,
-  input  [7:0]  ret_cr_vc,
-  input  [7:0]  ret_cr_shared,
-  input  [7:0]  ret_cr_load,
-  input  [63:0] ret_cr_hdr,
-  input  [95:0] ret_cr_data,
+  input  [7:0]  ret_load_vc0,
+  input  [7:0]  ret_load_vc1,
+  input  [7:0]  ret_load_shared,
+  input  [63:0] ret_load_hdr,
+  input  [95:0] ret_load_data,
+  input  [63:0] ret_add_vc0_hdr,
+  input  [95:0] ret_add_vc0_data,
+  input  [63:0] ret_add_vc1_hdr,
+  input  [95:0] ret_add_vc1_data,
+  input  [63:0] ret_add_shared_hdr,
+  input  [95:0] ret_add_shared_data,
   input  [7:0]  ret_buf_free,
   input  [7:0]  ret_buf_init,
   output [63:0] st_vc0_hdr,
@@ -31,9 +36,11 @@ module mcr_credit (
   output [7:0]  port_tlp
 );
 
-// pacing in eighths of a dword
-localparam signed [7:0] ALLOWANCE_CAP = 8'sd64;
-localparam signed [7:0] ALLOWANCE_GAIN = 8'sd59;
+// Pacing in eighths of a dword. The cap applies in full only in a cycle without a launch to the port,
+// because a port that is fed every cycle must keep what a short last beat left unused.
+localparam signed [8:0] ALLOWANCE_CAP = 9'sd64;
+localparam signed [8:0] ALLOWANCE_BUSY_CAP = 9'sd128;
+localparam signed [8:0] ALLOWANCE_GAIN = 9'sd59;
 localparam [7:0] BUFFER_BEATS = 8'd128;
 
 wire [7:0] port_ready;
@@ -42,11 +49,53 @@ wire [7:0] port_dedicated;
 wire [11:0] amount = {3'd0, check_data_fc};
 wire [11:0] next_amount = {3'd0, next_data_fc};
 wire [11:0] both_amounts = amount + next_amount;
-wire [7:0]  beat_cost = {1'b0, check_dwords, 3'd0};
-wire [7:0]  marked_cost = beat_cost + 8'd8;
+
+// Pool plus increment minus amount, in 14 bits. The three operands are reduced by one row of full adders, so
+// that a single carry chain stands between the pool flops and the fits flags.
+function [13:0] spare;
+  input [11:0] pool;
+  input [11:0] increment;
+  input [11:0] taken;
+  reg   [13:0] first;
+  reg   [13:0] second;
+  reg   [13:0] third;
+  reg   [13:0] sum_bits;
+  reg   [12:0] carry_bits;
+  begin
+    first = {2'd0, pool};
+    second = {2'd0, increment};
+    third = ~{2'd0, taken};
+    sum_bits = first ^ second ^ third;
+    carry_bits = (first[12:0] & second[12:0]) | (first[12:0] & third[12:0]) | (second[12:0] & third[12:0]);
+    spare = sum_bits + {carry_bits, 1'b1};
+  end
+endfunction
+
+// The pool is 12 bits wide and wraps, so when pool plus increment carries out of 12 bits (wrapped) the pool
+// covers the amount only if the spare is 4096 or more. Only the top bits of the spare are read.
+/* verilator lint_off UNUSEDSIGNAL */
+function covers;
+  input [11:0] pool;
+  input [11:0] increment;
+  input        wrapped;
+  input [11:0] taken;
+  reg   [13:0] left;
+  begin
+    left = spare(pool, increment, taken);
+    covers = wrapped ? left[12] : ~left[13];
+  end
+endfunction
+/* verilator lint_on UNUSEDSIGNAL */
+
+wire [8:0]  beat_cost = {2'd0, check_dwords, 3'd0};
+wire [8:0]  marked_cost = beat_cost + 9'd8;
 
 // one-cycle accept across every destination
 assign launch = check_valid & (&port_ready);
+
+// the lookup stage's beat moves up when the check stage launches or is empty
+wire move_up_launched = lookup_valid;
+wire move_up_held = lookup_valid & ~check_valid;
 
 genvar p;
 generate
@@ -56,74 +105,98 @@ generate
     reg        shared_fits;
     reg [7:0]  vc0_hdr;
     reg [11:0] vc0_data;
-    reg        vc0_loaded;
     reg [7:0]  vc1_hdr;
     reg [11:0] vc1_data;
-    reg        vc1_loaded;
     reg [7:0]  shared_hdr;
     reg [11:0] shared_data;
     reg        shared_loaded;
     reg [7:0]  buf_count;
-    reg signed [7:0] allowance;
+    reg signed [8:0] allowance;
 
-    // return message
-    wire [7:0]  message_hdr = ret_cr_hdr[8 * p +: 8];
-    wire [11:0] message_data = ret_cr_data[12 * p +: 12];
-    wire        message_vc0 = ret_cr_valid[p] & ~ret_cr_shared[p] & ~ret_cr_vc[p];
-    wire        message_vc1 = ret_cr_valid[p] & ~ret_cr_shared[p] & ret_cr_vc[p];
-    wire        message_shared = ret_cr_valid[p] & ret_cr_shared[p];
-    wire        load_vc0 = message_vc0 & ret_cr_load[p];
-    wire        load_vc1 = message_vc1 & ret_cr_load[p];
-    wire        load_shared = message_shared & ret_cr_load[p];
-    wire        add_vc0 = message_vc0 & ~ret_cr_load[p] & vc0_loaded;
-    wire        add_vc1 = message_vc1 & ~ret_cr_load[p] & vc1_loaded;
-    wire        add_shared = message_shared & ~ret_cr_load[p] & shared_loaded;
+    // decoded return message
+    wire        load_vc0 = ret_load_vc0[p];
+    wire        load_vc1 = ret_load_vc1[p];
+    wire        load_shared = ret_load_shared[p];
+    wire [7:0]  load_hdr = ret_load_hdr[8 * p +: 8];
+    wire [11:0] load_data = ret_load_data[12 * p +: 12];
+    wire [7:0]  add_vc0_hdr = ret_add_vc0_hdr[8 * p +: 8];
+    wire [11:0] add_vc0_data = ret_add_vc0_data[12 * p +: 12];
+    wire [7:0]  add_vc1_hdr = ret_add_vc1_hdr[8 * p +: 8];
+    wire [11:0] add_vc1_data = ret_add_vc1_data[12 * p +: 12];
+    wire [7:0]  add_shared_hdr = ret_add_shared_hdr[8 * p +: 8];
+    wire [11:0] add_shared_data = ret_add_shared_data[12 * p +: 12];
 
     // pool check
     wire dedicated_fits = check_vc ? vc1_fits : vc0_fits;
     wire credit_ok = shared_loaded & (dedicated_fits | shared_fits);
-    wire space_ok = (|buf_count) & ~allowance[7];
+    wire space_ok = (|buf_count) & ~allowance[8];
 
     assign port_ready[p] = ~check_mask[p] | (space_ok & (~check_sop | credit_ok));
     assign port_dedicated[p] = check_sop & check_mask[p] & dedicated_fits;
 
     // debit of the launched copy
     wire copy = launch & check_mask[p];
-    wire charge = copy & check_sop;
-    wire charge_vc0 = charge & dedicated_fits & ~check_vc;
-    wire charge_vc1 = charge & dedicated_fits & check_vc;
-    wire charge_shared = charge & ~dedicated_fits;
+    wire debit = check_mask[p] & check_sop;
+    wire debit_vc0 = debit & dedicated_fits & ~check_vc;
+    wire debit_vc1 = debit & dedicated_fits & check_vc;
+    wire debit_shared = debit & ~dedicated_fits;
+    wire charge_vc0 = launch & debit_vc0;
+    wire charge_vc1 = launch & debit_vc1;
+    wire charge_shared = launch & debit_shared;
 
     // Increment and debit are summed before the late launch select, so that a return in the cycle of a
     // debit is never dropped.
-    wire [7:0]  vc0_hdr_kept = vc0_hdr + (add_vc0 ? message_hdr : 8'd0);
-    wire [11:0] vc0_data_kept = vc0_data + (add_vc0 ? message_data : 12'd0);
+    wire [7:0]  vc0_hdr_kept = vc0_hdr + add_vc0_hdr;
+    wire        vc0_data_wrapped;
+    wire [11:0] vc0_data_kept;
     wire [7:0]  vc0_hdr_charged = vc0_hdr_kept - 8'd1;
     wire [11:0] vc0_data_charged = vc0_data_kept - amount;
-    wire [7:0]  vc1_hdr_kept = vc1_hdr + (add_vc1 ? message_hdr : 8'd0);
-    wire [11:0] vc1_data_kept = vc1_data + (add_vc1 ? message_data : 12'd0);
+    wire [7:0]  vc1_hdr_kept = vc1_hdr + add_vc1_hdr;
+    wire        vc1_data_wrapped;
+    wire [11:0] vc1_data_kept;
     wire [7:0]  vc1_hdr_charged = vc1_hdr_kept - 8'd1;
     wire [11:0] vc1_data_charged = vc1_data_kept - amount;
-    wire [7:0]  shared_hdr_kept = shared_hdr + (add_shared ? message_hdr : 8'd0);
-    wire [11:0] shared_data_kept = shared_data + (add_shared ? message_data : 12'd0);
+    wire [7:0]  shared_hdr_kept = shared_hdr + add_shared_hdr;
+    wire        shared_data_wrapped;
+    wire [11:0] shared_data_kept;
     wire [7:0]  shared_hdr_charged = shared_hdr_kept - 8'd1;
     wire [11:0] shared_data_charged = shared_data_kept - amount;
+
+    assign {vc0_data_wrapped, vc0_data_kept} = {1'b0, vc0_data} + {1'b0, add_vc0_data};
+    assign {vc1_data_wrapped, vc1_data_kept} = {1'b0, vc1_data} + {1'b0, add_vc1_data};
+    assign {shared_data_wrapped, shared_data_kept} = {1'b0, shared_data} + {1'b0, add_shared_data};
 
     // The pool comparisons are made a cycle early on every next-state candidate and registered as
     // fits flags, so that the check itself is only a few gates deep. The amount to compare with is that
     // of the beat in the check stage in the next cycle, which is the lookup stage's beat when it moves up.
-    wire message_data_ok = check_load ? message_data >= next_amount : message_data >= amount;
-    wire vc0_data_ok = check_load ? vc0_data_kept >= next_amount : vc0_data_kept >= amount;
-    wire vc1_data_ok = check_load ? vc1_data_kept >= next_amount : vc1_data_kept >= amount;
-    wire shared_data_ok = check_load ? shared_data_kept >= next_amount : shared_data_kept >= amount;
+    // Both outcomes of the launch are prepared, and the launch picks one at the flag.
+    wire message_next_ok = load_data >= next_amount;
+    wire message_same_ok = load_data >= amount;
+    wire vc0_next_ok = covers(vc0_data, add_vc0_data, vc0_data_wrapped, next_amount);
+    wire vc0_same_ok = covers(vc0_data, add_vc0_data, vc0_data_wrapped, amount);
+    wire vc1_next_ok = covers(vc1_data, add_vc1_data, vc1_data_wrapped, next_amount);
+    wire vc1_same_ok = covers(vc1_data, add_vc1_data, vc1_data_wrapped, amount);
+    wire shared_next_ok = covers(shared_data, add_shared_data, shared_data_wrapped, next_amount);
+    wire shared_same_ok = covers(shared_data, add_shared_data, shared_data_wrapped, amount);
 
-    wire message_fits = (|message_hdr) & message_data_ok;
-    wire vc0_kept_fits = (|vc0_hdr_kept) & vc0_data_ok;
-    wire vc0_charged_fits = (vc0_hdr_kept > 8'd1) & (vc0_data_kept >= both_amounts);
-    wire vc1_kept_fits = (|vc1_hdr_kept) & vc1_data_ok;
-    wire vc1_charged_fits = (vc1_hdr_kept > 8'd1) & (vc1_data_kept >= both_amounts);
-    wire shared_kept_fits = (|shared_hdr_kept) & shared_data_ok;
-    wire shared_charged_fits = (shared_hdr_kept > 8'd1) & (shared_data_kept >= both_amounts);
+    wire message_held_fits = (|load_hdr) & (move_up_held ? message_next_ok : message_same_ok);
+    wire message_moved_fits = (|load_hdr) & (move_up_launched ? message_next_ok : message_same_ok);
+    wire vc0_held_fits = (|vc0_hdr_kept) & (move_up_held ? vc0_next_ok : vc0_same_ok);
+    wire vc0_moved_fits = (|vc0_hdr_kept) & (move_up_launched ? vc0_next_ok : vc0_same_ok);
+    wire vc0_charged_fits = (vc0_hdr_kept > 8'd1) & covers(vc0_data, add_vc0_data, vc0_data_wrapped, both_amounts);
+    wire vc1_held_fits = (|vc1_hdr_kept) & (move_up_held ? vc1_next_ok : vc1_same_ok);
+    wire vc1_moved_fits = (|vc1_hdr_kept) & (move_up_launched ? vc1_next_ok : vc1_same_ok);
+    wire vc1_charged_fits = (vc1_hdr_kept > 8'd1) & covers(vc1_data, add_vc1_data, vc1_data_wrapped, both_amounts);
+    wire shared_held_fits = (|shared_hdr_kept) & (move_up_held ? shared_next_ok : shared_same_ok);
+    wire shared_moved_fits = (|shared_hdr_kept) & (move_up_launched ? shared_next_ok : shared_same_ok);
+    wire shared_charged_fits = (shared_hdr_kept > 8'd1) & covers(shared_data, add_shared_data, shared_data_wrapped, both_amounts);
+
+    wire vc0_fits_held = load_vc0 ? message_held_fits : vc0_held_fits;
+    wire vc0_fits_launched = load_vc0 ? message_moved_fits : (debit_vc0 ? vc0_charged_fits : vc0_moved_fits);
+    wire vc1_fits_held = load_vc1 ? message_held_fits : vc1_held_fits;
+    wire vc1_fits_launched = load_vc1 ? message_moved_fits : (debit_vc1 ? vc1_charged_fits : vc1_moved_fits);
+    wire shared_fits_held = load_shared ? message_held_fits : shared_held_fits;
+    wire shared_fits_launched = load_shared ? message_moved_fits : (debit_shared ? shared_charged_fits : shared_moved_fits);
 
     always @(posedge clk) begin
       if (!rst_n) begin
@@ -131,9 +204,9 @@ generate
         vc1_fits <= 1'b0;
         shared_fits <= 1'b0;
       end else begin
-        vc0_fits <= load_vc0 ? message_fits : (charge_vc0 ? vc0_charged_fits : vc0_kept_fits);
-        vc1_fits <= load_vc1 ? message_fits : (charge_vc1 ? vc1_charged_fits : vc1_kept_fits);
-        shared_fits <= load_shared ? message_fits : (charge_shared ? shared_charged_fits : shared_kept_fits);
+        vc0_fits <= launch ? vc0_fits_launched : vc0_fits_held;
+        vc1_fits <= launch ? vc1_fits_launched : vc1_fits_held;
+        shared_fits <= launch ? shared_fits_launched : shared_fits_held;
       end
     end
 
@@ -141,18 +214,20 @@ generate
     wire [7:0] buf_count_freed = ret_buf_free[p] ? buf_count + 8'd1 : buf_count;
     wire [7:0] buf_count_used = ret_buf_free[p] ? buf_count : buf_count - 8'd1;
 
-    wire              allowance_full = allowance > ALLOWANCE_CAP - ALLOWANCE_GAIN;
-    wire signed [7:0] allowance_gained = allowance_full ? ALLOWANCE_CAP : allowance + ALLOWANCE_GAIN;
-    wire signed [7:0] allowance_beat = allowance_gained - beat_cost;
-    wire signed [7:0] allowance_marked = allowance_gained - marked_cost;
+    wire signed [8:0] allowance_gained = allowance + ALLOWANCE_GAIN;
+    wire signed [8:0] allowance_idle = allowance_gained > ALLOWANCE_CAP ? ALLOWANCE_CAP : allowance_gained;
+    wire signed [8:0] allowance_beat_full = allowance_gained - beat_cost;
+    wire signed [8:0] allowance_marked_full = allowance_gained - marked_cost;
+    wire signed [8:0] allowance_beat = allowance_beat_full > ALLOWANCE_BUSY_CAP ? ALLOWANCE_BUSY_CAP : allowance_beat_full;
+    wire signed [8:0] allowance_marked = allowance_marked_full > ALLOWANCE_BUSY_CAP ? ALLOWANCE_BUSY_CAP : allowance_marked_full;
 
     always @(posedge clk) begin
       if (!rst_n) begin
         vc0_hdr <= 8'd0;
         vc0_data <= 12'd0;
       end else if (load_vc0) begin
-        vc0_hdr <= message_hdr;
-        vc0_data <= message_data;
+        vc0_hdr <= load_hdr;
+        vc0_data <= load_data;
       end else if (charge_vc0) begin
         vc0_hdr <= vc0_hdr_charged;
         vc0_data <= vc0_data_charged;
@@ -167,8 +242,8 @@ generate
         vc1_hdr <= 8'd0;
         vc1_data <= 12'd0;
       end else if (load_vc1) begin
-        vc1_hdr <= message_hdr;
-        vc1_data <= message_data;
+        vc1_hdr <= load_hdr;
+        vc1_data <= load_data;
       end else if (charge_vc1) begin
         vc1_hdr <= vc1_hdr_charged;
         vc1_data <= vc1_data_charged;
@@ -183,8 +258,8 @@ generate
         shared_hdr <= 8'd0;
         shared_data <= 12'd0;
       end else if (load_shared) begin
-        shared_hdr <= message_hdr;
-        shared_data <= message_data;
+        shared_hdr <= load_hdr;
+        shared_data <= load_data;
       end else if (charge_shared) begin
         shared_hdr <= shared_hdr_charged;
         shared_data <= shared_data_charged;
@@ -194,15 +269,10 @@ generate
       end
     end
 
-    // each pool counts increments from its own load on
     always @(posedge clk) begin
       if (!rst_n) begin
-        vc0_loaded <= 1'b0;
-        vc1_loaded <= 1'b0;
         shared_loaded <= 1'b0;
       end else begin
-        vc0_loaded <= vc0_loaded | load_vc0;
-        vc1_loaded <= vc1_loaded | load_vc1;
         shared_loaded <= shared_loaded | load_shared;
       end
     end
@@ -227,7 +297,7 @@ generate
       end else if (copy) begin
         allowance <= allowance_beat;
       end else begin
-        allowance <= allowance_gained;
+        allowance <= allowance_idle;
       end
     end
 

@@ -26,7 +26,7 @@ module mcr_ingress (
   output [8:0]   check_data_fc,
   output [3:0]   check_dwords,
   input          check_taken,
-  output         check_load,
+  output         lookup_valid,
   output         tlp_taken
 );
 
@@ -36,7 +36,6 @@ reg         beat_valid;
 reg         check_valid_q;
 reg         tlp_taken_q;
 
-reg [255:0] skid_data;
 reg         skid_sop;
 reg         skid_eop;
 reg [2:0]   skid_end_dw;
@@ -44,7 +43,6 @@ reg [6:0]   skid_group;
 reg         skid_vc;
 reg [8:0]   skid_data_fc;
 
-reg [255:0] beat_data;
 reg         beat_sop;
 reg         beat_eop;
 reg [2:0]   beat_end_dw;
@@ -52,7 +50,6 @@ reg [6:0]   beat_group;
 reg         beat_vc;
 reg [8:0]   beat_data_fc;
 
-reg [255:0] check_data_q;
 reg         check_sop_q;
 reg         check_eop_q;
 reg [2:0]   check_end_dw_q;
@@ -64,6 +61,7 @@ reg [3:0]   check_dwords_q;
 wire skid_clk;
 wire beat_clk;
 wire check_clk;
+wire [2:0] slot_clk;
 
 // stage handshake
 wire accept = in_valid & ready_q;
@@ -71,7 +69,7 @@ wire check_free = ~check_valid_q | check_taken;
 wire beat_free = ~beat_valid | check_free;
 wire skid_load = accept & ~beat_free;
 wire beat_load = beat_free & (skid_valid | accept);
-assign check_load = check_free & beat_valid;
+wire check_load = check_free & beat_valid;
 wire skid_valid_next = ~beat_free & (skid_valid | accept);
 
 wire [3:0] beat_dwords = beat_eop ? {1'b0, beat_end_dw} + 4'd1 : 4'd8;
@@ -102,7 +100,6 @@ mcr_clock_gate u_skid_gate (
 
 always @(posedge skid_clk) begin
   if (skid_load) begin
-    skid_data <= in_data;
     skid_sop <= in_sop;
     skid_eop <= in_eop;
     skid_end_dw <= in_end_dw;
@@ -122,7 +119,6 @@ mcr_clock_gate u_beat_gate (
 
 always @(posedge beat_clk) begin
   if (beat_load) begin
-    beat_data <= skid_valid ? skid_data : in_data;
     beat_sop <= skid_valid ? skid_sop : in_sop;
     beat_eop <= skid_valid ? skid_eop : in_eop;
     beat_end_dw <= skid_valid ? skid_end_dw : in_end_dw;
@@ -131,6 +127,50 @@ always @(posedge beat_clk) begin
     beat_data_fc <= skid_valid ? skid_data_fc : in_data_fc;
   end
 end
+
+// Beat data goes into one of three slots when it is taken and stays there until it is launched, so that the
+// late launch decision moves only two slot indices and never the 256 data bits. Three beats at most are held
+// (skid, lookup and check stage).
+reg [1:0]   write_slot;
+reg [1:0]   read_slot;
+wire [767:0] slot_data;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    write_slot <= 2'd0;
+    read_slot <= 2'd0;
+  end else begin
+    if (accept) begin
+      write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1;
+    end
+    if (check_taken) begin
+      read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
+    end
+  end
+end
+
+genvar s;
+generate
+  for (s = 0; s < 3; s = s + 1) begin : slot
+    wire        slot_write = accept & (write_slot == s);
+    reg [255:0] data;
+
+    mcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write | cg_override),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[s])
+    );
+
+    always @(posedge slot_clk[s]) begin
+      if (slot_write) begin
+        data <= in_data;
+      end
+    end
+
+    assign slot_data[256 * s +: 256] = data;
+  end
+endgenerate
 
 // check stage register
 mcr_clock_gate u_check_gate (
@@ -142,7 +182,6 @@ mcr_clock_gate u_check_gate (
 
 always @(posedge check_clk) begin
   if (check_load) begin
-    check_data_q <= beat_data;
     check_sop_q <= beat_sop;
     check_eop_q <= beat_eop;
     check_end_dw_q <= beat_end_dw;
@@ -163,10 +202,11 @@ always @(posedge clk) begin
 end
 
 assign in_ready = ready_q;
+assign lookup_valid = beat_valid;
 assign lookup_group = beat_group;
 assign lookup_data_fc = beat_data_fc;
 assign check_valid = check_valid_q;
-assign check_data = check_data_q;
+assign check_data = read_slot[1] ? slot_data[767:512] : (read_slot[0] ? slot_data[511:256] : slot_data[255:0]);
 assign check_sop = check_sop_q;
 assign check_eop = check_eop_q;
 assign check_end_dw = check_end_dw_q;

@@ -60,14 +60,26 @@ module mcr_port (
 
 assign scan_out = 4'b0000;
 
+wire sync_rst_n;
 wire local_rst_n;
 
 mcr_reset_sync u_reset_sync (
   .clk       (clk),
   .rst_n_in  (rst_n),
   .test_mode (test_mode),
-  .rst_n_out (local_rst_n)
+  .rst_n_out (sync_rst_n)
 );
+
+// same two-cycle delay as the top's core logic, so that both levels leave reset together
+reg reset_delay1;
+reg reset_delay2;
+
+always @(posedge clk) begin
+  reset_delay1 <= sync_rst_n;
+  reset_delay2 <= reset_delay1;
+end
+
+assign local_rst_n = test_mode ? sync_rst_n : reset_delay2;
 
 // lane
 wire         keep_valid;

@@ -51,6 +51,7 @@ module mcr_top #(
   output [1:0]    s_axi_rresp
 );
 
+wire core_sync_rst_n;
 wire core_rst_n;
 wire axi_sync_rst_n;
 
@@ -96,17 +97,22 @@ wire [7:0]   check_mask;
 wire         check_vc;
 wire [8:0]   check_data_fc;
 wire [3:0]   check_dwords;
-wire         check_load;
+wire         lookup_valid;
 wire         launch;
 wire [7:0]   launch_ded;
 
 // returns per port
-wire [7:0]  ret_cr_valid;
-wire [7:0]  ret_cr_vc;
-wire [7:0]  ret_cr_shared;
-wire [7:0]  ret_cr_load;
-wire [63:0] ret_cr_hdr;
-wire [95:0] ret_cr_data;
+wire [7:0]  ret_load_vc0;
+wire [7:0]  ret_load_vc1;
+wire [7:0]  ret_load_shared;
+wire [63:0] ret_load_hdr;
+wire [95:0] ret_load_data;
+wire [63:0] ret_add_vc0_hdr;
+wire [95:0] ret_add_vc0_data;
+wire [63:0] ret_add_vc1_hdr;
+wire [95:0] ret_add_vc1_data;
+wire [63:0] ret_add_shared_hdr;
+wire [95:0] ret_add_shared_data;
 wire [7:0]  ret_buf_free;
 wire [7:0]  ret_buf_init;
 
@@ -157,8 +163,20 @@ mcr_reset_sync u_core_reset (
   .clk       (clk),
   .rst_n_in  (rst_n),
   .test_mode (test_mode),
-  .rst_n_out (core_rst_n)
+  .rst_n_out (core_sync_rst_n)
 );
+
+// The core logic takes its reset two cycles after the slave sees it, so that the slave's registered readies
+// are low before any core register is reset and rise only after the last one is released.
+reg core_reset_delay1;
+reg core_reset_delay2;
+
+always @(posedge clk) begin
+  core_reset_delay1 <= core_sync_rst_n;
+  core_reset_delay2 <= core_reset_delay1;
+end
+
+assign core_rst_n = test_mode ? core_sync_rst_n : core_reset_delay2;
 
 mcr_reset_sync u_axi_reset (
   .clk       (axi_clk),
@@ -172,6 +190,7 @@ mcr_axil u_axil (
   .axi_clk       (axi_clk),
   .axi_rst_n     (axi_sync_rst_n),
   .core_rst_n    (core_rst_n),
+  .core_early_n  (core_sync_rst_n),
   .s_axi_awvalid (s_axi_awvalid),
   .s_axi_awready (s_axi_awready),
   .s_axi_awaddr  (s_axi_awaddr),
@@ -259,7 +278,7 @@ mcr_ingress u_ingress (
   .check_data_fc  (check_data_fc),
   .check_dwords   (check_dwords),
   .check_taken    (launch),
-  .check_load     (check_load),
+  .lookup_valid   (lookup_valid),
   .tlp_taken      (ev_tlp_taken)
 );
 
@@ -285,16 +304,21 @@ mcr_credit u_credit (
   .check_vc      (check_vc),
   .check_data_fc (check_data_fc),
   .check_dwords  (check_dwords),
-  .check_load    (check_load),
+  .lookup_valid  (lookup_valid),
   .next_data_fc  (lookup_data_fc),
   .launch        (launch),
   .launch_ded    (launch_ded),
-  .ret_cr_valid  (ret_cr_valid),
-  .ret_cr_vc     (ret_cr_vc),
-  .ret_cr_shared (ret_cr_shared),
-  .ret_cr_load   (ret_cr_load),
-  .ret_cr_hdr    (ret_cr_hdr),
-  .ret_cr_data   (ret_cr_data),
+  .ret_load_vc0        (ret_load_vc0),
+  .ret_load_vc1        (ret_load_vc1),
+  .ret_load_shared     (ret_load_shared),
+  .ret_load_hdr        (ret_load_hdr),
+  .ret_load_data       (ret_load_data),
+  .ret_add_vc0_hdr     (ret_add_vc0_hdr),
+  .ret_add_vc0_data    (ret_add_vc0_data),
+  .ret_add_vc1_hdr     (ret_add_vc1_hdr),
+  .ret_add_vc1_data    (ret_add_vc1_data),
+  .ret_add_shared_hdr  (ret_add_shared_hdr),
+  .ret_add_shared_data (ret_add_shared_data),
   .ret_buf_free  (ret_buf_free),
   .ret_buf_init  (ret_buf_init),
   .st_vc0_hdr    (st_vc0_hdr),
@@ -362,12 +386,17 @@ mcr_return u_return (
   .east_buf_free  (ret_out_buf_free[19:16]),
   .east_buf_init  (ret_out_buf_init[19:16]),
   .east_flit_sent (ret_out_flit_sent[19:16]),
-  .cr_valid       (ret_cr_valid),
-  .cr_vc          (ret_cr_vc),
-  .cr_shared      (ret_cr_shared),
-  .cr_load        (ret_cr_load),
-  .cr_hdr         (ret_cr_hdr),
-  .cr_data        (ret_cr_data),
+  .load_vc0        (ret_load_vc0),
+  .load_vc1        (ret_load_vc1),
+  .load_shared     (ret_load_shared),
+  .load_hdr        (ret_load_hdr),
+  .load_data       (ret_load_data),
+  .add_vc0_hdr     (ret_add_vc0_hdr),
+  .add_vc0_data    (ret_add_vc0_data),
+  .add_vc1_hdr     (ret_add_vc1_hdr),
+  .add_vc1_data    (ret_add_vc1_data),
+  .add_shared_hdr  (ret_add_shared_hdr),
+  .add_shared_data (ret_add_shared_data),
   .buf_free       (ret_buf_free),
   .buf_init       (ret_buf_init),
   .flit_sent      (ev_port_flit)

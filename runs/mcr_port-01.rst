@@ -32,10 +32,10 @@ The constraints now apply the ``rst_n`` bound and its hold exception in mode ``f
 10 ns shift cycle.
 
 ==========================  ===========  ==========
-Measure (placed, SS)        Before       After
+Worst setup, placed, SS     Before       After
 ==========================  ===========  ==========
-Worst setup, flow mode      -266.1 ps    +28.6 ps
-Worst setup, mode func      n/a          +28.6 ps
+Flow's constraints          -266.1 ps    +28.6 ps
+Mode ``func``                            +28.6 ps
 ==========================  ===========  ==========
 
 Not checked: the stand-in has no flit path, so its timing says nothing about the partition's.

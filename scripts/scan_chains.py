@@ -266,8 +266,8 @@ class Design:
         return net
 
 
-def trace(design, designs, directions, cells, port, chain_index):
-    """Flops and inversions from input scan_in[?] to the given output port bit; returns (length, inverted, source)."""
+def trace(design, designs, cells, port, chain_index):
+    """Length, inversion and scan_in bit of the chain that ends at an output port bit."""
     net = design.resolve(port)
     length = 0
     inverted = False
@@ -288,7 +288,7 @@ def trace(design, designs, directions, cells, port, chain_index):
             bit = width - 1 - position
             if pin != "scan_out":
                 fail(f"{design.module.name}: chain {chain_index} enters {name} at {pin}")
-            inner_length, inner_inverted, source = trace(inner, designs, directions, cells, f"scan_out[{bit}]",
+            inner_length, inner_inverted, source = trace(inner, designs, cells, f"scan_out[{bit}]",
                                                          f"{chain_index}/{name}")
             length += inner_length
             inverted ^= inner_inverted
@@ -361,7 +361,7 @@ def main():
 
     chains = []
     for index in range(count):
-        length, inverted, source = trace(top, designs, directions, cells, f"scan_out[{index}]", index)
+        length, inverted, source = trace(top, designs, cells, f"scan_out[{index}]", index)
         if source != index:
             fail(f"chain {index} starts at scan_in[{source}]")
         if length == 0:
@@ -381,7 +381,7 @@ def main():
 
     ports = top.module.ports
     clocks = [p for p in ("clk", "axi_clk") if p in ports]
-    released = [p for p in ("rst_n", "axi_rst_n", "test_mode", "scan_en") if p in ports]
+    held_high = [p for p in ("rst_n", "axi_rst_n", "test_mode", "scan_en") if p in ports]
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", ""]
     for port in top.module.order:
         direction, msb, lsb = ports[port]
@@ -402,7 +402,7 @@ def main():
         lines.append(f"  inverted[{chain['index']}] = 1'b{int(chain['inverted'])};")
     for port in top.module.order:
         if ports[port][0] == "input":
-            value = "~0" if port in released else "0"
+            value = "~0" if port in held_high else "0"
             lines.append(f"  {port} = {value};")
     lines += ["  errors = 0;", "  checked = 0;",
               f"  for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",

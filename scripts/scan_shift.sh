@@ -38,8 +38,7 @@ if [ -n "$partition" ]; then
   sources+=("$partition")
 fi
 sources+=("$models/cells.v" "$models/extra.v" "$root/rtl/macros/fakeregfile_128x64.v")
-# Icarus by default, for four states. Verilator builds in about two minutes a partition and then shifts in well
-# under a second, which suits the top, where Icarus takes about 20 minutes.
+# Icarus by default, for four states. Verilator needs 10 minutes at the top, mostly to build, against 20 for Icarus.
 case ${SCAN_SIMULATOR:-icarus} in
   icarus)
     iverilog -g2005 -o "$work/scan_shift.vvp" -s scan_shift_tb "${sources[@]}" > "$work/compile.log" 2>&1 || {

@@ -2,7 +2,7 @@ include = "signoff/mcr_port.limits.toml"
 design = "designs/mcr_port.json"
 
 [files]
-synth = "build/flow/mcr_port/results/asap7/mcr_port/base/1_synth.v"
+synth = "build/flow/mcr_port/results/asap7/mcr_port/base/1_2_yosys.v"
 odb = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.odb"
 gds = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.gds"
 
@@ -38,3 +38,45 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer during shift"
+
+# port budgets of the partition, derived from the top's budgets and the lane hops
+[[timing.port]]
+name = "fan_*"
+modes = ["func"]
+input_ns = [0.010, 0.470]
+output_ns = [-0.010, 0.470]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.010, 0.470]
+output_ns = [-0.010, 0.470]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["func"]
+input_ns = [0.010, 0.460]
+output_ns = [-0.010, 0.460]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+input_ns = [0.010, 0.460]
+output_ns = [-0.010, 0.460]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.010, 0.470]
+output_ns = [-0.010, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

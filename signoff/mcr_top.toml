@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/mcr_top/results/asap7/mcr_top/base/1_synth.v"
+synth = "build/flow/mcr_top/results/asap7/mcr_top/base/1_2_yosys.v"
 odb = "build/flow/mcr_top/results/asap7/mcr_top/base/6_final.odb"
 gds = "build/flow/mcr_top/results/asap7/mcr_top/base/6_final.gds"
 
@@ -50,3 +50,10 @@ reason = "test_mode bypasses the reset synchronizers during shift"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "AXI4-Lite responses are OKAY (0) or SLVERR (2), so bit 0 is always low"
+
+# scan ports in functional mode, at the ingress budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]

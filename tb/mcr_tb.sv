@@ -826,6 +826,8 @@ module mcr_tb;
   endtask
 
   task automatic run_credits();
+    int pool_hdr[PORTS][3];
+    int pool_data[PORTS][3];
     tlp first;
     tlp second;
     tlp third;
@@ -914,8 +916,8 @@ module mcr_tb;
     // the link layers come back with small dedicated pools, and hold their returns
     for (int p = 0; p < PORTS; p++) begin
       link[p].returns.delete();
-      link[p].set_pools($urandom_range(3, 1), $urandom_range(12, 0), $urandom_range(3, 0), $urandom_range(12, 0), 40,
-                        400);
+      link[p].set_pools($urandom_range(3, 1), $urandom_range(12, 0), $urandom_range(3, 1), $urandom_range(12, 0), 40,
+                        240);
       link[p].return_min = 5000;
       link[p].return_max = 5000;
     end
@@ -924,15 +926,40 @@ module mcr_tb;
     check_credit_registers();
     write_groups('{1, 2, 3, 4}, '{8'h02, 8'h04, 8'h06, 8'hFF});
 
-    // every port picks its own pool for each broadcast copy
-    repeat (30) begin
-      packet = new_tlp(4, $urandom_range(40, 1));
-      for (int p = 0; p < PORTS; p++)
-        packet.expect_marked[p] = link[p].free_hdr[packet.vc] >= 1 && link[p].free_data[packet.vc] >= packet.data_fc;
+    // every port picks its own pool for each broadcast copy, first one tlp at a time, then back to back
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 3; k++) begin
+        pool_hdr[p][k] = link[p].free_hdr[k];
+        pool_data[p][k] = link[p].free_data[k];
+      end
+    for (int i = 0; i < 36; i++) begin
+      packet = new_tlp(4, i < 16 ? $urandom_range(40, 1) : $urandom_range(12, 1));
+      for (int p = 0; p < PORTS; p++) begin
+        int pool = SHARED;
+        if (pool_hdr[p][packet.vc] >= 1 && pool_data[p][packet.vc] >= packet.data_fc)
+          pool = packet.vc;
+        packet.expect_marked[p] = pool != SHARED;
+        pool_hdr[p][pool] -= 1;
+        pool_data[p][pool] -= packet.data_fc;
+      end
       send(packet);
-      while (!all_idle())
+      while (i < 16 && !all_idle())
         @(posedge clk);
     end
+    while (!all_idle())
+      @(posedge clk);
+
+    // with the pools nearly dry, tlps wait for small increments that trickle in
+    short_max = 36;
+    active_groups = '{4};
+    generating = 1'b1;
+    repeat (150) begin
+      for (int p = 0; p < PORTS; p++)
+        if ($urandom_range(2, 0) == 0)
+          link[p].grant($urandom_range(SHARED, 0), 1, $urandom_range(4, 0), cycle);
+      wait_cycles($urandom_range(6, 1));
+    end
+    generating = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       link[p].release_returns(cycle);
       link[p].return_min = 2;
@@ -1137,6 +1164,10 @@ module mcr_tb;
     axi_check(ADDR_PORT_ENABLE, 32'hFF, "PORT_ENABLE after a misaligned write");
     axi_check(12'h0F0, 32'h0, "unused address");
     axi_write(12'h0F0, 32'hFFFF_FFFF);
+    axi_write(12'hFFF, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    axi_read(12'hFFF, data, SLVERR);
+    axi_write(12'hFFC, 32'hFFFF_FFFF);
+    axi_check(12'hFFC, 32'h0, "unused address at the top of the space");
     axi_write(ADDR_TLP_COUNT, 32'h0);
     axi_write(ADDR_ID, 32'h0);
     axi_check(ADDR_ID, ID_VALUE, "ID after a write");

@@ -1,4 +1,4 @@
-# usage: MCR_PORT_ODB=<placed .odb> MCR_CORNER=slow|typ|fast MCR_ABSTRACT=<folder> openroad -no_init -exit abstract.tcl
+# usage: MCR_PORT_ODB=<placed .odb> MCR_CORNER=slow|typical|fast MCR_ABSTRACT=<folder> openroad -no_init -exit abstract.tcl
 # Write one corner a session. With several corners loaded, every view gets the slow clock-to-output.
 
 set corner $::env(MCR_CORNER)
@@ -10,7 +10,7 @@ if { [info exists ::env(MCR_PORT_SDC)] } {
   set sdc_file $::env(MCR_PORT_SDC)
 }
 
-set corner_tag [dict get {slow SS fast FF typ TT} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set pattern asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${corner_tag}_nldm_2*.lib*
 foreach file [lsort [glob $platform/lib/NLDM/$pattern]] {
   read_liberty $file

@@ -75,6 +75,7 @@ export MCR_BUMP_PITCH = 50.0
 export MCR_BUMP_ROWS = 25.0 75.0
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(MCR_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
