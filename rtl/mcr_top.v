@@ -1,5 +1,5 @@
 module mcr_top #(
-  parameter GROUP_ENTRIES = 64
+  parameter GROUP_ENTRIES = 32
 ) (
   input           clk,
   input           axi_clk,
