@@ -23,12 +23,16 @@ TOP_OUT := $(TOP_WORK)/results/asap7/mcr_top/base
 PORT_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_port/config.mk WORK_HOME=$(ROOT)/$(PORT_WORK) NUM_CORES=$(PORT_CORES)
 TOP_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_top/config.mk WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
-.PHONY: ci bench model port-place top-synth top-place early floorplan-check clean FORCE
+.PHONY: ci flow-checks bench bench-port bench-top model port-place top-abstract top-synth top-place early floorplan-check pictures clean FORCE
 
-ci: bench port-place early floorplan-check
+# the test command: benches at both levels beside the partition flow and the early checks
+ci:
+	$(MAKE) -j 3 bench-port bench-top flow-checks SIGNOFF_CORES=4
+
+flow-checks: floorplan-check early
 
 # stamps
-STAMP_port := $(PORT_RTL) constraints/mcr_port.sdc $(wildcard flow/mcr_port/*)
+STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc $(wildcard flow/mcr_port/*) flow/scan_stitch.tcl
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc $(wildcard flow/mcr_top/*)
 
 build/stamps/%.sha: FORCE
@@ -37,8 +41,12 @@ build/stamps/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # function
-bench:
+bench: bench-port bench-top
+
+bench-port:
 	signoff run signoff/mcr_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_port.bench
+
+bench-top:
 	signoff run signoff/mcr_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_top.bench
 
 model:
@@ -51,20 +59,45 @@ $(PORT_OUT)/3_place.odb: build/stamps/port.sha
 	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects
 	$(ORFS) $(PORT_FLOW) place
 
-# top synthesis, with the partition as a black box
-top-synth: $(TOP_OUT)/1_synth.v
+# partition abstract for the top, one corner a session
+TOP_ABSTRACT := $(TOP_WORK)/abstract
 
-$(TOP_OUT)/1_synth.v: build/stamps/top_synth.sha
+top-abstract: $(TOP_ABSTRACT)/mcr_port.lef
+
+$(TOP_ABSTRACT)/mcr_port.lef: $(PORT_OUT)/3_place.odb flow/mcr_top/abstract.tcl
+	rm -rf $(TOP_ABSTRACT)
+	for corner in slow typical fast; do \
+	  MCR_PORT_ODB=$(PORT_OUT)/3_place.odb MCR_CORNER=$$corner MCR_ABSTRACT=$(TOP_ABSTRACT) \
+	    openroad -no_init -exit flow/mcr_top/abstract.tcl > $(TOP_WORK)/abstract_$$corner.log || exit 1; \
+	done
+
+# top synthesis on the abstract, with the partition as a black box
+top-synth: $(TOP_OUT)/1_2_yosys.v
+
+$(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha $(TOP_ABSTRACT)/mcr_port.lef
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	$(ORFS) $(TOP_FLOW) synth
+
+# top through global placement and the repair after it
+top-place: $(TOP_OUT)/3_place.odb
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/1_2_yosys.v
+	$(ORFS) $(TOP_FLOW) place
+	MCR_TOP_ODB=$@ openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 # constraints and taps before routing
 early: port-place top-synth
 	signoff run signoff/mcr_port.toml --early $(PORT_OUT)/3_place.odb -j $(SIGNOFF_CORES)
-	signoff run signoff/mcr_top.toml --early $(TOP_OUT)/1_synth.v -j $(SIGNOFF_CORES)
+	signoff run signoff/mcr_top.toml --early $(TOP_OUT)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 floorplan-check: port-place
 	openroad -no_init -db $(PORT_OUT)/3_place.odb -exit scripts/check_floorplan.tcl
+
+# layout pictures for the documents
+pictures: port-place
+	@mkdir -p build/pictures
+	LAYOUT_ODB=$(PORT_OUT)/3_place.odb LAYOUT_DUMP=build/pictures/mcr_port.txt openroad -no_init -exit scripts/layout_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_port.txt doc/images/mcr_port_placed.png
 
 clean:
 	rm -rf build/flow build/signoff build/stamps

@@ -45,8 +45,8 @@ The strip above the partitions is 2.236 um tall and holds four placement rows. E
 buffer there, 2,344 buffers of 0.075 um2, which fill about 18% of those rows. Each of these ports sits straight above
 the partition pin that it serves, so its wire only crosses the strip.
 
-After global placement, the rows of the centre region are 54% full, those of the band 14% and those of the north strip
-18%. The placer puts the group table in the band west of the centre region and spreads the AXI4-Lite slave along the
+After global placement, the rows of the centre region are 56% full, those of the band 18% and those of the north strip
+26%. The placer puts the group table in the band west of the centre region and spreads the AXI4-Lite slave along the
 band towards its pins.
 
 The channels between partitions hold no rows, since the 2 um row halo on each side of a partition covers them. A lane
