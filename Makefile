@@ -9,7 +9,8 @@ export TMPDIR := /tmp
 PORT_CORES ?= 6
 TOP_CORES ?= 6
 SIGNOFF_CORES ?= 8
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME)
+# the flow's own makefile takes one target at a time
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME)
 
 PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcr_port.json"))["files"]))')
 TOP_RTL := $(filter-out $(PORT_RTL), $(wildcard rtl/*.v)) rtl/mcr_reset_sync.v rtl/mcr_clock_gate.v

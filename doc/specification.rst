@@ -234,6 +234,23 @@ Access in the first cycle after a reset ends           Served. A read returns th
 Write and read to one address waiting together         The write is served first, and the read returns the new value.
 =====================================================  ===================================================================
 
+Size
+----
+
+``GROUP_ENTRIES`` sizes the group table, from 32 to 96 entries. Synthesis of the top at 64 entries gave 30,989 cells
+beside the partitions (mcr_top-05), against a planned 16,000, so the table was set to 32 entries, the size nearest the
+plan.
+The top is still about twice the planned size, because the credit stage computes the pool checks of all eight ports and
+three pools for both outcomes of the launch, which keeps the one-cycle check and debit within the period. The planned
+sizes are corrected to the measured ones.
+
+==========  =============  ==================  ======================================
+Level       First plan     Planned (measured)  Run
+==========  =============  ==================  ======================================
+mcr_port    22,000         22,600              synthesis of mcr_port-04
+mcr_top     16,000         29,800              synthesis of mcr_top-06, 32 entries
+==========  =============  ==================  ======================================
+
 Floorplan
 ---------
 

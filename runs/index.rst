@@ -1,0 +1,131 @@
+Runs
+====
+
+Every implementation run at both levels, at 941 ps. WNS and TNS are setup at SS in mode ``func`` with ideal clocks,
+after placement (GR: with global-route parasitics in a separate session). No run has reached the clock tree, so hold
+is not yet repaired or judged, and no run has a DRC count. Records of the runs that decided something are beside this
+page, under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Decided
+   * - mcr_port-01
+     - stand-in
+     - global placement
+     - +28.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,577
+     - mode-dependent bounds on ``rst_n`` and the test pins
+   * - mcr_port-02
+     - RTL, flit path partial
+     - global placement
+     - +99.1 (GR +34.8)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 3,370
+     - outline 99.576 x 90.18 um, scan cells sizable
+   * - mcr_port-03
+     - RTL
+     - global placement
+     - +78.2 flat, +133.7 hierarchical (GR +55.8, +46.8)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 3,272 flat
+     - flat synthesis
+   * - mcr_port-04
+     - RTL, final
+     - global placement
+     - +82.8 (GR +68.7)
+     - 0
+     - -1.3 at FF, unrepaired
+     - 0
+     - not run
+     - 3,275 and 1,124 of SRAMs
+     - outline 96.552 x 90.18 um, chains stitched
+   * - mcr_port-05
+     - RTL, final
+     - global placement
+     - +82.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,318 and 1,124 of SRAMs
+     - the same result from ``make port-place``
+   * - mcr_top-01
+     - stand-ins
+     - global placement
+     - +24.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - core inset, bump pins, mode-dependent bounds
+   * - mcr_top-02
+     - RTL, 64 entries
+     - global placement
+     - +27.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,309 (placer)
+     - no clock latency in a view without a tree
+   * - mcr_top-03
+     - RTL, 64 entries
+     - global placement
+     - +10.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - die follows the partition, 870.816 x 100 um
+   * - mcr_top-04
+     - RTL, 64 entries
+     - global placement
+     - -83.6 (band region)
+     - -654.2
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - no placement region for the AXI slave
+   * - mcr_top-05
+     - RTL, 64 entries
+     - placement repair
+     - -29.7
+     - -162.8
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - stitched chains at the top, repair after the stitch
+   * - mcr_top-06
+     - RTL, 32 entries
+     - placement repair
+     - -9.5
+     - -29.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``GROUP_ENTRIES`` = 32
