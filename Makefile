@@ -67,6 +67,7 @@ top-abstract: $(TOP_ABSTRACT)/mcr_port.lef
 
 $(TOP_ABSTRACT)/mcr_port.lef: $(PORT_OUT)/3_place.odb flow/mcr_top/abstract.tcl
 	rm -rf $(TOP_ABSTRACT)
+	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow typical fast; do \
 	  MCR_PORT_ODB=$(PORT_OUT)/3_place.odb MCR_CORNER=$$corner MCR_ABSTRACT=$(TOP_ABSTRACT) \
 	    openroad -no_init -exit flow/mcr_top/abstract.tcl > $(TOP_WORK)/abstract_$$corner.log || exit 1; \

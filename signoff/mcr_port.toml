@@ -80,3 +80,6 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[power]
+workload = "test=workload"
