@@ -129,3 +129,8 @@ page, under the run's name.
      - not run
      - not recorded
      - ``GROUP_ENTRIES`` = 32
+
+The placed top of mcr_top-06, with the partitions as grey blocks and the centre region between ``u_port3`` and
+``u_port4``, drawn by ``make pictures``:
+
+.. image:: ../doc/images/mcr_top_placed.png

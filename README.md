@@ -9,8 +9,8 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![placed partition](doc/images/mcr_port_placed.png)
 
-The placed partition (run mcr_port-05): the four SRAMs as two back-to-back pairs on the south side, the outward lane
-entering on the east edge, the egress flops under the north edge.
+The placed partition (run mcr_port-05), cells coloured by unit: the four SRAMs as two back-to-back pairs on the south
+side, the lane registers at the east (inner) edge, and the egress registers under the north edge.
 
 ## Status
 
@@ -22,15 +22,21 @@ full sign-off have not been run yet, so the design is **not signed off**. Items 
 |---|---|---|---|
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload` |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, placed, partition | -47 ps or better (placement) | see runs/index.rst | mcr_port-05 |
-| Setup at SS, placed, top | -47 ps or better (placement) | see runs/index.rst | mcr_top-05 |
-| Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | see runs/index.rst | mcr_port-05 |
-| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | see runs/index.rst | mcr_top-05 |
-| Partition utilization | 53% | see runs/index.rst | mcr_port-05 |
-| SLVT share | 32% of cells | see runs/index.rst | mcr_port-05 |
+| Setup at SS, 5% OCV, 28 ps uncertainty, partition | -47 ps or better after placement | +82.8 ps (ideal clocks) | mcr_port-04, mcr_port-05 |
+| Setup at SS, 5% OCV, 28 ps uncertainty, top | -47 ps or better after placement | -9.5 ps (ideal clocks, trial abstract) | mcr_top-06 |
+| Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,567 | mcr_port-04 |
+| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,830 with 32 group entries | mcr_top-06 |
+| Partition utilization | 53% | 53.5% (outline 96.552 x 90.18 um) | mcr_port-05 |
+| Die | about 940 x 100 um | 870.816 x 100 um | mcr_top-06 |
+| SLVT share | 32% of cells a level | partition 19.5% after placement, top not measured | mcr_port-04 |
+| RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage at the top |
+| Mutants caught | 26 of 30, 14 of 20 in control | passed at both levels (3 survivors at the top, 2 at the partition) | `make ci` |
 | Hold at SS and FF | met | not measured (no clock tree yet) | |
 | Skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
 | Static IR drop at 1.25 x virus power | 3% of 0.7 V a rail | not measured | |
+
+Setup figures rest on ideal clocks and on the typical-only SRAM model, so they are estimates. The top's figure also rests
+on an abstract of the placed partition without a clock tree.
 
 ## Tools
 
