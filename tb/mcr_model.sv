@@ -27,6 +27,11 @@ package mcr_model;
     int data;
   } credit_return_t;
 
+  typedef struct {
+    longint due;
+    credit_message_t message;
+  } forced_message_t;
+
   int error_count = 0;
 
   function automatic void fail(string text);
@@ -93,6 +98,7 @@ package mcr_model;
     longint first_cycle;
     longint last_cycle;
     int expect_marked[PORTS];
+    int seen_marked[PORTS];
 
     function new(int id, int group, bit vc, int length);
       this.id = id;
@@ -109,8 +115,10 @@ package mcr_model;
       mask = 8'h00;
       first_cycle = -1;
       last_cycle = -1;
-      foreach (expect_marked[p])
+      foreach (expect_marked[p]) begin
         expect_marked[p] = -1;
+        seen_marked[p] = -1;
+      end
     endfunction
 
     function int beats();
@@ -194,7 +202,11 @@ package mcr_model;
     int load_step;
     int load_delay_min;
     int load_delay_max;
+    int load_gap;
     bit loaded;
+    bit level_answer;
+    bit increment_between;
+    forced_message_t forced[$];
 
     flit_t flit;
     int beat_count;
@@ -233,7 +245,10 @@ package mcr_model;
       load_step = 0;
       load_delay_min = 0;
       load_delay_max = 6;
+      load_gap = 0;
       loaded = 1'b0;
+      level_answer = 1'b0;
+      increment_between = 1'b0;
       flit = '0;
       beat_count = 0;
       flit_count = 0;
@@ -295,6 +310,25 @@ package mcr_model;
       return returns.size();
     endfunction
 
+    // a message sent at the given cycle whatever the protocol says, for tests of its rules
+    function void force_message(longint due, int pool, bit load, int hdr, int data);
+      forced_message_t entry;
+      entry.due = due;
+      entry.message = '0;
+      entry.message.valid = 1'b1;
+      entry.message.load = load;
+      entry.message.shared = pool == SHARED;
+      entry.message.vc = pool == 1;
+      entry.message.hdr = 8'(hdr);
+      entry.message.data = 12'(data);
+      entry.message.seq = next_seq;
+      forced.push_back(entry);
+    endfunction
+
+    function int forced_pending();
+      return forced.size();
+    endfunction
+
     function credit_message_t next_message(logic init, longint now);
       credit_message_t message = '0;
       message.hdr = 8'($urandom_range(255, 0));
@@ -304,14 +338,46 @@ package mcr_model;
 
       if (init && !init_before)
         restart();
+      else if (!init && load_step != 0)
+        load_step = 0;
       init_before = init;
 
-      // loads go out back to back, with no increment between them
+      foreach (forced[i])
+        if (forced[i].due <= now) begin
+          message = forced[i].message;
+          forced.delete(i);
+          return message;
+        end
+
+      // a faulty link layer that answers for as long as it sees cr_init high
+      if (level_answer && init && loaded && load_step == 0) begin
+        load_step = 1;
+        load_countdown = 0;
+      end
+
+      // loads go out back to back unless load_gap is set
       if (load_step != 0) begin
         if (load_countdown > 0) begin
           load_countdown--;
           return message;
         end
+
+        // the partner frees a vc0 copy between the vc0 load and the others
+        if (load_step == 2 && increment_between)
+          foreach (returns[i])
+            if (returns[i].pool == 0) begin
+              message.valid = 1'b1;
+              message.load = 1'b0;
+              message.shared = 1'b0;
+              message.vc = 1'b0;
+              message.hdr = 8'(returns[i].hdr);
+              message.data = 12'(returns[i].data);
+              free_hdr[0] += returns[i].hdr;
+              free_data[0] += returns[i].data;
+              returns.delete(i);
+              increment_between = 1'b0;
+              return message;
+            end
         message.valid = 1'b1;
         message.load = 1'b1;
         message.shared = load_step == 3;
@@ -322,8 +388,10 @@ package mcr_model;
           message.seq = next_seq;
           loaded = 1'b1;
           load_step = 0;
-        end else
+        end else begin
           load_step++;
+          load_countdown = load_gap;
+        end
         return message;
       end
 
@@ -462,6 +530,7 @@ package mcr_model;
     function void charge(tlp packet, bit dedicated, longint now);
       credit_return_t entry;
       int pool = dedicated ? int'(packet.vc) : SHARED;
+      packet.seen_marked[port] = dedicated;
       if (dedicated)
         dedicated_copies++;
       else

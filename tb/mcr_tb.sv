@@ -21,6 +21,7 @@ module mcr_tb;
   logic axi_clk = 1'b0;
   logic rst_n = 1'b0;
   logic rst_n_next = 1'b0;
+  bit rst_direct = 1'b0;
   logic axi_rst_n = 1'b0;
   logic axi_rst_n_next = 1'b0;
   logic test_mode = 1'b0;
@@ -107,7 +108,8 @@ module mcr_tb;
   // the bench drives every input on the falling edge, because a change at the rising edge can
   // reach flops behind a clock gate or port in the same time step
   always @(negedge clk) begin
-    rst_n = rst_n_next;
+    if (!rst_direct)
+      rst_n = rst_n_next;
     axi_rst_n = axi_rst_n_next;
     test_mode = test_mode_next;
     scan_en = scan_en_next;
@@ -208,24 +210,106 @@ module mcr_tb;
 
   // reset behaviour at the pins
 
-  int core_reset_edges = 0;
-  int axi_reset_edges = 0;
+  // the synchronizer, the two delay stages and the output registers of the core reset, as the table gives them
+  logic [5:1] core_sync = '0;
+  logic [2:1] axi_sync = '0;
+  bit readies_held = 1'b0;
+  bit axi_held = 1'b0;
 
   always @(posedge clk) begin
-    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
-    if (checking && core_reset_edges >= 5) begin
+    core_sync <= {core_sync[4:1], rst_n};
+    if (checking && !core_sync[5]) begin
       if (in_ready !== 1'b0)
-        fail("in_ready is high during a core reset");
+        fail($sformatf("in_ready is high while the core logic is in reset (cycle %0d)", cycle));
       if (eg_valid !== 8'h00)
-        fail($sformatf("eg_valid %b during a core reset", eg_valid));
+        fail($sformatf("eg_valid %b while the core logic is in reset (cycle %0d)", eg_valid, cycle));
     end
   end
 
+  // the readies are low from the axi_clk edge after the core synchronizer asserts until the axi_clk
+  // edge after the core logic leaves reset, and from the edge after the axi synchronizer asserts
+  // until it releases
   always @(posedge axi_clk) begin
-    axi_reset_edges <= axi_rst_n ? 0 : axi_reset_edges + 1;
-    if (checking && (axi_reset_edges >= 3 || core_reset_edges >= 6))
-      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
-        fail($sformatf("axi ready %b while a domain is in reset", {s_axi_awready, s_axi_wready, s_axi_arready}));
+    axi_sync <= {axi_sync[1], axi_rst_n};
+    if (checking && (readies_held || (!axi_sync[2] && axi_held)) &&
+        {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      fail($sformatf("axi ready %b while a domain is in reset (cycle %0d)", {s_axi_awready, s_axi_wready,
+                     s_axi_arready}, cycle));
+    readies_held <= !core_sync[2] || !core_sync[4];
+    axi_held <= !axi_sync[2];
+  end
+
+  // link-layer protocol at the cr_* pins
+
+  bit protocol_tolerant[PORTS];
+  int protocol_flagged[PORTS];
+  int init_rises[PORTS];
+  bit answer_open[PORTS];
+  bit [2:0] answer_loads[PORTS];
+  longint shared_load_cycle[PORTS];
+  logic [7:0] init_seen = '0;
+  int quiet_cycles = 0;
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      protocol_tolerant[p] = 1'b0;
+      protocol_flagged[p] = 0;
+      init_rises[p] = 0;
+      answer_open[p] = 1'b0;
+      answer_loads[p] = '0;
+      shared_load_cycle[p] = -10;
+    end
+
+  function automatic void protocol_error(int p, string text);
+    if (protocol_tolerant[p])
+      protocol_flagged[p]++;
+    else
+      fail($sformatf("u_port%0d link layer: %s (cycle %0d)", p, text, cycle));
+  endfunction
+
+  always @(posedge clk) begin
+    bit quiet;
+    int pool;
+    quiet = rst_n && &core_sync;
+    quiet_cycles = quiet ? quiet_cycles + 1 : 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (cr_init[p] === 1'b1 && !init_seen[p]) begin
+        init_rises[p]++;
+        answer_open[p] = 1'b1;
+        answer_loads[p] = '0;
+      end
+      if (cr_init[p] !== 1'b1)
+        answer_open[p] = 1'b0;
+
+      // a load sent while a reset takes cr_init down is a race that the link layer cannot avoid
+      if (checking && cr_valid[p] && cr_load[p]) begin
+        pool = cr_shared[p] ? SHARED : int'(cr_vc[p]);
+        if (cr_init[p] !== 1'b1) begin
+          if (quiet_cycles > 2)
+            protocol_error(p, "load while cr_init is low");
+        end else if (!answer_open[p] || answer_loads[p][pool]) begin
+          protocol_error(p, $sformatf("second load of pool %0d for one rise of cr_init", pool));
+        end else if (pool == SHARED && answer_loads[p][1:0] != 2'b11) begin
+          protocol_error(p, "shared-pool load ahead of a dedicated load");
+        end else begin
+          answer_loads[p][pool] = 1'b1;
+          if (pool == SHARED) begin
+            answer_open[p] = 1'b0;
+            shared_load_cycle[p] = cycle;
+          end
+        end
+      end
+
+      // cr_init stays high in the cycle after the shared-pool load and is low in the second
+      if (checking && quiet) begin
+        if (cycle == shared_load_cycle[p] + 1 && cr_init[p] !== 1'b1)
+          fail($sformatf("u_port%0d: cr_init low in the cycle after the shared-pool load (cycle %0d)", p, cycle));
+        if (cycle == shared_load_cycle[p] + 2 && cr_init[p] !== 1'b0)
+          fail($sformatf("u_port%0d: cr_init high in the second cycle after the shared-pool load (cycle %0d)", p,
+                         cycle));
+      end
+    end
+    init_seen <= cr_init;
   end
 
   bit write_response_forbidden = 1'b0;
@@ -305,6 +389,21 @@ module mcr_tb;
       end
     end
   end
+
+  // scan_in moves under traffic, while scan_en and test_mode stay low
+  bit scan_in_moving = 1'b0;
+
+  always @(posedge clk)
+    if (scan_in_moving)
+      scan_in_next <= {4'($urandom), $urandom};
+
+  // ingress trace for the pacing checks: 0 idle, 1 stalled, 2 taken
+  bit trace_on = 1'b0;
+  byte take_trace[$];
+
+  always @(posedge clk)
+    if (trace_on)
+      take_trace.push_back(!in_valid ? 8'd0 : in_ready ? 8'd2 : 8'd1);
 
   // traffic generator
 
@@ -563,6 +662,7 @@ module mcr_tb;
     @(posedge axi_clk);
     rst_n_next <= 1'b1;
     axi_rst_n_next <= 1'b1;
+    scan_in_moving = 1'b1;
     axi_check(ADDR_ID, ID_VALUE, "ID", 0);
     axi_read(ADDR_CONFIG, data);
     model.group_entries = data[6:0];
@@ -684,6 +784,624 @@ module mcr_tb;
     ingress_flush = 1'b0;
   endtask
 
+  // directed sequences
+
+  int rises_before[PORTS];
+
+  function automatic void save_rises();
+    for (int p = 0; p < PORTS; p++)
+      rises_before[p] = init_rises[p];
+  endfunction
+
+  // every port raises cr_init again after the reset and takes its loads
+  task automatic wait_reloaded();
+    int waited = 0;
+    bit done;
+    do begin
+      done = all_loaded();
+      for (int p = 0; p < PORTS; p++)
+        if (init_rises[p] <= rises_before[p])
+          done = 1'b0;
+      if (!done) begin
+        if (++waited > 3000) begin
+          fail("some port did not raise cr_init and take its loads after a core reset");
+          return;
+        end
+        @(posedge clk);
+      end
+    end while (!done);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int waited = 0;
+    while (!all_idle()) begin
+      if (++waited > limit) begin
+        fail(what);
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_ingress(int limit);
+    int waited = 0;
+    while ((sending != null || ingress_queue.size() != 0) && waited < limit) begin
+      waited++;
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic reload(int cycles = 4);
+    save_rises();
+    core_reset(cycles);
+    wait_reloaded();
+  endtask
+
+  function automatic void hold_returns(int p);
+    link[p].return_min = 1000000;
+    link[p].return_max = 1000000;
+  endfunction
+
+  function automatic void restore_returns(int p);
+    link[p].return_min = 2;
+    link[p].return_max = 20;
+    link[p].release_returns(cycle);
+  endfunction
+
+  function automatic logic [31:0] credit_word(int hdr, int data);
+    return {12'h0, 12'(data), 8'(hdr)};
+  endfunction
+
+  function automatic tlp directed_tlp(int group, int length, bit vc, int port, int marked);
+    tlp packet = new_tlp(group, length);
+    packet.vc = vc;
+    packet.expect_marked[port] = marked;
+    return packet;
+  endfunction
+
+  // model case 1: the partner frees a vc0 copy between the vc0 load and the shared-pool load
+  task automatic case_increment_between_loads(int p, int group);
+    drain();
+    link[p].set_pools(1, 4, 4, 64, 0, 0);
+    hold_returns(p);
+    reload();
+    axi_write(group_address(group), 32'(1 << p));
+    send(directed_tlp(group, 20, 1'b0, p, 1));
+    wait_idle(400, $sformatf("u_port%0d: vc0 tlp not delivered after a load of one credit", p));
+    link[p].increment_between = 1'b1;
+    reload();
+    if (link[p].increment_between)
+      fail($sformatf("u_port%0d: no vc0 copy was held across the reset", p));
+    axi_write(group_address(group), 32'(1 << p));
+    axi_check(port_address(p, 8), credit_word(1, 4), $sformatf("PORT_CREDIT_VC0[%0d] after an increment between loads",
+                                                           p));
+    send(directed_tlp(group, 20, 1'b0, p, 1));
+    wait_idle(400, $sformatf("u_port%0d: vc0 tlp waits for the credit returned between two loads", p));
+    restore_returns(p);
+  endtask
+
+  // model case 3: a reset between the vc0 load and the others, then a full answer
+  task automatic case_reset_during_answer(int p, int group);
+    int waited = 0;
+    drain();
+    link[p].set_pools(2, 40, 2, 40, 4, 80);
+    link[p].load_gap = 12;
+    save_rises();
+    core_reset(4);
+    while (!(cr_valid[p] && cr_load[p] && !cr_shared[p] && !cr_vc[p]) && waited < 2000) begin
+      waited++;
+      @(posedge clk);
+    end
+    if (waited >= 2000)
+      fail($sformatf("u_port%0d: no vc0 load after the reset", p));
+    link[p].load_gap = 0;
+    reload(3);
+    axi_check(port_address(p, 8), credit_word(2, 40), $sformatf("PORT_CREDIT_VC0[%0d] after a reset in an answer", p));
+    axi_check(port_address(p, 12), credit_word(2, 40), $sformatf("PORT_CREDIT_VC1[%0d] after a reset in an answer", p));
+    axi_check(port_address(p, 16), credit_word(4, 80), $sformatf("PORT_CREDIT_SHARED[%0d] after a reset in an answer",
+                                                             p));
+    axi_write(group_address(group), 32'(1 << p));
+    send(directed_tlp(group, 20, 1'b0, p, 1));
+    send(directed_tlp(group, 20, 1'b1, p, 1));
+    send(directed_tlp(group, 20, 1'b1, p, 1));
+    wait_idle(400, $sformatf("u_port%0d: dedicated tlps stuck after a reset in an answer", p));
+  endtask
+
+  // model case 5: two one-beat tlps for one pool in consecutive cycles
+  task automatic case_back_to_back(int p, int group);
+    tlp packets[3];
+    drain();
+    link[p].set_pools(1, 1, 0, 0, 1, 1);
+    hold_returns(p);
+    reload();
+    axi_write(group_address(group), 32'(1 << p));
+    foreach (packets[i]) begin
+      packets[i] = directed_tlp(group, 8, 1'b0, p, i == 1 ? 0 : 1);
+      send(packets[i]);
+    end
+    wait_cycles(150);
+    if (packets[1].first_cycle != packets[0].first_cycle + 1)
+      fail($sformatf("u_port%0d: one-beat tlps taken in cycles %0d and %0d, expected consecutive cycles", p,
+                     packets[0].first_cycle, packets[1].first_cycle));
+    if (model.expected[p].size() != 1 || model.expected[p][0] != packets[2])
+      fail($sformatf("u_port%0d: the third tlp did not wait with both pools empty", p));
+    axi_check(port_address(p, 8), 32'h0, $sformatf("PORT_CREDIT_VC0[%0d] after two tlps on one credit", p));
+    axi_check(port_address(p, 16), 32'h0, $sformatf("PORT_CREDIT_SHARED[%0d] after two tlps on one credit", p));
+    link[p].grant(0, 1, 1, cycle);
+    wait_idle(300, $sformatf("u_port%0d: waiting tlp not sent after a vc0 increment", p));
+    restore_returns(p);
+  endtask
+
+  // case 5 on every port and both vcs: one pool limited by headers and the other by data credits,
+  // each holding exactly two one-beat tlps
+  task automatic pool_boundaries(int p, int group, bit data_limited_vc);
+    tlp packets[6];
+    drain();
+    if (data_limited_vc)
+      link[p].set_pools(2, 40, 8, 2, 8, 80);
+    else
+      link[p].set_pools(8, 2, 2, 40, 8, 80);
+    hold_returns(p);
+    reload();
+    axi_write(group_address(group), 32'(1 << p));
+    foreach (packets[i]) begin
+      packets[i] = directed_tlp(group, 8, i >= 3, p, i % 3 != 2);
+      send(packets[i]);
+    end
+    wait_idle(400, $sformatf("u_port%0d: tlps lost at the pool boundaries", p));
+    for (int i = 1; i < 6; i++)
+      if (i != 3 && packets[i].first_cycle != packets[i - 1].first_cycle + 1)
+        fail($sformatf("u_port%0d: one-beat tlps %0d and %0d not taken in consecutive cycles", p, packets[i - 1].id,
+                       packets[i].id));
+    restore_returns(p);
+  endtask
+
+  // model case 6: an increment swept across the cycle in which its pool is debited
+  task automatic case_increment_in_debit(int p, int group, int pool);
+    int lowest = 1000;
+    int highest = -1000;
+    drain();
+    link[p].set_pools(pool == 0 ? 20 : 0, pool == 0 ? 200 : 0, pool == 1 ? 20 : 0, pool == 1 ? 200 : 0,
+                      pool == SHARED ? 20 : 0, pool == SHARED ? 200 : 0);
+    hold_returns(p);
+    reload();
+    axi_write(group_address(group), 32'(1 << p));
+    for (int k = -8; k < 10; k++) begin
+      logic [31:0] prior;
+      logic [31:0] after;
+      longint due;
+      tlp packet = directed_tlp(group, 8, pool == 1, p, pool != SHARED);
+      axi_read(port_address(p, 8 + 4 * pool), prior);
+      @(posedge clk);
+      due = cycle + (k > 0 ? k : 0);
+      link[p].grant(pool, 1, 3, due);
+      wait_cycles(k < 0 ? -k : 0);
+      send(packet);
+      wait_idle(300, $sformatf("u_port%0d: tlp lost in the increment sweep", p));
+      wait_cycles(30);
+      axi_read(port_address(p, 8 + 4 * pool), after);
+      if (int'(due + 1 - packet.first_cycle) < lowest)
+        lowest = int'(due + 1 - packet.first_cycle);
+      if (int'(due + 1 - packet.first_cycle) > highest)
+        highest = int'(due + 1 - packet.first_cycle);
+      if (after !== prior + 32'h200)
+        fail($sformatf("u_port%0d pool %0d: %h after a debit and an increment %0d cycles after the first beat, expected %h",
+                       p, pool, after, due + 1 - packet.first_cycle, prior + 32'h200));
+    end
+    $display("u_port%0d pool %0d: increments from %0d to %0d cycles after the first beat", p, pool, lowest, highest);
+    restore_returns(p);
+  endtask
+
+  // a vc0 load while loaded, swept across the credit checks of three one-beat vc0 tlps in a row; the pool
+  // holds two tlps' credits before a load to empty, or none before a load of one
+  task automatic load_meets_check(int p, int group, bit from_empty);
+    int start_value = from_empty ? 0 : 2;
+    int load_value = from_empty ? 1 : 0;
+    int flagged = protocol_flagged[p];
+    int forced = 0;
+    int outcome[$];
+    int changes = 0;
+    drain();
+    link[p].set_pools(start_value, start_value, 0, 0, 60, 600);
+    hold_returns(p);
+    reload();
+    axi_write(group_address(group), 32'(1 << p));
+    protocol_tolerant[p] = 1'b1;
+    for (int k = -6; k < 10; k++) begin
+      logic [31:0] vc0;
+      logic [31:0] shared_prior;
+      logic [31:0] shared_after;
+      longint base;
+      tlp packets[3];
+      int marked = 0;
+      bit unmarked_seen = 1'b0;
+      bit order_broken = 1'b0;
+      axi_read(port_address(p, 16), shared_prior);
+      @(posedge clk);
+      base = cycle;
+      link[p].force_message(base + (k > 0 ? k : 0), 0, 1'b1, load_value, load_value);
+      forced++;
+      link[p].free_hdr[0] = from_empty ? load_value : start_value;
+      link[p].free_data[0] = from_empty ? load_value : start_value;
+      wait_cycles(k < 0 ? -k : 0);
+      foreach (packets[i]) begin
+        packets[i] = directed_tlp(group, 8, 1'b0, p, -1);
+        send(packets[i]);
+      end
+      wait_idle(300, $sformatf("u_port%0d: tlp lost in the load sweep", p));
+      wait_cycles(30);
+      axi_read(port_address(p, 8), vc0);
+      axi_read(port_address(p, 16), shared_after);
+      foreach (packets[i]) begin
+        if (packets[i].seen_marked[p] == 1) begin
+          marked++;
+          order_broken |= unmarked_seen;
+        end else
+          unmarked_seen = 1'b1;
+      end
+      if (packets[2].first_cycle != packets[0].first_cycle + 2)
+        fail($sformatf("u_port%0d: one-beat tlps of the load sweep taken in cycles %0d, %0d and %0d", p,
+                       packets[0].first_cycle, packets[1].first_cycle, packets[2].first_cycle));
+      if (vc0 !== credit_word(load_value - (from_empty ? marked : 0), load_value - (from_empty ? marked : 0)) ||
+          shared_after !== shared_prior - 32'h101 * (3 - marked) || marked > (from_empty ? 1 : 2) ||
+          (!from_empty && order_broken))
+        fail($sformatf("u_port%0d: vc0 %h, shared %h to %h with %0d marked tlps after a vc0 load of %0d", p, vc0,
+                       shared_prior, shared_after, marked, load_value));
+      outcome.push_back(marked);
+      if (outcome.size() > 1 && outcome[$] != outcome[$ - 1])
+        changes++;
+
+      // back to the starting pool
+      if (from_empty) begin
+        link[p].force_message(cycle + 1, 0, 1'b1, 0, 0);
+        forced++;
+      end else if (vc0 == 32'h0) begin
+        link[p].grant(0, start_value, start_value, cycle);
+      end
+      wait_cycles(30);
+      link[p].free_hdr[0] = start_value;
+      link[p].free_data[0] = start_value;
+    end
+    $display("u_port%0d: marked tlps over the sweep of a vc0 load of %0d: %p", p, load_value, outcome);
+    if (changes == 0)
+      fail($sformatf("u_port%0d: the load sweep did not reach the credit check", p));
+    if (protocol_flagged[p] - flagged != forced)
+      fail($sformatf("u_port%0d: the protocol monitor flagged %0d of %0d loads sent while loaded", p,
+                     protocol_flagged[p] - flagged, forced));
+    protocol_tolerant[p] = 1'b0;
+
+    // the copies stay with the partner, so neither side counts them again
+    link[p].returns.delete();
+    link[p].return_min = 2;
+    link[p].return_max = 20;
+  endtask
+
+  // a core reset alone while an access is in flight: the access is served once, before or after the
+  // reset, with OKAY
+  task automatic access_across_core_reset(bit write, int delay);
+    logic [31:0] data;
+    int target = 20;
+    drain();
+    axi_write(group_address(target), 32'h33);
+    fork
+      if (write)
+        axi_write(group_address(target), 32'h5A, 4'hF, OKAY, 0);
+      else
+        axi_read(group_address(target), data, OKAY, 0);
+      begin
+        do
+          @(posedge axi_clk);
+        while (!((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)));
+        repeat (delay)
+          @(posedge axi_clk);
+        save_rises();
+        core_reset(3);
+      end
+    join
+    if (!write && data !== 32'h33 && data !== 32'h0)
+      fail($sformatf("GROUP[%0d] read across a core reset returns %h, expected 33 or 0", target, data));
+    wait_reloaded();
+    axi_read(group_address(target), data);
+    if (data !== 32'h0 && !(write && data === 32'h5A))
+      fail($sformatf("GROUP[%0d] reads %h after a %s across a core reset", target, data, write ? "write" : "read"));
+    model.group_mask[target] = data[7:0];
+  endtask
+
+  // model case 2: a link layer that answers for as long as cr_init is high
+  task automatic case_level_answer(int p);
+    int flagged = protocol_flagged[p];
+    drain();
+    protocol_tolerant[p] = 1'b1;
+    link[p].level_answer = 1'b1;
+    reload();
+    wait_cycles(20);
+    link[p].level_answer = 1'b0;
+    wait_cycles(20);
+    protocol_tolerant[p] = 1'b0;
+    if (protocol_flagged[p] == flagged)
+      fail($sformatf("u_port%0d: the protocol monitor missed a link layer answering while cr_init is high", p));
+  endtask
+
+  // the first access is presented in the axi_clk cycle in which the readies return
+  task automatic first_access_after_reset(bit write);
+    bit address_done = 1'b0;
+    bit data_done = !write;
+    int waited = 0;
+    while (core_sync[4] !== 1'b0 && waited < 8) begin
+      waited++;
+      @(posedge clk);
+    end
+    if (core_sync[4] !== 1'b0)
+      fail("first access after a core reset: the core logic is not in reset");
+    waited = 0;
+    do
+      @(posedge axi_clk);
+    while (core_sync[4] !== 1'b1);
+    if (write) begin
+      s_axi_awaddr_next <= ADDR_PORT_ENABLE;
+      s_axi_wdata_next <= 32'hFF;
+      s_axi_wstrb_next <= 4'hF;
+      s_axi_awvalid_next <= 1'b1;
+      s_axi_wvalid_next <= 1'b1;
+      s_axi_bready_next <= 1'b1;
+    end else begin
+      s_axi_araddr_next <= ADDR_PORT_ENABLE;
+      s_axi_arvalid_next <= 1'b1;
+      s_axi_rready_next <= 1'b1;
+    end
+    @(posedge axi_clk);
+    if (write ? !(s_axi_awready && s_axi_wready) : !s_axi_arready)
+      fail($sformatf("%s presented in the first axi_clk cycle after a core reset is not taken there",
+                     write ? "write" : "read"));
+    forever begin
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1'b1;
+      s_axi_awvalid_next <= 1'b0;
+      s_axi_arvalid_next <= 1'b0;
+      if (!address_done)
+        {s_axi_awvalid_next, s_axi_arvalid_next} <= {write, !write};
+      s_axi_wvalid_next <= !data_done;
+      if (write && s_axi_bvalid) begin
+        if (s_axi_bresp !== OKAY)
+          fail("write after a core reset: response not OKAY");
+        break;
+      end
+      if (!write && s_axi_rvalid) begin
+        if (s_axi_rresp !== OKAY || s_axi_rdata !== 32'hFF)
+          fail($sformatf("read of PORT_ENABLE after a core reset: %h, response %0d", s_axi_rdata, s_axi_rresp));
+        break;
+      end
+      if (++waited > 40) begin
+        fail("no response to the first access after a core reset");
+        break;
+      end
+      @(posedge axi_clk);
+    end
+    s_axi_awvalid_next <= 1'b0;
+    s_axi_arvalid_next <= 1'b0;
+    s_axi_wvalid_next <= 1'b0;
+    s_axi_bready_next <= 1'b0;
+    s_axi_rready_next <= 1'b0;
+    @(posedge axi_clk);
+  endtask
+
+  // model case 4: rst_n low for three clk periods at a random phase, under traffic
+  task automatic short_reset_pulse(int groups[$], logic [7:0] masks[$]);
+    real phase = period_ns * real'($urandom_range(90, 10)) / 100.0;
+    save_rises();
+    generating = 1'b0;
+    ingress_flush = 1'b1;
+    @(posedge clk);
+    rst_direct = 1'b1;
+    #(phase);
+    rst_n = 1'b0;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    rst_n_next <= 1'b1;
+    @(posedge clk);
+    rst_direct = 1'b0;
+    model.reset_core();
+    ingress_flush = 1'b0;
+    first_access_after_reset(1'b0);
+    wait_reloaded();
+    for (int p = 0; p < PORTS; p++) begin
+      if (init_rises[p] != rises_before[p] + 1)
+        fail($sformatf("u_port%0d: cr_init rose %0d times after a short reset, expected once", p,
+                       init_rises[p] - rises_before[p]));
+      axi_check(port_address(p, 20), 32'h0000_0180, $sformatf("PORT_STATUS[%0d] after a short reset", p));
+    end
+    axi_check(ADDR_TLP_COUNT, 32'h0, "TLP_COUNT after a short reset");
+    write_groups(groups, masks);
+    generating = 1'b1;
+  endtask
+
+  // fills the buffer of port p until exactly `target` beats are free, with its egress stopped
+  task automatic fill_buffer(int p, int group, int target);
+    logic [31:0] status;
+    ready_hold[p] = 1'b1;
+    axi_write(group_address(group), 32'(1 << p));
+    repeat (40) begin
+      wait_cycles(30);
+      axi_read(port_address(p, 20), status);
+      if (status[7:0] == target)
+        return;
+      if (status[7:0] < target) begin
+        fail($sformatf("u_port%0d: %0d free beats, more taken than sent", p, status[7:0]));
+        return;
+      end
+      send(new_tlp(group, 8 * (status[7:0] - target > 8 ? 8 : status[7:0] - target)));
+      wait_ingress(400);
+    end
+    fail($sformatf("u_port%0d: buffer not filled to %0d free beats", p, target));
+  endtask
+
+  // model case 8: a multicast tlp waits for the destination without buffer space
+  task automatic case_multicast_stall(int a, int b, int group_b, int group_both);
+    logic [31:0] prior[3];
+    tlp packet;
+    drain();
+    while (link[a].returns_pending() != 0)
+      @(posedge clk);
+    wait_cycles(30);
+    fill_buffer(b, group_b, 0);
+    axi_write(group_address(group_both), 32'((1 << a) | (1 << b)));
+    for (int k = 0; k < 3; k++)
+      axi_read(port_address(a, 8 + 4 * k), prior[k]);
+    packet = new_tlp(group_both, 24);
+    send(packet);
+    repeat (120) begin
+      @(posedge clk);
+      if (eg_valid[a])
+        fail($sformatf("u_port%0d sent a beat while u_port%0d had no buffer space for their tlp", a, b));
+    end
+    for (int k = 0; k < 3; k++)
+      axi_check(port_address(a, 8 + 4 * k), prior[k], $sformatf("u_port%0d pool %0d while the tlp waits for u_port%0d",
+                                                                  a, k, b));
+    ready_hold[b] = 1'b0;
+    wait_idle(3000, "multicast tlp not delivered after the buffer drained");
+  endtask
+
+  // model case 7: buffer frees meet launches with one free beat
+  task automatic case_free_meets_launch(int p, int group);
+    int percent = ready_percent[p];
+    drain();
+    ready_percent[p] = 100;
+    fill_buffer(p, group, 1);
+    send(new_tlp(group, 400));
+    wait_cycles(40);
+    axi_check(port_address(p, 20), 32'h0000_0100, $sformatf("PORT_STATUS[%0d] with its buffer full", p));
+    ready_hold[p] = 1'b0;
+    link[p].open_window(cycle + 40, cycle + 200);
+    wait_cycles(200);
+    if (link[p].mean_interval() >= 8.05)
+      fail($sformatf("u_port%0d: a flit every %0.2f cycles while its buffer drains, expected 8", p,
+                     link[p].mean_interval()));
+    wait_idle(3000, "tlps not delivered after the buffer drained");
+    ready_percent[p] = percent;
+  endtask
+
+  // pacing: beats launched before the first stall, from the allowance formula, for an idle port
+  function automatic int paced_burst(tlp packets[$], bit marked[$]);
+    int allowance = 64;
+    int count = 0;
+    foreach (packets[i])
+      for (int b = 0; b < packets[i].beats(); b++) begin
+        int dwords = b == packets[i].beats() - 1 ? (packets[i].dwords.size() - 1) % 8 + 1 : 8;
+        if (b == 0 && marked[i])
+          dwords++;
+        if (allowance < 0)
+          return count;
+        allowance = allowance + 59 - 8 * dwords;
+        if (allowance > 128)
+          allowance = 128;
+        count++;
+      end
+    return count;
+  endfunction
+
+  // the same as a string of launches (1) and stalls (.), one character a cycle
+  function automatic string paced_schedule(tlp packets[$], bit marked[$]);
+    int allowance = 64;
+    string text = "";
+    foreach (packets[i])
+      for (int b = 0; b < packets[i].beats(); b++) begin
+        int dwords = b == packets[i].beats() - 1 ? (packets[i].dwords.size() - 1) % 8 + 1 : 8;
+        if (b == 0 && marked[i])
+          dwords++;
+        while (allowance < 0) begin
+          text = {text, "."};
+          allowance = allowance + 59 > 64 ? 64 : allowance + 59;
+        end
+        text = {text, "1"};
+        allowance = allowance + 59 - 8 * dwords > 128 ? 128 : allowance + 59 - 8 * dwords;
+      end
+    return text;
+  endfunction
+
+  int pacing_slack = -1;
+
+  task automatic pacing_trial(int p, int group, int lengths[$], bit marked[$]);
+    tlp packets[$];
+    int first;
+    int burst = 0;
+    int expected;
+    wait_idle(3000, "port not idle before a pacing trial");
+    wait_cycles(10);
+    foreach (lengths[i])
+      packets.push_back(directed_tlp(group, lengths[i], marked[i] ? 1'b0 : 1'b1, p, marked[i]));
+    expected = paced_burst(packets, marked);
+    take_trace.delete();
+    trace_on = 1'b1;
+    foreach (packets[i])
+      send(packets[i]);
+    wait_ingress(3000);
+    trace_on = 1'b0;
+    first = 0;
+    while (first < take_trace.size() && take_trace[first] != 2)
+      first++;
+    while (first + burst < take_trace.size() && take_trace[first + burst] == 2)
+      burst++;
+    if (pacing_slack < 0) begin
+      pacing_slack = burst - expected;
+      if (pacing_slack < 0 || pacing_slack > 8)
+        fail($sformatf("u_port%0d: %0d beats before the first stall from an idle port, pacing allows %0d", p, burst,
+                       expected));
+    end else if (burst - expected != pacing_slack) begin
+      fail($sformatf("u_port%0d: %0d beats taken before the first stall for lengths %p (marked %p), expected %0d",
+                     p, burst, lengths, marked, expected + pacing_slack));
+    end
+
+    // every later take follows the launch of the beat `pacing_slack` places earlier
+    begin
+      string schedule = paced_schedule(packets, marked);
+      string seen = "";
+      string wanted = "";
+      int beats = 0;
+      int last = take_trace.size() - 1;
+      while (last > 0 && take_trace[last] != 2)
+        last--;
+      for (int i = first; i <= last; i++)
+        seen = {seen, take_trace[i] == 2 ? "1" : take_trace[i] == 1 ? "." : "_"};
+      for (int i = 0; i < pacing_slack; i++)
+        wanted = {wanted, "1"};
+      foreach (packets[i])
+        beats += packets[i].beats();
+      for (int i = 0; i < schedule.len() && beats > pacing_slack; i++) begin
+        wanted = {wanted, schedule.substr(i, i)};
+        if (schedule[i] == "1")
+          beats--;
+      end
+      if (seen != wanted)
+        fail($sformatf("u_port%0d: ingress takes %s for lengths %p (marked %p), pacing gives %s", p, seen, lengths,
+                       marked, wanted));
+    end
+  endtask
+
+  task automatic check_pacing(int p, int group);
+    int long_length = $urandom_range(500, 300);
+    axi_write(group_address(group), 32'(1 << p));
+    pacing_trial(p, group, '{long_length}, '{0});
+    pacing_trial(p, group, '{long_length}, '{1});
+
+    // allowance driven to 130 by a last launch, marked or not, above the 2C cap
+    pacing_trial(p, group, '{7, 7, 7, 7, 6, 1, long_length}, '{0, 0, 0, 0, 0, 1, 0});
+    pacing_trial(p, group, '{7, 7, 7, 7, 6, 2, long_length}, '{0, 0, 0, 0, 0, 0, 0});
+    pacing_trial(p, group, '{1, 1, 1, long_length}, '{1, 1, 1, 0});
+    repeat (3) begin
+      int lengths[$];
+      bit marked[$];
+      repeat ($urandom_range(8, 2)) begin
+        lengths.push_back($urandom_range(8, 1));
+        marked.push_back(1'($urandom_range(1, 0)));
+      end
+      lengths.push_back(long_length);
+      marked.push_back(1'($urandom_range(1, 0)));
+      pacing_trial(p, group, lengths, marked);
+    end
+  endtask
+
   // runs
 
   task automatic run_traffic();
@@ -723,8 +1441,8 @@ module mcr_tb;
     set_pools_all(32, 2048, 64, 4000, 1, 8);
 
     // vc1 copies go to the shared pool without a marker
-    link[0].set_pools(32, 2048, 0, 0, 64, 4000);
-    link[7].set_pools(32, 2048, 0, 0, 64, 4000);
+    for (int p = 0; p < PORTS; p++)
+      link[p].set_pools(32, 2048, 0, 0, 64, 4000);
     start();
     write_groups('{1, 2}, '{8'h01, 8'h80});
 
@@ -761,6 +1479,8 @@ module mcr_tb;
       drain();
       link[port].latency_check = 1'b0;
     end
+    for (int p = 0; p < PORTS; p++)
+      check_pacing(p, 20 + p);
     report_latency();
     check_counters();
   endtask
@@ -971,6 +1691,23 @@ module mcr_tb;
     generating = 1'b1;
     wait_cycles(1500);
     finish_run();
+
+    // model cases, each on one port after a reload
+    case_increment_between_loads(5, 12);
+    case_reset_during_answer(6, 12);
+    case_back_to_back(1, 12);
+    for (int p = 0; p < PORTS; p++) begin
+      pool_boundaries(p, 12, 1'b0);
+      pool_boundaries(p, 12, 1'b1);
+    end
+    case_increment_in_debit(3, 12, SHARED);
+    case_increment_in_debit(4, 12, 0);
+    for (int pool = 0; pool < 3; pool++)
+      case_increment_in_debit(0, 12, pool);
+    for (int p = 0; p < PORTS; p++)
+      load_meets_check(p, 12, 1'b0);
+    load_meets_check(4, 12, 1'b1);
+    finish_run();
   endtask
 
   task automatic run_backpressure();
@@ -994,7 +1731,18 @@ module mcr_tb;
       wait_cycles($urandom_range(500, 300));
       ready_hold[5] = 1'b0;
     end
+
+    // every port stopped at once, so that every buffer fills and its addresses wrap
+    for (int p = 0; p < PORTS; p++)
+      ready_hold[p] = 1'b1;
+    wait_cycles(500);
+    for (int p = 0; p < PORTS; p++)
+      ready_hold[p] = 1'b0;
     wait_cycles(300);
+    finish_run();
+
+    case_multicast_stall(2, 5, 13, 14);
+    case_free_meets_launch(5, 13);
     finish_run();
   endtask
 
@@ -1025,6 +1773,7 @@ module mcr_tb;
         link[p].load_delay_max = round == 0 ? 6 : 800;
       end
       core_reset($urandom_range(8, 3));
+      first_access_after_reset(round == 1);
       axi_check(ADDR_CLOCK_GATE_OVERRIDE, 32'h0, "CLOCK_GATE_OVERRIDE after a core reset", 0);
       axi_check(ADDR_TLP_COUNT, 32'h0, "TLP_COUNT after a core reset");
       axi_check(ADDR_PORT_ENABLE, 32'hFF, "PORT_ENABLE after a core reset");
@@ -1051,6 +1800,19 @@ module mcr_tb;
       end
     end
     wait_cycles(800);
+
+    for (int delay = 0; delay < 4; delay++) begin
+      access_across_core_reset(1'b1, delay);
+      access_across_core_reset(1'b0, delay);
+    end
+    case_level_answer(2);
+    write_groups(groups, masks);
+    generating = 1'b1;
+    repeat (3) begin
+      wait_cycles($urandom_range(400, 150));
+      short_reset_pulse(groups, masks);
+    end
+    wait_cycles(600);
     finish_run();
   endtask
 
@@ -1250,7 +2012,7 @@ module mcr_tb;
         run_traffic();
       end
       "latency": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 120000;
         run_latency();
       end
       "groups": begin
@@ -1258,15 +2020,15 @@ module mcr_tb;
         run_groups();
       end
       "credits": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 80000;
         run_credits();
       end
       "backpressure": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 40000;
         run_backpressure();
       end
       "core_reset": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 40000;
         run_core_reset();
       end
       "axi_reset": begin
