@@ -292,6 +292,12 @@ to 0xFFFFF. In the draw of seed 2, which was run before the pool boundaries were
 data-credit and header-credit fits of a dedicated pool after a debit) are caught by them in ``credits``, checked on
 that draw's mutated netlist.
 
+The partition's own draw (``dut.u_port0``, configuration ``mcr_port``) left mutants 96 and 108. Mutant 96
+(``u_fec.finish`` stuck at 1 as the load condition of the FEC remainder) changes the check bytes only when the remainder
+register is clocked in idle cycles, which happens under ``CLOCK_GATE_OVERRIDE`` while the egress stalls. The run
+``backpressure`` now holds the override set for 600 cycles of random ``eg_ready`` stalls, and catches it. Mutant 108 is
+of the kind of mutant 10 below (``u_lane.fan_out_cg_open`` of ``u_port0`` stuck at 0).
+
 Survivors
 ~~~~~~~~~
 

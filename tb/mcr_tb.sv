@@ -1739,6 +1739,11 @@ module mcr_tb;
     for (int p = 0; p < PORTS; p++)
       ready_hold[p] = 1'b0;
     wait_cycles(300);
+
+    // every clock gate held open while the egress stalls, so that each register must hold by its own enable
+    axi_write(ADDR_CLOCK_GATE_OVERRIDE, 32'h1);
+    wait_cycles(600);
+    axi_write(ADDR_CLOCK_GATE_OVERRIDE, 32'h0);
     finish_run();
 
     case_multicast_stall(2, 5, 13, 14);
