@@ -69,6 +69,16 @@ page, under the run's name.
      - not run
      - 3,318 and 1,124 of SRAMs
      - the same result from ``make port-place``
+   * - mcr_port-06
+     - RTL, final
+     - detailed routing, stopped in pass 1
+     - -150.1 after the tree (constraints not read again)
+     - -38,012.8
+     - not repaired
+     - 0
+     - 9,568 after pass 0
+     - not recorded
+     - what the tree and routing need next
    * - mcr_top-01
      - stand-ins
      - global placement

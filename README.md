@@ -30,7 +30,7 @@ full sign-off have not been run yet, so the design is **not signed off**. Items 
 | Die | about 940 x 100 um | 870.816 x 100 um | mcr_top-06 |
 | SLVT share | 32% of cells a level | partition 19.5% after placement, top not measured | mcr_port-04 |
 | RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage at the top |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed at both levels (3 survivors at the top, 2 at the partition) | `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition one survivor; each left is a clock-gate enable | `make ci` |
 | Hold at SS and FF | met | not measured (no clock tree yet) | |
 | Skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
 | Static IR drop at 1.25 x virus power | 3% of 0.7 V a rail | not measured | |
