@@ -14,9 +14,10 @@ side, the lane registers at the east (inner) edge, and the egress registers unde
 
 ## Status
 
-Both levels are placed at 941 ps on the planned floorplan and the testbench passes. Clock trees, routing, GDS and the
-full sign-off have not been run yet, so the design is **not signed off**. Items that are still open stand in
-`signoff/pending` and `tb/pending`.
+Both levels are placed at 941 ps on the planned floorplan and the testbench passes. The RTL is not frozen yet. Clock
+trees, routing, GDS and the full sign-off have not been run (run mcr_port-06 is only a first look past placement with
+stock settings), so the design is **not signed off**. Items that are still open stand in `signoff/pending`, with the
+checks of the layout stages and the project's own checks that have not run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
