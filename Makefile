@@ -24,7 +24,7 @@ TOP_OUT := $(TOP_WORK)/results/asap7/mcr_top/base
 PORT_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_port/config.mk WORK_HOME=$(ROOT)/$(PORT_WORK) NUM_CORES=$(PORT_CORES)
 TOP_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_top/config.mk WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
-.PHONY: ci flow-checks bench bench-port bench-top model port-place top-abstract top-synth top-place early floorplan-check pictures clean FORCE
+.PHONY: ci flow-checks bench bench-port bench-top model port-place port-route port-eco top-abstract top-synth top-place top-route views signoff checks check-flat check-cells check-ir check-scan check-reset early floorplan-check pictures clean FORCE
 
 # the test command: benches at both levels beside the partition flow and the early checks
 ci:
@@ -33,8 +33,15 @@ ci:
 flow-checks: floorplan-check early
 
 # stamps
-STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc $(wildcard flow/mcr_port/*) flow/scan_stitch.tcl
-STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc $(wildcard flow/mcr_top/*)
+STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl \
+  $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
+STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
+STAMP_port_eco := flow/mcr_port/eco.tcl constraints/mcr_port.sdc
+STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
+STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
+STAMP_top_place := flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.tcl flow/mcr_top/bumps.tcl flow/mcr_port/scan_swap.tcl \
+  flow/scan_stitch.tcl
+STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/fastroute.tcl flow/cts_pre.tcl flow/cts_post.tcl
 
 build/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -45,10 +52,10 @@ build/stamps/%.sha: FORCE
 bench: bench-port bench-top
 
 bench-port:
-	signoff run signoff/mcr_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_port.bench
+	signoff run signoff/mcr_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_port.bench
 
 bench-top:
-	signoff run signoff/mcr_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_top.bench
+	signoff run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mcr_top.bench
 
 model:
 	model/check.sh
@@ -60,32 +67,131 @@ $(PORT_OUT)/3_place.odb: build/stamps/port.sha
 	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects
 	$(ORFS) $(PORT_FLOW) place
 
-# partition abstract for the top, one corner a session
+# partition clock tree, routing, fill and GDS
+port-route: $(PORT_OUT)/6_final.gds
+
+$(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
+	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
+	$(ORFS) $(PORT_FLOW) finish
+
+# ECO on the routed partition, then its final report and GDS
+PORT_ECO := $(PORT_WORK)/results/asap7/mcr_port/eco
+
+port-eco: $(PORT_ECO)/6_final.gds
+
+$(PORT_ECO)/6_final.gds: build/stamps/port_eco.sha $(PORT_OUT)/6_final.gds
+	rm -rf $(PORT_ECO) $(PORT_WORK)/logs/asap7/mcr_port/eco $(PORT_WORK)/reports/asap7/mcr_port/eco \
+	  $(PORT_WORK)/objects/asap7/mcr_port/eco
+	mkdir -p $(PORT_ECO)
+	cp $(PORT_OUT)/6_final.odb $(PORT_ECO)/6_0_base.odb
+	cp $(PORT_OUT)/6_final.spef $(PORT_ECO)/6_0_base.spef
+	cp $(PORT_OUT)/6_1_fill.sdc $(PORT_ECO)/6_1_fill.sdc
+	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/mcr_port/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+# partition views for the top, one corner a session, from the routed partition and its extracted parasitics
 TOP_ABSTRACT := $(TOP_WORK)/abstract
 
 top-abstract: $(TOP_ABSTRACT)/mcr_port.lef
 
-$(TOP_ABSTRACT)/mcr_port.lef: $(PORT_OUT)/3_place.odb flow/mcr_top/abstract.tcl
+$(TOP_ABSTRACT)/mcr_port.lef: build/stamps/top_abstract.sha $(PORT_ECO)/6_final.gds
 	rm -rf $(TOP_ABSTRACT)
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow typical fast; do \
-	  MCR_PORT_ODB=$(PORT_OUT)/3_place.odb MCR_CORNER=$$corner MCR_ABSTRACT=$(TOP_ABSTRACT) \
-	    openroad -no_init -exit flow/mcr_top/abstract.tcl > $(TOP_WORK)/abstract_$$corner.log || exit 1; \
+	  MCR_LEVEL=mcr_port MCR_VIEW_ODB=$(PORT_ECO)/6_final.odb MCR_VIEW_SPEF=$(PORT_ECO)/6_final.spef \
+	    MCR_CORNER=$$corner MCR_VIEW_DIR=$(TOP_ABSTRACT) openroad -no_init -exit flow/views.tcl \
+	    > $(TOP_WORK)/abstract_$$corner.log || exit 1; \
 	done
 
 # top synthesis on the abstract, with the partition as a black box
 top-synth: $(TOP_OUT)/1_2_yosys.v
 
-$(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha $(TOP_ABSTRACT)/mcr_port.lef
+# The partition is a black box here, so synthesis does not wait for its views.
+$(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	$(ORFS) $(TOP_FLOW) synth
 
 # top through global placement and the repair after it
 top-place: $(TOP_OUT)/3_place.odb
 
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/1_2_yosys.v
+$(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_ABSTRACT)/mcr_port.lef
+	rm -f $(TOP_OUT)/[23456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[23456]_*
 	$(ORFS) $(TOP_FLOW) place
 	MCR_TOP_ODB=$@ openroad -no_init -exit scripts/check_floorplan_top.tcl
+
+# top clock tree, routing, fill and GDS
+top-route: $(TOP_OUT)/6_final.gds
+
+$(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
+	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
+	$(ORFS) $(TOP_FLOW) finish
+
+# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
+VIEWS := build/views
+
+views: $(VIEWS)/mcr_port/mcr_port.gds $(VIEWS)/mcr_top/mcr_top.gds
+
+$(VIEWS)/mcr_port/mcr_port.gds: $(TOP_ABSTRACT)/mcr_port.lef
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(TOP_ABSTRACT)/mcr_port.lef $(TOP_ABSTRACT)/mcr_port_*.lib $(@D)/
+	cp $(PORT_ECO)/6_final.v $(@D)/mcr_port.v
+	cp $(PORT_ECO)/6_final.spef $(@D)/mcr_port.spef
+	cp $(PORT_ECO)/6_1_fill.sdc $(@D)/mcr_port.sdc
+	cp $(PORT_ECO)/6_final.gds $@
+
+$(VIEWS)/mcr_top/mcr_top.gds: $(TOP_OUT)/6_final.gds build/stamps/top_abstract.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  MCR_LEVEL=mcr_top MCR_VIEW_ODB=$(TOP_OUT)/6_final.odb MCR_VIEW_SPEF=$(TOP_OUT)/6_final.spef \
+	    MCR_PORT_VIEWS=$(TOP_ABSTRACT) MCR_CORNER=$$corner MCR_VIEW_DIR=$(@D) \
+	    openroad -no_init -exit flow/views.tcl > $(@D)/views_$$corner.log || exit 1; \
+	done
+	rm $(@D)/views_*.log
+	cp $(TOP_OUT)/6_final.v $(@D)/mcr_top.v
+	cp $(TOP_OUT)/6_final.spef $(@D)/mcr_top.spef
+	cp $(TOP_OUT)/6_final.sdc $(@D)/mcr_top.sdc
+	cp $(TOP_OUT)/6_final.gds $@
+
+# sign-off of both levels, then the project's own checks on the final layouts
+CHECKS := build/checks
+
+signoff: port-eco top-route views
+	status=0; \
+	signoff run signoff/mcr_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mcr_port || status=1; \
+	signoff run signoff/mcr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/mcr_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+checks: check-flat check-cells check-ir check-scan check-reset
+
+check-flat: port-eco top-route
+	FLAT_TOP_NETLIST=$(TOP_OUT)/6_final.v FLAT_TOP_SPEF=$(TOP_OUT)/6_final.spef \
+	  FLAT_PORT_NETLIST=$(PORT_ECO)/6_final.v FLAT_PORT_SPEF=$(PORT_ECO)/6_final.spef \
+	  FLAT_OUT=$(CHECKS)/flat scripts/flat_timing.sh
+
+check-cells: port-eco top-route
+	scripts/cell_report.sh mcr_port $(PORT_ECO)/6_final.odb $(CHECKS)/cells/mcr_port.txt
+	scripts/cell_report.sh mcr_top $(TOP_OUT)/6_final.odb $(CHECKS)/cells/mcr_top.txt $(PORT_ECO)/6_final.odb
+
+# The top takes each partition's power from the partition's run, so the partition goes first even when its drop
+# misses the limit.
+check-ir: port-eco top-route
+	status=0; \
+	scripts/ir_map.sh --out $(CHECKS)/ir --odb $(PORT_ECO)/6_final.odb --spef $(PORT_ECO)/6_final.spef mcr_port \
+	  || status=$$?; \
+	scripts/ir_map.sh --out $(CHECKS)/ir --odb $(TOP_OUT)/6_final.odb --spef $(TOP_OUT)/6_final.spef mcr_top \
+	  || status=$$?; \
+	exit $$status
+
+check-scan: port-eco top-route
+	scripts/scan_shift.sh mcr_port $(PORT_ECO)/6_final.v
+	scripts/scan_shift.sh mcr_top $(TOP_OUT)/6_final.v $(PORT_ECO)/6_final.v
+
+check-reset: port-eco top-route
+	scripts/reset_xcheck.sh mcr_port $(PORT_ECO)/6_final.v
+	scripts/reset_xcheck.sh mcr_top $(TOP_OUT)/6_final.v $(PORT_ECO)/6_final.v
 
 # constraints and taps before routing
 early: port-place top-synth

@@ -79,13 +79,15 @@ if { $mode == "shift" } {
   set_output_delay {*}$outside -max 470 $test_outputs
   set_output_delay {*}$outside -min -10 $test_outputs
 
-  set_input_delay {*}$outside 0 [get_ports rst_n]
   if { $mode == "func" } {
-    # rst_n is asynchronous outside test mode, so only the synchronizer's first stage samples it. Its wire is bounded.
+    # rst_n is asynchronous outside test mode, so only the synchronizer's first stage samples it. Its wire is bounded
+    # from the pin, so the input delay counts from the ideal edge and not from the registers' clock arrival.
+    set_input_delay -clock clk 0 [get_ports rst_n]
     set_max_delay 470 -ignore_clock_latency -from [get_ports rst_n]
     # the synchronizer takes rst_n at any time, so the port has no hold requirement
     set_false_path -hold -from [get_ports rst_n]
   } else {
+    set_input_delay {*}$outside 0 [get_ports rst_n]
     # The test controls are static in functional operation and arrive 4 ns into a 10 ns shift cycle, so with the
     # functional clock they count from the clock edge. The reset bypass is then timed like any other input.
     set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]

@@ -107,8 +107,10 @@ if {$mode eq "shift"} {
     set_output_delay {*}$slave -min 0 $axi_outputs
 
     # resets
-    set_input_delay {*}$core 0 [get_ports rst_n]
-    set_input_delay {*}$slave 0 [get_ports axi_rst_n]
+    # the reset bounds below run from the pins, so the input delays count from the ideal edges and not from the
+    # registers' clock arrival
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
     # rst_n and axi_rst_n change at any time and are taken only by the two-flop synchronizers (at the top and inside
     # every partition), so each keeps a bound of one core cycle from its pin instead of a clocked budget
     set_max_delay 941 -ignore_clock_latency -from $reset_inputs

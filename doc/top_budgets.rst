@@ -99,11 +99,24 @@ them, and each path there is bounded to one core cycle. In mode ``shift`` the te
 left free so that the scan paths are repaired too. ``test_mode`` is static in operation, so no path starts at it there,
 and the reset bypass that it opens is not timed to the outputs.
 
-The partition is read from an abstract written from its placed database: its LEF, and one Liberty view for each of the
-slow, typical and fast corners, each from a session with that corner alone. The partition's clock port is left undriven
-in that session, and its ``test_mode`` is held at 0, because the top never toggles a reset through the bypass. While the
-partition has no clock tree, its views state no clock tree latency. Its unbuffered clock net would otherwise appear as
-1.2 ns of latency, which the top subtracts from every output arc of the partition while its own clocks are ideal.
+The partition is read from views written from its routed database and its extracted parasitics: its LEF, and one
+Liberty view for each of the slow, typical and fast corners, each from a session with that corner alone
+(``flow/views.tcl``). The partition's clock port is left undriven in that session, and its ``test_mode`` is held at 0,
+because the top never toggles a reset through the bypass. The views state the partition's own clock tree latency
+(about 340 ps at SS), and the top's tree builder reads it as the insertion delay of the partition's clock pin. A view of
+a partition without a tree states no latency, since its unbuffered clock net would appear as 1.2 ns of latency and
+358 fF on the clock pin.
+
+Clock trees
+-----------
+
+The top's tree is built by the flow's tree builder, with clock wires estimated on M5, and balanced against the
+partitions' insertion delay. At SS the top's registers take about 705 ps of latency, and the partitions' clock pins
+370 to 420 ps, which with the partitions' own 340 ps gives the same arrival. ``axi_clk`` enters on its own pin and
+reaches only 79 registers, so its tree came out 400 ps ahead of the core clock's, while the constraints time the two as
+one synchronous pair. After the tree, a chain of BUFx24 buffers at the ``axi_clk`` root brings its registers' mean
+arrival to within 15 ps of that of ``clk`` at the slow corner (``flow/cts_post.tcl``). The constraints are then read
+again, so that the port budgets count from the new mean arrival, and timing is repaired.
 
 Power grid and IR drop
 ----------------------
@@ -122,6 +135,10 @@ M7       vertical     0.544         10.8 um    whole die, lands on the partition
 M8       horizontal   1.6           10 um      whole die
 M9       vertical     1.6           8 um       50 um tiles in a checkerboard, one net a tile
 =======  ===========  ============  =========  ==========================================================
+
+The band's M5 straps end at the partitions' halo, 0.5 um below the partitions' south edge, which is below the VDD
+rail on top of the band's highest row. That rail would be fed only from its ends, so the flow takes the band's highest
+row out from under each partition (a row halo of 0.54 um round the partitions).
 
 The pitch is that of one net, and the other net lies half a pitch away. M8 and M9 carry no signal. M5 straps are left
 out where they would cross the straight wire between a partition pin and the die pin that faces it, which leaves about

@@ -50,3 +50,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(MCR_ROOT)/flow/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+
+# clock tree, routing and GDS
+include $(MCR_FLOW)/layout.mk

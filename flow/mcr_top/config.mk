@@ -66,7 +66,9 @@ export FOOTPRINT_TCL = $(MCR_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MCR_ROOT)/flow/mcr_port/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 0.27
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 0.27
+# The band's M5 straps end at the partitions' halo, below the VDD rail on top of the band's highest row, so a halo of
+# two rows keeps that row, whose rail would be fed only from its ends, out from under the partitions.
+export MACRO_ROWS_HALO_Y = 0.54
 
 # power grid
 export PDN_TCL = $(MCR_FLOW)/pdn.tcl
@@ -80,3 +82,6 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 0
+
+# clock tree, routing and GDS
+include $(MCR_FLOW)/layout.mk

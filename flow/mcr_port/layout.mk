@@ -1,0 +1,10 @@
+# clock tree: SRAMs off the builder's macro tree, the SDC read again after the tree, then timing repair
+export PRE_CTS_TCL = $(MCR_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(MCR_ROOT)/flow/cts_post.tcl
+export MCR_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# routing and GDS
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,76 @@
+# usage: MCR_LEVEL=mcr_port|mcr_top MCR_VIEW_ODB=<.odb> [MCR_VIEW_SPEF=<.spef>] MCR_CORNER=slow|typical|fast \
+#   MCR_VIEW_DIR=<folder> [MCR_PORT_VIEWS=<folder with the partition's views>] openroad -no_init -exit views.tcl
+# Write one corner a session. With several corners loaded, every view gets the slow clock-to-output.
+
+set level $::env(MCR_LEVEL)
+set corner $::env(MCR_CORNER)
+set output $::env(MCR_VIEW_DIR)
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set sdc_file $root/constraints/$level.sdc
+
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set pattern asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${corner_tag}_nldm_2*.lib*
+foreach file [lsort [glob $platform/lib/NLDM/$pattern]] {
+  read_liberty $file
+}
+if { $level == "mcr_port" } {
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+} else {
+  read_liberty $::env(MCR_PORT_VIEWS)/mcr_port_$corner.lib
+}
+read_db $::env(MCR_VIEW_ODB)
+
+if { [llength [get_cells -quiet clkbuf_*]] > 0 } {
+  set ::clock_tree_built 1
+}
+
+# write_timing_model counts the clock port's driving cell into every arc, so the clock ports are left undriven
+set clock_ports [get_ports -quiet {clk axi_clk}]
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {
+  set ports [get_ports [lindex $args end]]
+  foreach port $::clock_ports {
+    set ports [lsearch -all -inline -not -exact $ports $port]
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+read_sdc $sdc_file
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# The resets are held in shift mode, so the reset bypass never carries a transition. Without this, its arcs join
+# rst_n to the outputs in every mode.
+set_case_analysis 0 [get_ports test_mode]
+
+source $platform/setRC.tcl
+if { $level == "mcr_top" } {
+  source $root/flow/mcr_top/final_rc.tcl
+}
+if { [info exists ::env(MCR_VIEW_SPEF)] } {
+  read_spef $::env(MCR_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+file mkdir $output
+set view $output/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+# Before the partition's tree is built, its clock net is one unbuffered wire, and the view would state that wire's
+# delay as clock tree latency, which the top takes off every output arc while its own clocks are ideal. The view of a
+# partition without a tree therefore states no latency.
+if { [llength [get_cells -quiet clkbuf_*]] == 0 } {
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*}
+  append pattern {("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
+  regsub -all $pattern $text {\10.00000\20.00000} text
+  set stream [open $view w]
+  puts -nonewline $stream $text
+  close $stream
+}
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $output/$level.lef
+}
