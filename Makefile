@@ -41,7 +41,8 @@ STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
 STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
 STAMP_top_place := flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.tcl flow/mcr_top/bumps.tcl flow/mcr_port/scan_swap.tcl \
   flow/scan_stitch.tcl
-STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/fastroute.tcl flow/cts_pre.tcl flow/cts_post.tcl
+STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/fastroute.tcl \
+  flow/mcr_top/grt_pre.tcl flow/mcr_top/global_route.tcl flow/cts_pre.tcl flow/cts_post.tcl
 
 build/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -74,7 +75,8 @@ $(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
 	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
 	$(ORFS) $(PORT_FLOW) finish
 
-# ECO on the routed partition, then its final report and GDS
+# ECO on the routed partition, then its final report and GDS. It stops in detailed routing (DRT-1231, run
+# mcr_port-08), so the stages below take the routed partition as it is.
 PORT_ECO := $(PORT_WORK)/results/asap7/mcr_port/eco
 
 port-eco: $(PORT_ECO)/6_final.gds
@@ -94,11 +96,11 @@ TOP_ABSTRACT := $(TOP_WORK)/abstract
 
 top-abstract: $(TOP_ABSTRACT)/mcr_port.lef
 
-$(TOP_ABSTRACT)/mcr_port.lef: build/stamps/top_abstract.sha $(PORT_ECO)/6_final.gds
+$(TOP_ABSTRACT)/mcr_port.lef: build/stamps/top_abstract.sha $(PORT_OUT)/6_final.gds
 	rm -rf $(TOP_ABSTRACT)
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow typical fast; do \
-	  MCR_LEVEL=mcr_port MCR_VIEW_ODB=$(PORT_ECO)/6_final.odb MCR_VIEW_SPEF=$(PORT_ECO)/6_final.spef \
+	  MCR_LEVEL=mcr_port MCR_VIEW_ODB=$(PORT_OUT)/6_final.odb MCR_VIEW_SPEF=$(PORT_OUT)/6_final.spef \
 	    MCR_CORNER=$$corner MCR_VIEW_DIR=$(TOP_ABSTRACT) openroad -no_init -exit flow/views.tcl \
 	    > $(TOP_WORK)/abstract_$$corner.log || exit 1; \
 	done
@@ -122,8 +124,12 @@ $(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_
 # top clock tree, routing, fill and GDS
 top-route: $(TOP_OUT)/6_final.gds
 
+# The top's global routing is its own script (flow/mcr_top/global_route.tcl), between the flow's tree and its
+# detailed routing.
 $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
+	$(ORFS) $(TOP_FLOW) cts
+	$(ORFS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/mcr_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) $(TOP_FLOW) finish
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
@@ -135,10 +141,10 @@ $(VIEWS)/mcr_port/mcr_port.gds: $(TOP_ABSTRACT)/mcr_port.lef
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(TOP_ABSTRACT)/mcr_port.lef $(TOP_ABSTRACT)/mcr_port_*.lib $(@D)/
-	cp $(PORT_ECO)/6_final.v $(@D)/mcr_port.v
-	cp $(PORT_ECO)/6_final.spef $(@D)/mcr_port.spef
-	cp $(PORT_ECO)/6_1_fill.sdc $(@D)/mcr_port.sdc
-	cp $(PORT_ECO)/6_final.gds $@
+	cp $(PORT_OUT)/6_final.v $(@D)/mcr_port.v
+	cp $(PORT_OUT)/6_final.spef $(@D)/mcr_port.spef
+	cp $(PORT_OUT)/6_final.sdc $(@D)/mcr_port.sdc
+	cp $(PORT_OUT)/6_final.gds $@
 
 $(VIEWS)/mcr_top/mcr_top.gds: $(TOP_OUT)/6_final.gds build/stamps/top_abstract.sha
 	rm -rf $(@D)
@@ -157,7 +163,7 @@ $(VIEWS)/mcr_top/mcr_top.gds: $(TOP_OUT)/6_final.gds build/stamps/top_abstract.s
 # sign-off of both levels, then the project's own checks on the final layouts
 CHECKS := build/checks
 
-signoff: port-eco top-route views
+signoff: port-route top-route views
 	status=0; \
 	signoff run signoff/mcr_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mcr_port || status=1; \
 	signoff run signoff/mcr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/mcr_top || status=1; \
@@ -166,32 +172,32 @@ signoff: port-eco top-route views
 
 checks: check-flat check-cells check-ir check-scan check-reset
 
-check-flat: port-eco top-route
+check-flat: port-route top-route
 	FLAT_TOP_NETLIST=$(TOP_OUT)/6_final.v FLAT_TOP_SPEF=$(TOP_OUT)/6_final.spef \
-	  FLAT_PORT_NETLIST=$(PORT_ECO)/6_final.v FLAT_PORT_SPEF=$(PORT_ECO)/6_final.spef \
+	  FLAT_PORT_NETLIST=$(PORT_OUT)/6_final.v FLAT_PORT_SPEF=$(PORT_OUT)/6_final.spef \
 	  FLAT_OUT=$(CHECKS)/flat scripts/flat_timing.sh
 
-check-cells: port-eco top-route
-	scripts/cell_report.sh mcr_port $(PORT_ECO)/6_final.odb $(CHECKS)/cells/mcr_port.txt
-	scripts/cell_report.sh mcr_top $(TOP_OUT)/6_final.odb $(CHECKS)/cells/mcr_top.txt $(PORT_ECO)/6_final.odb
+check-cells: port-route top-route
+	scripts/cell_report.sh mcr_port $(PORT_OUT)/6_final.odb $(CHECKS)/cells/mcr_port.txt
+	scripts/cell_report.sh mcr_top $(TOP_OUT)/6_final.odb $(CHECKS)/cells/mcr_top.txt $(PORT_OUT)/6_final.odb
 
 # The top takes each partition's power from the partition's run, so the partition goes first even when its drop
 # misses the limit.
-check-ir: port-eco top-route
+check-ir: port-route top-route
 	status=0; \
-	scripts/ir_map.sh --out $(CHECKS)/ir --odb $(PORT_ECO)/6_final.odb --spef $(PORT_ECO)/6_final.spef mcr_port \
+	scripts/ir_map.sh --out $(CHECKS)/ir --odb $(PORT_OUT)/6_final.odb --spef $(PORT_OUT)/6_final.spef mcr_port \
 	  || status=$$?; \
 	scripts/ir_map.sh --out $(CHECKS)/ir --odb $(TOP_OUT)/6_final.odb --spef $(TOP_OUT)/6_final.spef mcr_top \
 	  || status=$$?; \
 	exit $$status
 
-check-scan: port-eco top-route
-	scripts/scan_shift.sh mcr_port $(PORT_ECO)/6_final.v
-	scripts/scan_shift.sh mcr_top $(TOP_OUT)/6_final.v $(PORT_ECO)/6_final.v
+check-scan: port-route top-route
+	scripts/scan_shift.sh mcr_port $(PORT_OUT)/6_final.v
+	scripts/scan_shift.sh mcr_top $(TOP_OUT)/6_final.v $(PORT_OUT)/6_final.v
 
-check-reset: port-eco top-route
-	scripts/reset_xcheck.sh mcr_port $(PORT_ECO)/6_final.v
-	scripts/reset_xcheck.sh mcr_top $(TOP_OUT)/6_final.v $(PORT_ECO)/6_final.v
+check-reset: port-route top-route
+	scripts/reset_xcheck.sh mcr_port $(PORT_OUT)/6_final.v
+	scripts/reset_xcheck.sh mcr_top $(TOP_OUT)/6_final.v $(PORT_OUT)/6_final.v
 
 # constraints and taps before routing
 early: port-place top-synth

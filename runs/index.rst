@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every implementation run at both levels, at 941 ps. WNS and TNS are setup at SS in mode ``func`` with ideal clocks,
-after placement (GR: with global-route parasitics in a separate session). No run has reached the clock tree, so hold
-is not yet repaired or judged, and no run has a DRC count. Records of the runs that decided something are beside this
+Every implementation run at both levels, at 941 ps. Up to mcr_port-06 and mcr_top-06, WNS and TNS are setup at SS in
+mode ``func`` with ideal clocks, after placement (GR: with global-route parasitics in a separate session). Later runs
+give the figures of their last stage, as their column says. Records of the runs that decided something are beside this
 page, under the run's name.
 
 .. list-table::
@@ -79,6 +79,26 @@ page, under the run's name.
      - 9,568 after pass 0
      - not recorded
      - what the tree and routing need next
+   * - mcr_port-07
+     - RTL, final
+     - GDS, full sign-off
+     - +8.2 routed, own STA; sign-off +9.6
+     - 0
+     - +17.2 at SS, +5.1 at FF (func); -3.3 at FF (shift)
+     - 0
+     - 0 router markers; DRC deck passed
+     - 3,631.6 and 1,124 of SRAMs
+     - tree hooks, SRAM clock buffers, reset input delay from the ideal edge
+   * - mcr_port-08
+     - mcr_port-07 routed
+     - ECO, stopped in detailed routing
+     - not reached
+     - not reached
+     - not reached
+     - incremental
+     - DRT-1231 in every round
+     - not recorded
+     - the ECO does not land; mcr_port-07 stands
    * - mcr_top-01
      - stand-ins
      - global placement
@@ -139,6 +159,27 @@ page, under the run's name.
      - not run
      - not recorded
      - ``GROUP_ENTRIES`` = 32
+
+   * - mcr_top-07
+     - RTL, 32 entries
+     - clock tree, stopped in repair
+     - not recorded
+     - not recorded
+     - not repaired
+     - not run
+     - not run
+     - not recorded
+     - tree only on views of the routed partition
+   * - mcr_top-08
+     - RTL, 32 entries
+     - @TOPSTAGE@
+     - @TOPWNS@
+     - @TOPTNS@
+     - @TOPHOLD@
+     - 569
+     - @TOPDRC@
+     - @TOPAREA@
+     - axi_clk delayed to clk, own global route, band row dropped
 
 The placed top of mcr_top-06, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

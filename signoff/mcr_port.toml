@@ -3,8 +3,8 @@ design = "designs/mcr_port.json"
 
 [files]
 synth = "build/flow/mcr_port/results/asap7/mcr_port/base/1_2_yosys.v"
-odb = "build/flow/mcr_port/results/asap7/mcr_port/eco/6_final.odb"
-gds = "build/flow/mcr_port/results/asap7/mcr_port/eco/6_final.gds"
+odb = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.odb"
+gds = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -16,7 +16,7 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "mcr_port"
 lef = "build/flow/mcr_top/abstract/mcr_port.lef"
-gds = "build/flow/mcr_port/results/asap7/mcr_port/eco/6_final.gds"
+gds = "build/flow/mcr_port/results/asap7/mcr_port/base/6_final.gds"
 lib = { slow = "build/flow/mcr_top/abstract/mcr_port_slow.lib", fast = "build/flow/mcr_top/abstract/mcr_port_fast.lib", typical = "build/flow/mcr_top/abstract/mcr_port_typical.lib" }
 
 [[mode]]

@@ -8,7 +8,8 @@ export SKIP_REPORT_METRICS = 1
 
 # global routing: a smaller reserve for the band, and detailed routing even where some overflow is left
 export FASTROUTE_TCL = $(MCR_FLOW)/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW)/grt_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing stops after ten passes, because the band east of the centre region still overflows after global
 # routing and further passes there do not converge in the time of a run.
@@ -18,6 +19,6 @@ export DETAILED_ROUTE_END_ITERATION = 10
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW)/final_rc.tcl
 
 # GDS, with the routed partition and the SRAMs as black boxes
-export MCR_PORT_GDS ?= $(MCR_ROOT)/build/flow/mcr_port/results/asap7/mcr_port/eco/6_final.gds
+export MCR_PORT_GDS ?= $(MCR_ROOT)/build/flow/mcr_port/results/asap7/mcr_port/base/6_final.gds
 export ADDITIONAL_GDS = $(MCR_PORT_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,66 @@
+mcr_top-08: the top's clock tree and routing on the routed partition's views
+============================================================================
+
+The top was built again from synthesis (29,838 cells) on the views of the routed partition (mcr_port-07), at 8 threads,
+with the clock tree hooks of the partition.
+
+Constraints
+-----------
+
+A first probe after the tree gave -705 ps from ``rst_n`` to the credit registers. As in the partition, the input delay
+of the resets counted from the registers' mean clock arrival (750 ps) while their bound of 941 ps runs from the pin
+with ``-ignore_clock_latency``::
+
+     0.0  750.0 v input external delay
+          1628.5   data arrival time
+          923.5   data required time
+          -705.0   slack (VIOLATED)
+
+The resets' input delays now count from the ideal edges in every mode but ``shift``.
+
+Clock tree
+----------
+
+The tree builder read the partitions' latency from their views and balanced the two: the top's registers came out at
+705 ps at SS (mean), and the partitions' clock pins at 370 to 420 ps, with about 340 ps inside. ``axi_clk``, on its own
+pin, came out at 315 ps, and the paths between the two clocks missed by up to 362 ps in setup and 263 ps in hold::
+
+    u_regs/toggle$_DFFE_PP_ -> u_axil/rdata[1]$_SDFFCE_PP0P_       -362.1   setup
+    u_axil/aw_addr[8]$_DFFE_PP_ -> u_regs/index[6]$_DFF_P_          -262.9   hold
+
+``flow/cts_post.tcl`` now delays every clock but ``clk`` at its root to the mean arrival of ``clk``::
+
+    cts_post.tcl: axi_clk delayed by 18 buffers, mean arrival 710.9 ps against 709.6 ps of clk
+    worst slack max -233.69      (before repair)
+    worst slack min -141.66
+    worst slack max -178.98      (after repair, 3,012 hold buffers)
+    worst slack min 6.81
+
+The setup miss left after the tree is ``scan_en`` into the partitions (``u_port0/scan_en``, -179.8 ps) in the flow's own
+mode, where ``scan_en`` is timed at the 941 ps clock from the mean clock arrival. In mode ``shift`` it has a 10 ns
+cycle and in mode ``func`` it is held at 0, so sign-off does not see this path; the flow's buffering of it is wasted
+effort but harmless.
+
+Routing
+-------
+
+With the platform's reserve of 25% of every layer, global routing did not converge. The congestion report put the
+overflow at the east side of the centre region and in the band beside it (x = 450 to 500 um, y = 0 to 15 um), where
+all east-west wiring of the top must run, because the partitions' views block M2 to M6 over them::
+
+    ('Horizontal', 450, 10) 3653
+    ('Vertical', 450, 10) 1222
+    ('Vertical', 475, 5) 1012
+
+The router then spent a round of 30 iterations on each clock net before it dropped that net's non-default rule. The
+top now keeps a reserve of 10% (``flow/mcr_top/fastroute.tcl``), drops the clock rules before global routing
+(``flow/mcr_top/grt_pre.tcl``), allows the overflow that is left and stops detailed routing after ten passes. Global
+routing ended with an overflow of 569 (8 horizontal and 3 vertical at most in one cell)::
+
+    Total          2490812        460523           18.49%             8 /  3 / 569
+
+The band's highest row under the partitions is no longer placed (``MACRO_ROWS_HALO_Y = 0.54``), because its VDD rail
+had no via to the band's M5 straps, which end at the partitions' halo (85.6 mV at that rail in the IR map of the
+placed top).
+
+@ROUTE@
