@@ -111,7 +111,7 @@ top-synth: $(TOP_OUT)/1_2_yosys.v
 # The partition is a black box here, so synthesis does not wait for its views.
 $(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
-	$(ORFS) $(TOP_FLOW) synth
+	$(ORFS) $(TOP_FLOW) $(ROOT)/$(TOP_OUT)/1_2_yosys.v
 
 # top through global placement and the repair after it
 top-place: $(TOP_OUT)/3_place.odb
