@@ -207,13 +207,13 @@ early: port-place top-synth
 floorplan-check: port-place
 	openroad -no_init -db $(PORT_OUT)/3_place.odb -exit scripts/check_floorplan.tcl
 
-# layout pictures for the documents
-pictures: port-place top-place
+# layout pictures of the routed levels for the documents
+pictures: port-route top-route
 	@mkdir -p build/pictures
-	LAYOUT_ODB=$(PORT_OUT)/3_place.odb LAYOUT_DUMP=build/pictures/mcr_port.txt openroad -no_init -exit scripts/layout_dump.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_port.txt doc/images/mcr_port_placed.png
-	LAYOUT_ODB=$(TOP_OUT)/3_place.odb LAYOUT_DUMP=build/pictures/mcr_top.txt openroad -no_init -exit scripts/layout_dump.tcl
-	WIDTH=1600 HEIGHT=230 $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_top.txt doc/images/mcr_top_placed.png
+	LAYOUT_ODB=$(PORT_OUT)/6_final.odb LAYOUT_DUMP=build/pictures/mcr_port.txt openroad -no_init -exit scripts/layout_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_port.txt doc/images/mcr_port_routed.png
+	LAYOUT_ODB=$(TOP_OUT)/6_final.odb LAYOUT_DUMP=build/pictures/mcr_top.txt openroad -no_init -exit scripts/layout_dump.tcl
+	WIDTH=1600 HEIGHT=230 $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_top.txt doc/images/mcr_top_routed.png
 
 clean:
 	rm -rf build/flow build/signoff build/stamps

@@ -159,7 +159,6 @@ page, under the run's name.
      - not run
      - not recorded
      - ``GROUP_ENTRIES`` = 32
-
    * - mcr_top-07
      - RTL, 32 entries
      - clock tree, stopped in repair
@@ -172,16 +171,16 @@ page, under the run's name.
      - tree only on views of the routed partition
    * - mcr_top-08
      - RTL, 32 entries
-     - @TOPSTAGE@
-     - @TOPWNS@
-     - @TOPTNS@
-     - @TOPHOLD@
+     - GDS, dirty (detailed routing capped at four passes)
+     - -238.0 at global route, flow's mode
+     - -13,560.1
+     - -29.9 at global route, after 3,012 hold buffers
      - 569
-     - @TOPDRC@
-     - @TOPAREA@
+     - 425 router violations
+     - not recorded
      - axi_clk delayed to clk, own global route, band row dropped
 
-The placed top of mcr_top-06, with the partitions as grey blocks and the centre region between ``u_port3`` and
+The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:
 
-.. image:: ../doc/images/mcr_top_placed.png
+.. image:: ../doc/images/mcr_top_routed.png

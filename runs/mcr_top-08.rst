@@ -63,4 +63,31 @@ The band's highest row under the partitions is no longer placed (``MACRO_ROWS_HA
 had no via to the band's M5 straps, which end at the partitions' halo (85.6 mV at that rail in the IR map of the
 placed top).
 
-@ROUTE@
+The first global route of the top's own script (``flow/mcr_top/global_route.tcl``) read, with global-route
+parasitics in the flow's mode::
+
+    worst slack max -238.01
+    worst slack min -29.94
+    tns max -13560.14
+
+Detailed routing ran its four passes (``-droute_end_iter 3``) in 52 minutes at 8 threads and stopped with 425
+violations, from 12,312, 2,429 and 1,942 after the first three passes, with 261,724 um of wire and 392,503 vias. Fill,
+the final report with extraction, and the GDS with the routed partition merged in followed.
+
+The routed top, with the partitions as grey blocks; the centre region holds most of the top's cells, and the band
+beside it is the congested part:
+
+.. image:: ../doc/images/mcr_top_routed.png
+
+=================================  ====================  ========================
+Measure                            mcr_top-06 (placed)    mcr_top-08 (routed)
+=================================  ====================  ========================
+Top cells, synthesized             29,830                29,838
+Worst setup, flow's mode, SS       -9.5 ps (ideal)       -179.8 ps after the tree (scan_en only), -238.0 ps at global route
+Hold buffers after the tree        not run               3,012
+Global route overflow              not run               569
+Detailed route violations          not run               425
+=================================  ====================  ========================
+
+Sign-off and the project's own checks on this layout are in the README and ``signoff/pending``.
+

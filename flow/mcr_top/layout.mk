@@ -11,9 +11,9 @@ export FASTROUTE_TCL = $(MCR_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after ten passes, because the band east of the centre region still overflows after global
-# routing and further passes there do not converge in the time of a run.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing stops after three passes, because the band east of the centre region still overflows after global
+# routing, and the first pass alone takes 20 minutes at 8 threads.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # final report: M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW)/final_rc.tcl

@@ -7,54 +7,75 @@ destination port in one cycle, and copies the TLP to eight x4 egress ports. Each
 The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eight copies of one hardened partition,
 `mcr_port`, each with four 128 x 64 two-port SRAMs.
 
-![placed partition](doc/images/mcr_port_placed.png)
+![routed partition](doc/images/mcr_port_routed.png)
 
-The placed partition (run mcr_port-05), cells coloured by unit: the four SRAMs as two back-to-back pairs on the south
-side, the lane registers at the east (inner) edge, and the egress registers under the north edge.
+The routed partition (run mcr_port-07), cells coloured by unit over the grey filler: the four SRAMs as two back-to-back
+pairs on the south side, the lane registers at the east (inner) edge, and the egress registers under the north edge.
 
 ## Status
 
-Both levels are placed at 941 ps on the planned floorplan and the testbench passes. The RTL is not frozen yet. Clock
-trees, routing, GDS and the full sign-off have not been run (run mcr_port-06 is only a first look past placement with
-stock settings), so the design is **not signed off**. Items that are still open stand in `signoff/pending`, with the
-checks of the layout stages and the project's own checks that have not run yet.
+The RTL is frozen at commit 97794de, the last change to `rtl/`; a later change needs a reason from a report, a review
+or a failing test. Both levels have been taken from it through the clock tree, routing and GDS, and `signoff run` has
+been run on both, so every class of violation has been seen once. The design is **not signed off**. Every miss stands
+in `signoff/pending` with its figure, and the table gives the measured figures with the runs that made them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload` |
+| Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload`, sign-off bench |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, partition | -47 ps or better after placement | +82.8 ps (ideal clocks) | mcr_port-04, mcr_port-05 |
-| Setup at SS, 5% OCV, 28 ps uncertainty, top | -47 ps or better after placement | -9.5 ps (ideal clocks, trial abstract) | mcr_top-06 |
-| Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,567 | mcr_port-04 |
-| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,830 with 32 group entries | mcr_top-06 |
-| Partition utilization | 53% | 53.5% (outline 96.552 x 90.18 um) | mcr_port-05 |
-| Die | about 940 x 100 um | 870.816 x 100 um | mcr_top-06 |
-| SLVT share | 32% of cells a level | partition 19.5% after placement, top not measured | mcr_port-04 |
-| RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage at the top |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition one survivor; each left is a clock-gate enable | `make ci` |
-| Hold at SS and FF | met | not measured (no clock tree yet) | |
-| Skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
-| Static IR drop at 1.25 x virus power | 3% of 0.7 V a rail | not measured | |
+| Setup at SS, partition, routed | 0 | +9.6 ps | sign-off, mcr_port-07 |
+| Hold at SS and FF, partition, routed | 0 | func +17.2 and +5.1 ps; shift at FF -3.3 ps (five inputs, open) | own flat timing and sign-off, mcr_port-07 |
+| Setup and hold, top, routed | 0 | not yet judged by sign-off; the flow's own mode read -238.0 ps setup and -29.9 ps hold at global route | mcr_top-08 |
+| Flat timing across the hierarchy | 0 | not yet run on the routed top | `make check-flat`, mcr_top-08 |
+| Skew across all registers | 100 ps | partition alone 59.1 ps at SS, 56.2 at FF; across the hierarchy not yet measured | `make check-flat` |
+| Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,563 | sign-off size, mcr_port-07 |
+| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,838 with 32 group entries | mcr_top-08 |
+| Partition utilization, routed | 53% | 57.8% of the 96.552 x 90.18 um outline | `scripts/cell_report.sh`, mcr_port-07 |
+| SLVT share | 32% of cells a level | partition 17.4%, top 21.1% | `scripts/cell_report.sh` |
+| Static IR drop, sign-off | 0.6% partition, 1.8% top, at virus power | partition VDD 1.07%, VSS 1.82% (open); top not yet judged | sign-off ir |
+| Static IR drop at 1.25 x virus power, own map | 21 mV (3% of 0.7 V) a level | partition 23.1 mV (79.3 mW); top not yet run on the routed top | `make check-ir` |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top not yet run | `make check-scan` |
+| No unknown control output after reset (Icarus) | pass | partition pass; top not yet run | `make check-reset` |
+| RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage (now in `make ci`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition passes | `make ci` |
 
-Setup figures rest on ideal clocks and on the typical-only SRAM model, so they are estimates. The top's figure also rests
-on an abstract of the placed partition without a clock tree.
+## Outline at RTL freeze
+
+The routed partition of mcr_port-07 has 3,631.6 um2 of cells, 43.0 um2 of tap cells and 1,123.6 um2 of SRAMs, which
+take 57.8% of its core. At the height that the strip fixes (90.18 um, core 88.02 um), a utilization of 53% needs a
+core of 9,053 um2. With the width rounded up to 0.216 + 0.432k um as the partition budgets require, that is a
+partition of **105.192 x 90.18 um (9,486.2 um2)** and a die of **939.936 x 100 um (93,993.6 um2)**, from
+8 x 105.192 + 6 x 4.0 + 60 + 2 x 7.2 um. The layouts of this release still use the outline that the synthesized
+netlist gave at 53% (96.552 x 90.18 um, die 870.816 x 100 um), which the routed cells fill to 57.8%.
+
+## Sign-off and own checks
+
+`signoff run signoff/mcr_port.toml` ends in SIGNOFF OPEN (24 checks passed; slack, electrical and ir open).
+The routed top (mcr_top-08, 425 router violations left) has not been through `signoff run` yet. The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
+the hierarchy (`flat_timing.sh`), the SLVT share, utilization and outline (`cell_report.sh`), static IR maps of the
+virus run scaled to 1.25 times its power (`ir_map.sh`), the scan shift (`scan_shift.sh`) and the four-state reset
+simulation (`reset_xcheck.sh`). Each fails on a bad input (tests/cases) and when it cannot run. The IR maps are the
+record before any hot-spot fix, and both levels miss the 21 mV limit there.
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, Verilator and Icarus Verilog, and
-`rumur` (Debian package) for the protocol models.
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, OpenSTA, Verilator and Icarus Verilog,
+Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol models.
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks at both levels, the partition through global placement, `signoff --early` at both levels, and the floorplan check. `.ci/run` installs what is missing and calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement, `signoff --early` at both levels, and the floorplan check. `.ci/run` installs what is missing and calls it. |
+| `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of both levels, then the own checks (`make checks`). |
+| `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
+| `make port-route`, `make top-route` | A level through the clock tree, routing, fill and GDS. |
+| `make port-eco` | The ECO on the routed partition; it stops in detailed routing (run mcr_port-08) and is not part of `make signoff`. |
 | `make model` | Runs both Murphi models (about 5 minutes). |
-| `make port-place`, `make top-synth` | The partition through global placement, and the top's synthesis. |
-| `make top-place` | The top through global placement on an abstract of the placed partition. |
 
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
+On 8 threads the partition takes about 1.5 hours to GDS and the top about 2.5 hours, half of it in detailed routing.
 
 ## Repository
 
@@ -64,8 +85,8 @@ Every stage depends on a stamp of its inputs' content, so a stage is redone when
 | `tb/` | The top-level testbench and its reference model |
 | `model/` | Murphi models of the credit protocol and the credit pipeline |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level, and the scan stitch |
-| `scripts/` | The project's own checks: floorplan, scan shift, reset four-state simulation |
+| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level: scan stitch, clock tree hooks, the partition's ECO, the top's global routing, the views of both levels |
+| `scripts/` | The project's own checks: floorplan, scan shift, reset four-state simulation, flat timing and skew, cell report (SLVT share, utilization, outline), static IR maps |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, budgets, review table, models, scan |
 | `runs/` | The table of runs and a record of each run that decided something |
