@@ -35,16 +35,19 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port0.rst_n", "u_port1.rst_n", "u_port2.rst_n", "u_port3.rst_n", "u_port4.rst_n", "u_port5.rst_n", "u_port6.rst_n", "u_port7.rst_n"]
+modes = ["func"]
+reason = "each partition takes rst_n into its own two-flop synchronizer, which the partition's own crossings check judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each into its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers during shift"
+# In mode shift the resets are held released by case analysis, so they cross nothing there.
 
 [[allow]]
 what = "constant_output"

@@ -26,14 +26,14 @@ in `signoff/pending` with its figure, and the table gives the measured figures w
 | Setup at SS, partition, routed | 0 | +9.6 ps | sign-off, mcr_port-07 |
 | Hold at SS and FF, partition, routed | 0 | func +17.2 and +5.1 ps; shift at FF -3.3 ps (five inputs, open) | own flat timing and sign-off, mcr_port-07 |
 | Setup and hold, top, routed | 0 | not yet judged by sign-off; the flow's own mode read -238.0 ps setup and -29.9 ps hold at global route | mcr_top-08 |
-| Flat timing across the hierarchy | 0 | not yet run on the routed top | `make check-flat`, mcr_top-08 |
-| Skew across all registers | 100 ps | partition alone 59.1 ps at SS, 56.2 at FF; across the hierarchy not yet measured | `make check-flat` |
+| Flat timing across the hierarchy | 0 | setup -301.1 ps at SS (587 endpoints), hold -38.0 ps at SS and -72.4 ps at FF | `make check-flat`, mcr_top-08 |
+| Skew across all registers | 100 ps | partition alone 59.1 ps at SS, 56.2 at FF; across the hierarchy clk 243.6 ps at SS and 183.6 at FF, axi_clk 129.0 and 110.5 ps | `make check-flat` |
 | Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,563 | sign-off size, mcr_port-07 |
 | Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,838 with 32 group entries | mcr_top-08 |
 | Partition utilization, routed | 53% | 57.8% of the 96.552 x 90.18 um outline | `scripts/cell_report.sh`, mcr_port-07 |
 | SLVT share | 32% of cells a level | partition 17.4%, top 21.1% | `scripts/cell_report.sh` |
 | Static IR drop, sign-off | 0.6% partition, 1.8% top, at virus power | partition VDD 1.07%, VSS 1.82% (open); top not yet judged | sign-off ir |
-| Static IR drop at 1.25 x virus power, own map | 21 mV (3% of 0.7 V) a level | partition 23.1 mV (79.3 mW); top not yet run on the routed top | `make check-ir` |
+| Static IR drop at 1.25 x virus power, own map | 21 mV (3% of 0.7 V) a level | partition 23.1 mV (79.3 mW); top 67.3 mV (658.2 mW, VDD 53.9 and VSS 50.7 mV before scaling) | `make check-ir` |
 | Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top not yet run | `make check-scan` |
 | No unknown control output after reset (Icarus) | pass | partition pass; top not yet run | `make check-reset` |
 | RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage (now in `make ci`) |
