@@ -25,17 +25,17 @@ in `signoff/pending` with its figure, and the table gives the measured figures w
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
 | Setup at SS, partition, routed | 0 | +9.6 ps | sign-off, mcr_port-07 |
 | Hold at SS and FF, partition, routed | 0 | func +17.2 and +5.1 ps; shift at FF -3.3 ps (five inputs, open) | own flat timing and sign-off, mcr_port-07 |
-| Setup and hold, top, routed | 0 | not yet judged by sign-off; the flow's own mode read -238.0 ps setup and -29.9 ps hold at global route | mcr_top-08 |
+| Setup and hold, top, routed | 0 | setup -301.9 ps at SS (173 endpoints), hold -33.0 ps at FF (282) (open) | sign-off, mcr_top-08 |
 | Flat timing across the hierarchy | 0 | setup -301.1 ps at SS (587 endpoints), hold -38.0 ps at SS and -72.4 ps at FF | `make check-flat`, mcr_top-08 |
 | Skew across all registers | 100 ps | partition alone 59.1 ps at SS, 56.2 at FF; across the hierarchy clk 243.6 ps at SS and 183.6 at FF, axi_clk 129.0 and 110.5 ps | `make check-flat` |
 | Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,563 | sign-off size, mcr_port-07 |
 | Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,838 with 32 group entries | mcr_top-08 |
 | Partition utilization, routed | 53% | 57.8% of the 96.552 x 90.18 um outline | `scripts/cell_report.sh`, mcr_port-07 |
 | SLVT share | 32% of cells a level | partition 17.4%, top 21.1% | `scripts/cell_report.sh` |
-| Static IR drop, sign-off | 0.6% partition, 1.8% top, at virus power | partition VDD 1.07%, VSS 1.82% (open); top not yet judged | sign-off ir |
+| Static IR drop, sign-off | 0.6% partition, 1.8% top, at virus power | partition VDD 1.07%, VSS 1.82% (open); top VDD 12.1%, VSS 17.2% (open) | sign-off ir |
 | Static IR drop at 1.25 x virus power, own map | 21 mV (3% of 0.7 V) a level | partition 23.1 mV (79.3 mW); top 67.3 mV (658.2 mW, VDD 53.9 and VSS 50.7 mV before scaling) | `make check-ir` |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top not yet run | `make check-scan` |
-| No unknown control output after reset (Icarus) | pass | partition pass; top not yet run | `make check-reset` |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `make check-scan` |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `make check-reset` |
 | RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage (now in `make ci`) |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition passes | `make ci` |
 
@@ -51,7 +51,15 @@ netlist gave at 53% (96.552 x 90.18 um, die 870.816 x 100 um), which the routed 
 ## Sign-off and own checks
 
 `signoff run signoff/mcr_port.toml` ends in SIGNOFF OPEN (24 checks passed; slack, electrical and ir open).
-The routed top (mcr_top-08, 425 router violations left) has not been through `signoff run` yet. The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
+`signoff run signoff/mcr_top.toml` on the routed top (mcr_top-08, 425 router violations left) had not finished its DRC when this was committed; every other check had reported. The
+top's misses are slack, electrical, clocks, routing, lvs, ir and levels, each with its figure in
+`signoff/pending` and in run mcr_top-08. The band east of the centre region is too thin for the top's east-west wiring,
+because the partitions' views block M2 to M6 over them, and the top's own register tree spreads over 188 ps along the
+870 um strip. Both call for floorplan work before timing can close.
+
+![routed top](doc/images/mcr_top_routed.png)
+
+The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
 the hierarchy (`flat_timing.sh`), the SLVT share, utilization and outline (`cell_report.sh`), static IR maps of the
 virus run scaled to 1.25 times its power (`ir_map.sh`), the scan shift (`scan_shift.sh`) and the four-state reset
 simulation (`reset_xcheck.sh`). Each fails on a bad input (tests/cases) and when it cannot run. The IR maps are the
