@@ -111,7 +111,7 @@ drc                             not finished when this record was written
 ==============================  ================================================================================
 
 Every other check that failed in this run failed only because its row in the pending list, written before the layout
-existed, named no miss; those rows are gone. ``--only crossings`` with the new entries passed.
+existed, named no miss; those rows are gone. A run of ``--only structure,crossings`` with the new entries passed both (7 of 7 and 4 of 4 items).
 
 The project's own checks on the same layout:
 
