@@ -118,6 +118,17 @@ one synchronous pair. After the tree, a chain of BUFx24 buffers at the ``axi_clk
 arrival to within 15 ps of that of ``clk`` at the slow corner (``flow/cts_post.tcl``). The constraints are then read
 again, so that the port budgets count from the new mean arrival, and timing is repaired.
 
+Routing
+-------
+
+The top routes on M2 to M7. The partitions' views block M2 to M6 over them, so every east-west wire of the top runs
+in the band (7.6 um) or the north strip, and the band east of the centre region is where global routing overflows.
+The top keeps a reserve of 10% of each layer instead of the platform's 25% (``flow/mcr_top/fastroute.tcl``), drops the
+clock roots' non-default rules before global routing (``flow/mcr_top/grt_pre.tcl``), and runs its global route as a
+script of its own (``flow/mcr_top/global_route.tcl``) that allows the overflow left, because the flow's step follows
+the route with incremental routes that stop on it. Detailed routing stops after four passes. The band's capacity is
+the open problem of this floorplan.
+
 Power grid and IR drop
 ----------------------
 
