@@ -92,7 +92,8 @@ Detailed route violations          not run               425
 Sign-off and own checks
 -----------------------
 
-``signoff run signoff/mcr_top.toml`` (7 threads, ``patience = 4``) on this layout, with the routed partition's views:
+``signoff run signoff/mcr_top.toml`` (7 threads, ``patience = 4``, 61 minutes, most of it in drc) on this layout, with the
+routed partition's views, ended in SIGNOFF FAIL with 7 checks passed:
 
 ==============================  ================================================================================
 Check                           Result on the routed top
@@ -107,7 +108,8 @@ lvs                             53 shorts from those violations
 ir                              VDD 12.1% (85 mV), VSS 17.2% (120 mV) against 1.8%, at output buffers of the north strip
 structure                       27 unread inputs (``s_axi_wdata[31:8]``, ``s_axi_wstrb[3:1]``), since listed
 crossings                       ``rst_n`` into the partitions' pins, since listed as their own synchronizers' crossing
-drc                             not finished when this record was written
+drc                             10 rule items: spacing and bends on M4 to M7 and V4 to V6 at the router's leftovers
+                                by the centre region, and M9 wider than 2 um in the 16 um bump pads (21)
 ==============================  ================================================================================
 
 Every other check that failed in this run failed only because its row in the pending list, written before the layout
