@@ -1,8 +1,8 @@
 mcr_top-08: the top's clock tree and routing on the routed partition's views
 ============================================================================
 
-The top was built again from synthesis (29,838 cells) on the views of the routed partition (mcr_port-07), at 8 threads,
-with the clock tree hooks of the partition.
+The top was built again from synthesis (29,830 cells by sign-off's count) on the views of the routed partition
+(mcr_port-07), at 8 threads, with the clock tree hooks of the partition.
 
 Constraints
 -----------
@@ -82,7 +82,7 @@ beside it is the congested part:
 =================================  ====================  ========================
 Measure                            mcr_top-06 (placed)    mcr_top-08 (routed)
 =================================  ====================  ========================
-Top cells, synthesized             29,830                29,838
+Top cells, synthesized             29,830                29,830
 Worst setup, flow's mode, SS       -9.5 ps (ideal)       -179.8 ps after the tree (scan_en only), -238.0 ps at global route
 Hold buffers after the tree        not run               3,012
 Global route overflow              not run               569

@@ -29,7 +29,7 @@ in `signoff/pending` with its figure, and the table gives the measured figures w
 | Flat timing across the hierarchy | 0 | setup -301.1 ps at SS (587 endpoints), hold -38.0 ps at SS and -72.4 ps at FF | `make check-flat`, mcr_top-08 |
 | Skew across all registers | 100 ps | partition alone 59.1 ps at SS, 56.2 at FF; across the hierarchy clk 243.6 ps at SS and 183.6 at FF, axi_clk 129.0 and 110.5 ps | `make check-flat` |
 | Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,563 | sign-off size, mcr_port-07 |
-| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,838 with 32 group entries | mcr_top-08 |
+| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,830 with 32 group entries | sign-off size, mcr_top-08 |
 | Partition utilization, routed | 53% | 57.8% of the 96.552 x 90.18 um outline | `scripts/cell_report.sh`, mcr_port-07 |
 | SLVT share | 32% of cells a level | partition 17.4%, top 21.1% | `scripts/cell_report.sh` |
 | Static IR drop, sign-off | 0.6% partition, 1.8% top, at virus power | partition VDD 1.07%, VSS 1.82% (open); top VDD 12.1%, VSS 17.2% (open) | sign-off ir |
