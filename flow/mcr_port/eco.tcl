@@ -39,8 +39,8 @@ global_route -start_incremental
 
 # Hold is mended only where the path starts at an input port, one buffer at a time on the register's data pin. Three
 # earlier rounds, with repair_design for the slew misses and a general hold repair, all stopped in detailed routing
-# on the SI pin of a packer flop beside the new cells, which had no access point left (DRT-1231), however the nets
-# around it were routed again. The slew misses are left open.
+# on the SI pin of a packer flop far from the new cells, which had no access point left (DRT-1231). The slew misses
+# are left open.
 for { set round 0 } { $round < 4 } { incr round } {
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max 12 -group_path_count 200 -endpoint_path_count 1] {
@@ -61,8 +61,8 @@ for { set round 0 } { $round < 4 } { incr round } {
 }
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so that they keep their
-# routed wires. The new and resized cells keep a site clear on each side, because a hold buffer that abutted a scan
-# flop left the flop's SI pin without an access point for the router (DRT-1231).
+# routed wires. The new and resized cells keep a site clear on each side. That was tried against DRT-1231 and did not
+# cure it, and is kept only because it leaves the neighbours' pins as they were.
 set kept {}
 set moving {}
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 # The tree builder gives the clock roots a non-default rule of double spacing. Where the band overflows, the global
-# router then spends a round of 30 iterations on each clock net before it drops that net's rule, so the rules are
+# router then spends a whole round of congestion iterations on each clock net before it drops that net's rule, so the rules are
 # dropped before it starts.
 set count 0
 foreach net [[ord::get_db_block] getNets] {

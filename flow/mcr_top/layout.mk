@@ -11,8 +11,8 @@ export FASTROUTE_TCL = $(MCR_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after three passes, because the band east of the centre region still overflows after global
-# routing, and the first pass alone takes 20 minutes at 8 threads.
+# Detailed routing stops after four passes (iterations 0 to 3), because the band east of the centre region still
+# overflows after global routing, and the first pass alone takes 20 minutes at 8 threads.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # final report: M8 and M9 need a resistance for the drop analysis
