@@ -52,10 +52,10 @@ all east-west wiring of the top must run, because the partitions' views block M2
     ('Vertical', 450, 10) 1222
     ('Vertical', 475, 5) 1012
 
-The router then spent a round of 30 iterations on each clock net before it dropped that net's non-default rule. The
-top now keeps a reserve of 10% (``flow/mcr_top/fastroute.tcl``), drops the clock rules before global routing
-(``flow/mcr_top/grt_pre.tcl``), allows the overflow that is left and stops detailed routing after ten passes. Global
-routing ended with an overflow of 569 (8 horizontal and 3 vertical at most in one cell)::
+The router, at 30 congestion iterations, then spent a round of them on each clock net before it dropped that net's
+non-default rule. The top now keeps a reserve of 10% (``flow/mcr_top/fastroute.tcl``), drops the clock rules before
+global routing (``flow/mcr_top/grt_pre.tcl``), allows the overflow that is left and stops detailed routing after four
+passes. Global routing ended with an overflow of 569 (8 horizontal and 3 vertical at most in one cell)::
 
     Total          2490812        460523           18.49%             8 /  3 / 569
 
