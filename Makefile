@@ -33,16 +33,16 @@ ci:
 flow-checks: floorplan-check early
 
 # stamps
-STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl \
+STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl flow/tracks.tcl \
   $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
 STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 STAMP_port_eco := flow/mcr_port/eco.tcl constraints/mcr_port.sdc
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
 STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
-STAMP_top_place := flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.tcl flow/mcr_top/bumps.tcl flow/mcr_port/scan_swap.tcl \
+STAMP_top_place := flow/tracks.tcl flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.tcl flow/mcr_top/bumps.tcl flow/mcr_port/scan_swap.tcl \
   flow/scan_stitch.tcl
-STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/fastroute.tcl \
-  flow/mcr_top/grt_pre.tcl flow/mcr_top/global_route.tcl flow/cts_pre.tcl flow/cts_post.tcl
+STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/cts_pre.tcl \
+  flow/mcr_top/cts_post.tcl flow/mcr_top/clock_trunk.tcl flow/cts_pre.tcl flow/cts_post.tcl
 
 build/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -64,8 +64,9 @@ model:
 # partition through global placement
 port-place: $(PORT_OUT)/3_place.odb
 
+# Only the base variant is emptied, so that the ECO's results and every other variant stay.
 $(PORT_OUT)/3_place.odb: build/stamps/port.sha
-	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects
+	rm -rf $(foreach kind, results logs reports objects, $(PORT_WORK)/$(kind)/asap7/mcr_port/base)
 	$(ORFS) $(PORT_FLOW) place
 
 # partition clock tree, routing, fill and GDS
@@ -110,7 +111,7 @@ top-synth: $(TOP_OUT)/1_2_yosys.v
 
 # The partition is a black box here, so synthesis does not wait for its views.
 $(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	rm -rf $(foreach kind, results logs reports objects, $(TOP_WORK)/$(kind)/asap7/mcr_top/base)
 	$(ORFS) $(TOP_FLOW) $(ROOT)/$(TOP_OUT)/1_2_yosys.v
 
 # top through global placement and the repair after it
@@ -124,12 +125,8 @@ $(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_
 # top clock tree, routing, fill and GDS
 top-route: $(TOP_OUT)/6_final.gds
 
-# The top's global routing is its own script (flow/mcr_top/global_route.tcl), between the flow's tree and its
-# detailed routing.
 $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
-	$(ORFS) $(TOP_FLOW) cts
-	$(ORFS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/mcr_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) $(TOP_FLOW) finish
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC

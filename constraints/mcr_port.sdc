@@ -61,21 +61,25 @@ if { $mode == "shift" } {
   set_output_delay {*}$outside -max 4000 $shift_outputs
   set_output_delay {*}$outside -min 0 $shift_outputs
 } else {
+  # The flow's mode takes the shift mode's minimum input delay of 0, so that one hold repair covers both modes
+  # (mcr_port-07 missed shift hold at FF by 3.3 ps on five inputs repaired to the functional minimum of 10 ps).
+  set input_min [expr { $mode == "flow" ? 0 : 10 }]
+
   # lane hops to the neighbouring partitions
   set_input_delay {*}$outside -max 470 $lane_inputs
-  set_input_delay {*}$outside -min 10 $lane_inputs
+  set_input_delay {*}$outside -min $input_min $lane_inputs
   set_output_delay {*}$outside -max 470 $lane_outputs
   set_output_delay {*}$outside -min -10 $lane_outputs
 
   # egress and credits, through the top to its north pins
   set_input_delay {*}$outside -max 460 $link_inputs
-  set_input_delay {*}$outside -min 10 $link_inputs
+  set_input_delay {*}$outside -min $input_min $link_inputs
   set_output_delay {*}$outside -max 460 $link_outputs
   set_output_delay {*}$outside -min -10 $link_outputs
 
   # scan ports, timed at the functional clock
   set_input_delay {*}$outside -max 470 $test_inputs
-  set_input_delay {*}$outside -min 10 $test_inputs
+  set_input_delay {*}$outside -min $input_min $test_inputs
   set_output_delay {*}$outside -max 470 $test_outputs
   set_output_delay {*}$outside -min -10 $test_outputs
 
@@ -88,8 +92,10 @@ if { $mode == "shift" } {
     set_false_path -hold -from [get_ports rst_n]
   } else {
     set_input_delay {*}$outside 0 [get_ports rst_n]
-    # The test controls are static in functional operation and arrive 4 ns into a 10 ns shift cycle, so with the
-    # functional clock they count from the clock edge. The reset bypass is then timed like any other input.
+    # The test controls are constant in both sign-off modes and change only between shift cycles, where they arrive
+    # 4 ns into a 10 ns cycle. The flow gives them those 6 ns instead of one functional cycle, which made it buffer
+    # the scan enable's 3,171 loads for 941 ps.
     set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
+    set_max_delay 6000 -from [get_ports {scan_en test_mode}]
   }
 }

@@ -33,8 +33,9 @@ export SYNTH_ARGS = -noabc
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # floorplan
-export DIE_AREA = 0 0 96.552 90.180
-export CORE_AREA = 1.080 1.080 95.472 89.100
+# outline fixed at RTL freeze: 53% of the routed cell, tap and SRAM area of run mcr_port-07 (flow/mcr_port/outline.tcl)
+export DIE_AREA = 0 0 105.192 90.180
+export CORE_AREA = 1.080 1.080 104.112 89.100
 export MCR_SRAM_CHANNEL = 10
 export MCR_LANE_PIN_LOW = 38
 export FOOTPRINT_TCL = $(MCR_FLOW)/pins.tcl
@@ -50,6 +51,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(MCR_ROOT)/flow/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Repair aims 20% under the slew limit, because routing added up to 12 ps to the flow's estimate on wide nets
+# (mcr_port-07: 0.3314 ns at FF against 0.32 ns).
+export SLEW_MARGIN = 20
 
 
 # clock tree, routing and GDS

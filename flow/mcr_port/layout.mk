@@ -3,6 +3,8 @@ export PRE_CTS_TCL = $(MCR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MCR_ROOT)/flow/cts_post.tcl
 export MCR_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Levels are balanced so that branches behind a clock gate and the free branches reach their registers together.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 

@@ -4,23 +4,7 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set pin_depth 0.240
 
-proc track_positions { layer_name low high } {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid [[ord::get_db_block] findTrackGrid $layer]
-  if { [$layer getDirection] == "HORIZONTAL" } {
-    set coordinates [$grid getGridY]
-  } else {
-    set coordinates [$grid getGridX]
-  }
-  set positions {}
-  foreach coordinate $coordinates {
-    set position [ord::dbu_to_microns $coordinate]
-    if { $position >= $low && $position <= $high } {
-      lappend positions $position
-    }
-  }
-  return $positions
-}
+source [file join [file dirname [info script]] .. tracks.tcl]
 
 proc bus_width { name } {
   set count 0

@@ -22,9 +22,11 @@ set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set channel $::env(MCR_CHANNEL_WIDTH)
 set centre $::env(MCR_CENTRE_WIDTH)
-set band $::env(MCR_BAND_HEIGHT)
 set row_width [expr { 8 * $width + 6 * $channel + $centre }]
 set row_west [expr { ($die_width - $row_width) / 2 }]
+
+set core [$block getCoreArea]
+set band $::env(MCR_PARTITION_Y)
 
 foreach partition $partitions {
   lassign $partition name inst
@@ -42,24 +44,28 @@ foreach partition $partitions {
     [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
 }
 
-# pins
-proc track_positions { layer_name low high } {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid [[ord::get_db_block] findTrackGrid $layer]
-  if { [$layer getDirection] == "HORIZONTAL" } {
-    set coordinates [$grid getGridY]
-  } else {
-    set coordinates [$grid getGridX]
-  }
-  set positions {}
-  foreach coordinate $coordinates {
-    set position [ord::dbu_to_microns $coordinate]
-    if { $position >= $low && $position <= $high } {
-      lappend positions $position
-    }
-  }
-  return $positions
+# The top's own cells stay in the centre region. Soft blockages keep global placement out of the band beside it and
+# out of the margins, while repeaters and clock buffers added later may still be legalized there.
+set centre_west [expr { $row_west + 4 * $width + 3 * $channel }]
+set centre_east [expr { $centre_west + $centre }]
+set row_east [expr { $row_west + $row_width }]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+foreach area [list \
+  [list $core_west $core_south $centre_west $band] \
+  [list $centre_east $core_south $core_east $band] \
+  [list $core_west $band $row_west $core_north] \
+  [list $row_east $band $core_east $core_north]] {
+  lassign [lmap coordinate $area { ord::microns_to_dbu $coordinate }] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
 }
+puts [format "centre region x = %.3f to %.3f um, band y = %.3f to %.3f um" $centre_west $centre_east $core_south $band]
+
+# pins
+source [file join [file dirname [info script]] .. tracks.tcl]
 
 proc spread { names positions } {
   set count [llength $names]
@@ -122,8 +128,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # ingress, clocks, resets, test controls and the top's own chains at the middle of the south edge
-set centre_west [expr { $row_west + 4 * $width + 3 * $channel }]
-set centre_east [expr { $centre_west + $centre }]
 set ingress [concat [port_bits {in_data\[*}] [port_bits in_valid] [port_bits in_ready] [port_bits in_sop] \
   [port_bits in_eop] [port_bits {in_end_dw\[*}] [port_bits {in_group\[*}] [port_bits in_vc] [port_bits {in_data_fc\[*}]]
 set half [expr { [llength $ingress] / 2 }]
@@ -138,7 +142,7 @@ foreach { name x } [spread $middle $tracks] {
 
 # axi4-lite on the west edge, level with the band that carries it to the middle
 set slave [port_bits s_axi_*]
-set tracks [track_positions M4 1.0 [expr { $band + 8.0 }]]
+set tracks [track_positions M4 1.0 [expr { $band - 1.0 }]]
 foreach { name y } [spread $slave $tracks] {
   place_pin -pin_name $name -layer M4 -location [list 0 $y] \
     -pin_size [list $pin_depth 0.024] -force_to_die_boundary
