@@ -6,18 +6,16 @@ set level $::env(MCR_LEVEL)
 set corner $::env(MCR_CORNER)
 set output $::env(MCR_VIEW_DIR)
 set root [file normalize [file join [file dirname [info script]] ..]]
-set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_file $root/constraints/$level.sdc
 
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-set pattern asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${corner_tag}_nldm_2*.lib*
-foreach file [lsort [glob $platform/lib/NLDM/$pattern]] {
-  read_liberty $file
-}
 if { $level == "mcr_port" } {
-  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  set libraries [exec $root/scripts/liberty_set.sh $corner]
 } else {
-  read_liberty $::env(MCR_PORT_VIEWS)/mcr_port_$corner.lib
+  set libraries [exec $root/scripts/liberty_set.sh --no-sram $corner]
+  lappend libraries $::env(MCR_PORT_VIEWS)/mcr_port_$corner.lib
+}
+foreach file $libraries {
+  read_liberty $file
 }
 read_db $::env(MCR_VIEW_ODB)
 
@@ -43,7 +41,7 @@ rename sdc_set_driving_cell set_driving_cell
 # rst_n to the outputs in every mode.
 set_case_analysis 0 [get_ports test_mode]
 
-source $platform/setRC.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if { $level == "mcr_top" } {
   source $root/flow/mcr_top/final_rc.tcl
 }

@@ -9,14 +9,8 @@ folder=${1:?usage: cell_models.sh FOLDER}
 mkdir -p "$folder"
 kit=$FLOW_HOME/platforms/asap7
 
-libs=()
-for vt in LVT RVT SLVT; do
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    lib=$(ls "$kit"/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib* | sort | head -1)
-    [ -n "$lib" ] || { echo "cell_models: no $group $vt Liberty" >&2; exit 1; }
-    libs+=("$lib")
-  done
-done
+list=$("$root/scripts/liberty_set.sh" --no-sram typical) || exit 1
+mapfile -t libs <<< "$list"
 
 if [ ! -s "$folder/cells.v" ] || [ ! -s "$folder/extra.v" ]; then
   script=""

@@ -34,7 +34,9 @@ for name in $inputs; do
     [[ -n ${!name:-} ]] || fail "$name is not set; $usage"
     [[ -s ${!name} ]] || fail "$name names ${!name}, which is missing or empty"
 done
-[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
+for name in $corners; do
+    "$root/scripts/liberty_set.sh" "$name" > /dev/null || fail "no Liberty set of the $name corner"
+done
 command -v sta > /dev/null || fail "sta is not on PATH"
 
 rm -rf "$FLAT_OUT/netlist" "$FLAT_OUT/slow" "$FLAT_OUT/fast" "$FLAT_OUT/summary.txt"

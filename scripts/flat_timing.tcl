@@ -30,21 +30,7 @@ proc strict {what script} {
 }
 
 # liberty of the corner
-# the FF corner also holds a SIMPLE_RVT file dated 250407, which the platform does not read, so it is left out here too
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
-set libraries {}
-foreach vt {L R SL} {
-    foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz
-            SEQ_%s_220123.lib} {
-        lappend libraries $lib_dir/asap7sc7p5t_[string map [list _%s_ _${vt}VT_${process}_nldm_] $group]
-    }
-}
-lappend libraries $lib_dir/fakeregfile_128x64.lib
-foreach library $libraries {
-    if {![file readable $library]} {
-        error "missing Liberty file $library"
-    }
+foreach library [exec $root/scripts/liberty_set.sh $corner] {
     read_liberty $library
 }
 
@@ -149,29 +135,24 @@ foreach clock [all_clocks] {
     }
 }
 
-# setup
-if {$corner eq "slow"} {
-    set worst [sta::worst_slack -max]
+# worst slack, its total and count, and the worst paths of one check
+proc slack {check side} {
+    set worst [sta::worst_slack -$side]
     if {$worst > 1e20} {
-        error "no setup path is constrained"
+        error "no $check path is constrained"
     }
-    record setup_wns_ps [format %.1f $worst]
-    record setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
-    record setup_violations [sta::endpoint_violation_count max]
-    report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format full_clock_expanded \
-        -fields {slew capacitance fanout input_pin} -digits 1 > $out/setup_paths.rpt
+    record ${check}_wns_ps [format %.1f $worst]
+    record ${check}_tns_ps [format %.1f [sta::total_negative_slack -$side]]
+    record ${check}_violations [sta::endpoint_violation_count $side]
+    report_checks -path_delay $side -group_path_count $::path_count -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 > $::out/${check}_paths.rpt
 }
 
-# hold
-set worst [sta::worst_slack -min]
-if {$worst > 1e20} {
-    error "no hold path is constrained"
+# setup at the slow corner, hold at both
+if {$corner eq "slow"} {
+    slack setup max
 }
-record hold_wns_ps [format %.1f $worst]
-record hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
-record hold_violations [sta::endpoint_violation_count min]
-report_checks -path_delay min -group_path_count $path_count -endpoint_path_count 1 -format full_clock_expanded \
-    -fields {slew capacitance fanout input_pin} -digits 1 > $out/hold_paths.rpt
+slack hold min
 
 # clock pins of every register, both SRAM clocks included
 set sinks {}

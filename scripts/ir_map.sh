@@ -1,17 +1,18 @@
 #!/bin/bash
 # usage: scripts/ir_map.sh [--out FOLDER] [--vcd FILE] [--odb FILE] [--spef FILE] [--partition-power MW]
-#   [--bumps TOML] mcr_port|mcr_top...
+#   [--bumps TOML] [--views FOLDER] mcr_port|mcr_top...
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 usage="usage: ir_map.sh [--out FOLDER] [--vcd FILE] [--odb FILE] [--spef FILE] [--partition-power MW] [--bumps TOML]
-  mcr_port|mcr_top..."
+  [--views FOLDER] mcr_port|mcr_top..."
 out=$root/build/ir
 vcd=""
 odb=""
 spef=""
 partition_power=""
 bumps=$root/signoff/mcr_top.toml
+views=$root/build/flow/mcr_top/abstract
 levels=()
 threads=3
 
@@ -28,6 +29,7 @@ while [ $# -gt 0 ]; do
     --spef) spef=$(realpath -m "${2:?$usage}"); shift 2 ;;
     --partition-power) partition_power=${2:?$usage}; shift 2 ;;
     --bumps) bumps=$(realpath -m "${2:?$usage}"); shift 2 ;;
+    --views) views=$(realpath -m "${2:?$usage}"); shift 2 ;;
     mcr_port|mcr_top) levels+=("$1"); shift ;;
     *) fail "$usage" ;;
   esac
@@ -46,12 +48,7 @@ out=$(realpath "$out")
 python=${PYTHON_EXE:-python3}
 "$python" -c 'import numpy, tomllib' || fail "$python lacks numpy or tomllib"
 command -v openroad > /dev/null || fail "openroad is not on PATH"
-kit=$FLOW_HOME/platforms/asap7
-liberty=$(ls "$kit"/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_TT_nldm_2*.lib* | sort)
-liberty+=" $kit/lib/NLDM/fakeregfile_128x64.lib"
-for file in $liberty; do
-  [ -s "$file" ] || fail "no Liberty file $file"
-done
+liberty=$("$root/scripts/liberty_set.sh" typical) || fail "no Liberty set of the typical corner"
 
 # activity of the workload run: the top with the ports of every partition, and all of u_port0
 if [ -z "$vcd" ]; then
@@ -117,7 +114,7 @@ for level in "${levels[@]}"; do
     scope=mcr_tb.dut.u_port0
   else
     scope=mcr_tb.dut
-    abstract=$root/build/flow/mcr_top/abstract/mcr_port_typical.lib
+    abstract=$views/mcr_port_typical.lib
     [ -s "$abstract" ] || fail "no typical timing view of the partition $abstract"
     level_liberty+=" $abstract"
     sources=$folder/sources.txt

@@ -1,0 +1,157 @@
+Power integrity
+===============
+
+Both levels are fed by one power grid. Inside a partition, M1 and M2 followpin rails under every row meet M5 vertical
+straps through stacked vias, and the M5 straps meet the M6 horizontal straps that are the partition's supply pins. The
+SRAMs have a grid of their own, M5 straps over their M4 supply pins that meet the core M6 straps. The top repeats the
+followpin rails and M5 and M6 straps in its own rows, and adds M7 vertical straps that land on the partitions' M6 pins,
+M8 horizontal and M9 vertical straps, and the bumps on M9. The layers, widths and pitches are given in the
+specification (Power grid) and in the top budgets (Power grid and IR drop).
+
+The static drop of each rail is limited to 0.6% of 0.7 V (4.2 mV) inside the partition, from its supply pins to its
+cells, and to 1.8% (12.6 mV) at the top, from the bumps to the partitions' pins and the top's own cells. Sign-off
+solves each rail of each level with the power of the workload and reports the worst and average drop.
+
+Maps and breakdown
+------------------
+
+``scripts/ir_picture.py`` draws sign-off's drop at every instance pin of one rail, binned to a 1 um grid, with the
+worst pin of each bin shown. Each level has one fixed colour scale, 16 mV for the partition and 128 mV for the top,
+so that maps of later runs compare with these. A block that the solver sees as one node (each partition at the top,
+each SRAM in the partition) is filled with that node's colour. Black squares are the rail's own bump points and the
+black ring is the worst pin. Bins without a pin are grey.
+
+``scripts/ir_breakdown.py`` finds where the worst drop accrues. Sign-off writes the current in every resistor of the
+grid and the voltage at every instance pin, but not the voltage of the grid's own nodes. The script takes the
+resistance of each resistor from a netlist of the same grid written by the solver from the same layout, and rebuilds
+the drop at every node from the sources outwards. The rebuilt drop must agree with sign-off's at every pin within
+0.02 mV. From the worst node it then steps to the neighbour with the least drop until it reaches a source, and adds
+the drop of each step to the metal or via layer of its resistor (V1 joins M1 and M2). Note that the M1 and M2 rails of
+a row are joined by V1 at every node, so the path follows one of them and the rail's drop appears under that layer.
+In the tables below the two are given as one row.
+
+Before the hot-spot fixes
+-------------------------
+
+These are the figures of the first full sign-off of each level: mcr_port-07 for the routed partition and mcr_top-08
+for the routed top with the partition's views of mcr_port-07.
+
+=========  ============  ============  ===========================================================================
+Level      Run           Power         Made up of
+=========  ============  ============  ===========================================================================
+mcr_port   mcr_port-07   58.2 mW       cells 22.7 mW, four SRAMs 35.5 mW (8.9 mW each, from their Liberty power)
+mcr_top    mcr_top-08    486.5 mW      eight partitions at 58.2 mW each, the top's own cells 21.1 mW
+=========  ============  ============  ===========================================================================
+
+Sign-off takes the SRAMs at the power of their Liberty model, 8.9 mW each, where the specification sets 3 mW for the
+analysis.
+
+=========  =====  ==========  ==========  ============  ==========  ============================================
+Level      Rail   Worst (mV)  Worst (%)   Average (mV)  Limit (mV)  Worst pin (x, y in um)
+=========  =====  ==========  ==========  ============  ==========  ============================================
+mcr_port   VDD    7.47        1.07        0.74          4.2         (46.2, 11.1), channel between SRAM pairs
+mcr_port   VSS    12.73       1.82        0.75          4.2         (67.8, 36.7), row rail above the SRAM row
+mcr_top    VDD    85.0        12.15       11.5          12.6        (158.8, 98.6), north strip over ``u_port1``
+mcr_top    VSS    120.3       17.19       11.6          12.6        (614.9, 98.8), north strip over ``u_port5``
+=========  =====  ==========  ==========  ============  ==========  ============================================
+
+Every rail misses its limit. In the partition the drop is below 4 mV nearly everywhere and the misses are local. At
+the top the average alone is close to the limit.
+
+The partition's VDD rail (mcr_port-07), with the four SRAMs in the south and the inner pair's channel between them:
+
+.. image:: images/ir_mcr_port_before_VDD.png
+
+The partition's VSS rail (mcr_port-07). The row rail just above the SRAM row stands out over the whole width of the
+row:
+
+.. image:: images/ir_mcr_port_before_VSS.png
+
+The top's VDD rail (mcr_top-08), with the partitions as outlined blocks, the band along the south edge and the north
+strip along the north edge:
+
+.. image:: images/ir_mcr_top_before_VDD.png
+
+The top's VSS rail (mcr_top-08):
+
+.. image:: images/ir_mcr_top_before_VSS.png
+
+The worst path of each level and rail, by layer (mV, with the share of the worst drop):
+
+================  ================  ================  ================  ================
+Layer             mcr_port VDD      mcr_port VSS      mcr_top VDD       mcr_top VSS
+================  ================  ================  ================  ================
+M1, M2 rails      4.98 (66.7%)      11.92 (93.7%)     68.69 (80.8%)     102.83 (85.5%)
+V1                0.14 (1.8%)       0.03 (0.2%)       0.01 (0.0%)       0.00 (0.0%)
+V2                0.41 (5.5%)       0.10 (0.8%)       1.00 (1.2%)       0.95 (0.8%)
+V3                0.61 (8.2%)       0.14 (1.1%)       1.50 (1.8%)       1.42 (1.2%)
+V4                0.42 (5.6%)       0.10 (0.8%)       1.03 (1.2%)       0.97 (0.8%)
+M5                0.75 (10.1%)      0.36 (2.8%)       0.00 (0.0%)       0.29 (0.2%)
+V5                0.16 (2.2%)       0.08 (0.6%)       0.19 (0.2%)       0.12 (0.1%)
+M6                                                    1.91 (2.2%)       1.88 (1.6%)
+V6                                                    0.03 (0.0%)       0.03 (0.0%)
+M7                                                    0.05 (0.1%)       0.56 (0.5%)
+V7                                                    0.05 (0.1%)       0.06 (0.1%)
+M8                                                    7.08 (8.3%)       1.11 (0.9%)
+V8                                                    0.18 (0.2%)       0.17 (0.1%)
+M9                                                    3.30 (3.9%)       9.89 (8.2%)
+Total             7.47              12.73             85.01             120.29
+================  ================  ================  ================  ================
+
+The rebuilt drops agree with sign-off's at every pin within 0.0014 mV in the partition and 0.0104 mV at the top. At
+the top, 98 to 104 short pieces of M9 under the bump pads, which the solver splits at its source points, are not in
+the netlist of the layout and take the resistance per micron of their strap or pad.
+
+Causes
+~~~~~~
+
+**Partition, VSS: the row rail above the SRAM row.** The SRAM grid keeps a halo of 2 um, and the core M5 straps over
+the SRAM row end just above it. Their lowest via is at y = 37.26 um on VSS (36.99 um on VDD). The VSS rail at
+y = 36.72 um lies below that, so over the SRAM row it meets M5 only at the straps that run the full height:
+x = 49.98 um in the channel and x = 76.98 um east of the row, 27 um apart. The worst pin, the SRAM clock buffer at
+x = 67.8 um, is 9 um from the east end of that stretch. The worst path runs 14.5 um along the rail to the stack at
+x = 82.4 um and takes 11.9 mV (94%) there. The map shows the rail above 4 mV from x = 28.5 um to 75.8 um (132 pins).
+
+**Partition, VDD: the channel between the SRAM pairs.** The rows in the 10 um channel between the inner pair are
+between the two SRAMs' halos, and their rails meet one core strap, at x = 50.17 um. The SRAM grid's own straps at
+x = 42.12 um and 54.48 um carry no via to these rails. The channel holds the inner pair's hold buffers and the packer's
+clock buffer (``clkbuf_1_0__f_u_packer.held_clock``), whose pin at x = 46.2 um is the worst, 4 um from the strap. Two
+thirds of its drop is in the rail, and a fifth in the single via stack from M2 to M5. The channel's VSS rail beside it
+reaches 7.4 mV for the same reason. The rows just east of the SRAM row (x = 72 um to 75 um) reach 4.3 to 5.9 mV on
+both rails, because their rails end at the SRAM halo and meet M5 only to the east. Apart from these places and the
+rail above the SRAM row, no pin of the partition passes 4 mV.
+
+**Top, both rails: the north strip.** The strip above the partitions holds 2,064 output buffers of the egress and
+credit ports, and its M5 straps are taken out wherever they would cross the wire from a partition pin to the die pin
+above it. Over each partition, only one to three via stacks reach the strip's rails, and the rails run up to 97.2 um
+without one: VDD at y = 98.55 um from x = 109.0 um to 206.2 um (over ``u_port1``), VSS at y = 98.82 um from
+x = 567.8 um to 665.0 um (over ``u_port5``). The worst pins lie in the middle of those stretches, and 80.8% (VDD) and
+85.5% (VSS) of their drop is along the rail. Over the eight partitions the strip reaches 34 to 85 mV on VDD and 45 to
+120 mV on VSS, against at most 25 mV in the band and 17 mV in the centre region.
+
+**Top, both rails: the partitions' pins.** The solver takes each partition as one sink joined to the middle of each of
+its 17 M6 supply pins, and the pins of the eight partitions sit at 22 to 38 mV on VDD and 25 to 40 mV on VSS, two to
+three times the top's whole budget. The paths from the worst two pins show where that drop is:
+
+================  ====================  ====================
+Layer             ``u_port6`` VDD       ``u_port2`` VSS
+================  ====================  ====================
+M6 (pin)          27.30 (72.8%)         31.16 (77.4%)
+M7, V6, V7        2.13 (5.7%)           1.55 (3.9%)
+M8, V8            3.28 (8.8%)           1.81 (4.5%)
+M9                4.78 (12.7%)          5.71 (14.2%)
+Total             37.47                 40.23
+================  ====================  ====================
+
+Most of it lies along the M6 pin, from the point where the solver injects the partition's whole current to the M7
+straps that land on the pin. In the partition itself the current enters its M6 straps along their whole length through
+the M5 straps, so this part of the drop is an effect of the model, and it hides how much the top's M7 to M9 grid itself
+drops. The remaining 9 to 10 mV from M7 to the bumps is close to the top's budget on its own.
+
+The breakdown follows one path from each node. A neighbouring path with the same end can share the drop differently
+between rail and via stack, and the partitions' own drop is not added to the top's figures.
+
+After the hot-spot fixes
+------------------------
+
+This section is filled from the closure runs.
