@@ -46,7 +46,9 @@
       "+test=axi_reset",
       "+test=counters",
       "+test=enables",
-      "+test=workload"
+      "+test=workload",
+      "+test=load_fit,buffer_stall,launch_together",
+      "+test=test_pins,access_waiting"
     ]
   },
   "spec": "doc/specification.rst",

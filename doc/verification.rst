@@ -4,8 +4,10 @@ Verification
 The top-level testbench ``mcr_tb`` drives ``mcr_top`` through its ports alone and treats it as a black box. It was
 written from the specification and the interface document, and it checks every output against a reference model of
 the block and a model of the eight link layers. A run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
-``BENCH FAIL``, and is stopped by a watchdog that prints the state of every port. The ten runs take about 4 s together
-with Verilator.
+``BENCH FAIL``, and is stopped by a watchdog that prints the state of every port. Sign-off allows twelve runs, so the
+five tests added last run in two simulations, named with commas (``+test=test_pins,access_waiting``). Each of them can
+also run alone, and one that follows another reloads the block with a core reset first. The twelve runs take about
+6 s together with Verilator.
 
 Structure
 ---------
@@ -40,14 +42,19 @@ Drivers
 Every input is driven at the falling edge of ``clk``. The ingress driver sends queued TLPs with optional gaps and
 bubbles, and fills every field that the interface says is ignored with random values. The register tasks start the
 address, data and response handshakes after independent random waits. ``scan_in`` takes random values from the end of
-the first reset on. ``scan_en`` and ``test_mode`` are pulsed only inside the first reset: in the netlist ``scan_en``
-shifts the chains and scrambles the flip-flops, and ``test_mode`` bypasses the reset synchronizers.
+the first reset on. ``scan_en`` and ``test_mode`` are pulsed inside the first reset, and the run ``test_pins`` moves
+them under traffic. ``test_mode`` moves there only while both resets have been released for more than four cycles,
+so that its bypass passes the same released reset, and it is held high across whole resets. ``scan_en`` moves under
+traffic only when ``scan_out`` stayed low while it was high in the first reset. That is the case in the RTL and in the
+synthesized netlist, where it only opens the clock gates. A netlist with its chains stitched shows them on
+``scan_out``, and there ``scan_en`` shifts them and scrambles the flip-flops, so that no functional run can survive it.
 
 Monitors
 ~~~~~~~~
 
 The monitors run in every run. Reset timing is taken from the reset latency table of the specification (Resets),
-with ``clk`` edges counted from the change of ``rst_n``.
+with ``clk`` edges counted from the change of ``rst_n``. While ``test_mode`` is high the synchronizers and the delay
+are bypassed, and the monitors then take the reset pins as the reset of the logic.
 
 ================================  =====================================================================================
 Monitor                           Fails when
@@ -135,6 +142,31 @@ The review findings are numbered as in the design review, and the model cases as
        port (``FIGURE flit_cycles``).
      -
      -
+   * - ``load_fit``
+     - On every port, a TLP waits in the credit check for the port to be loaded, and the shared-pool load reaches it
+       with one data credit less than the TLP needs, or exactly enough (below).
+     -
+     -
+   * - ``buffer_stall``
+     - The buffers of ``u_port5`` and ``u_port0`` filled to one free beat and then freed one beat at a time by single
+       cycles of ``eg_ready``.
+     - 3
+     - 7
+   * - ``launch_together``
+     - TLPs for two idle ports that wait for the link credit of one of them, and a TLP that waits for the full buffer
+       of ``u_port5``.
+     -
+     - 8
+   * - ``test_pins``
+     - ``scan_en`` and ``test_mode`` moved under traffic, and a core reset and an AXI reset alone, each with and
+       without ``test_mode`` (below).
+     -
+     -
+   * - ``access_waiting``
+     - A write and a read held by the AXI4-Lite slave as a core reset alone asserts, and an access presented in the first
+       cycle after that reset (below).
+     - 7
+     -
 
 Findings 4 and 8 are covered by the floorplan and structure checks, not by the testbench.
 
@@ -187,12 +219,37 @@ particular pools starts with a core reset, so that the link layer loads them.
      - The buffer of ``u_port5`` is filled with its egress stopped until exactly one beat is free, and a 400-dword TLP
        takes it. With the egress released, frees and launches meet at one free beat. ``PORT_STATUS[5]`` must read 0
        free beats before the release and 128 at the end, and the port must send a flit every 8 cycles meanwhile.
+   * - 7
+     - ``buffer_stall``
+     - The buffer of ``u_port5``, and then of ``u_port0``, is filled to one free beat with its egress stopped, and a
+       1028-dword TLP takes that beat. The ingress must then take no beat, and ``PORT_STATUS`` must read 0 free beats.
+       Each single cycle of ``eg_ready`` moves the egress by one beat and frees at most one buffer beat, which must
+       launch exactly one beat. Every beat that the ingress takes must follow a single cycle of ``eg_ready`` by one
+       constant delay (the first take measures it). Twelve single cycles come alone, twelve pairs two cycles apart,
+       where the count falls to zero after the first launch and the ingress must show a one-cycle stall, and twelve
+       pairs in consecutive cycles, where the second free meets the first launch at one free beat and both beats must
+       be taken in consecutive cycles. Each kind of pair must occur at least once with both frees. A flit carries 59
+       TLP dwords in eight beats, so the beats launched must reach 59/64 of the single cycles, less four for the
+       beats that the partition holds, and ``PORT_STATUS`` must still read 0 at the end. The egress is then released as
+       in ``backpressure``.
    * - 8
      - ``backpressure``
      - With the buffer of ``u_port5`` full, a TLP for ``u_port2`` and ``u_port5`` must leave no beat at ``u_port2`` and
        no debit in any of its pools for 120 cycles, and must reach both ports once the buffer drains.
+   * - 8
+     - ``launch_together``
+     - Pairs of ports (``u_port2`` and ``u_port5``, ``u_port1`` and ``u_port6``, ``u_port0`` and ``u_port4``,
+       ``u_port7`` and ``u_port3``), idle and at the start of a flit after a core reset. The second port is loaded with
+       no credit, and a TLP of 120 to 300 dwords for both must leave no beat at either port and no debit at the first
+       for 120 cycles. A VC0 increment for the second port then releases it, and both copies must leave beat for beat
+       in the same cycles, apart only by the difference of the two ports' lane registers from the middle (one a
+       partition), 0 or 3 cycles here. Then the buffer of ``u_port5`` is filled, a 520-dword TLP for ``u_port2`` and
+       ``u_port5`` waits as in ``backpressure``, and 24 single cycles of ``eg_ready`` at ``u_port5`` free its buffer
+       one beat at a time. The copy at ``u_port2`` is unmarked and its partition holds fewer than eight dwords, so
+       after n beats taken by the ingress since the wait, ``u_port2`` must have sent more than 8n - 8 and at most 8n
+       dwords of the TLP.
 
-Further sequences answer mutants that survived earlier draws.
+Further sequences answer mutants that survived earlier draws, a branch that no run reached, and the test pins.
 
 .. list-table::
    :header-rows: 1
@@ -225,51 +282,134 @@ Further sequences answer mutants that survived earlier draws.
      - A write and a read of ``GROUP[20]`` are taken by the slave, and ``rst_n`` falls 0 to 3 ``axi_clk`` cycles later.
        Each must be answered with OKAY, the read with the old value or 0, and the entry must then read 0 or the
        written value.
+   * - Shared-pool load at a waiting TLP
+     - ``load_fit``
+     - After a core reset the link layer of one port holds its loads back for 200 cycles, and a 20-dword TLP for that
+       port alone (4 data credits) waits in the credit check meanwhile. Its dedicated pool is loaded with 2 header and
+       3 data credits, and the shared pool with 1 and 3. The TLP must still wait 100 cycles later, with
+       ``PORT_CREDIT_SHARED`` at 1 and 3, and leave without a marker after an increment of one data credit. With a
+       shared load of exactly 4 it must leave without an increment. Every port is tried with each outcome, VC0 and VC1
+       alternating.
+   * - Access held across a core reset
+     - ``access_waiting``
+     - ``rst_n`` falls 0 to 5 ``clk`` edges after the ``axi_clk`` edge that takes a write of 0x5A, or a read, of
+       ``GROUP[20]`` (holding 0x33). At 0 the core logic enters reset at the edge at which the slave passes the access
+       on, so that the slave holds it through the reset. The access must be answered once with OKAY. An access of the
+       other kind to the same entry (a read, or a write of 0x66) is presented in the ``axi_clk`` cycle in which the
+       readies return and must be taken at the first edge, and both responses are held off for two cycles and must
+       stay as offered. After a write the read and a later read must agree on 0 or 0x5A. A read must return 0x33, 0 or
+       0x66, and the entry must then read 0x66. At least one write and one read must execute after the reset, which
+       shows that the sweep held an access through it.
+   * - Test pins
+     - ``test_pins``
+     - Traffic with 85% egress ready runs while ``scan_en`` toggles at random (unless the chains are stitched, see
+       Drivers), then also ``test_mode`` for 800 cycles with both resets released. No port may raise ``cr_init``, and
+       the counters and credit registers must match the model. A core reset alone is then taken with ``test_mode``
+       low and again with it held high from 8 cycles before until 40 after. ``in_ready`` must fall after ``clk`` edge
+       5 and edge 1 (the bypass acts directly), and every ``cr_init`` and the AXI readies must rise exactly 4 cycles
+       earlier with the bypass. An AXI reset alone is taken the same way, and the readies must fall and return at the
+       third ``axi_clk`` edge after ``axi_rst_n`` changes, and at the first with the bypass. ``test_mode`` then moves
+       again for 600 cycles under traffic.
 
 
 Every check above was seen to fail once on a bad input. The pacing and load sweeps failed on the mutants that they
 answer (below). The ``cr_init`` fall check, the reset monitors, the first-access check and case 1 failed on copies of
 the bench with the expected cycle moved by one, and case 2 and the load sweeps failed with the monitor's count
-removed.
+removed. The later checks failed on copies of the RTL or the bench with one fault each, outside the repository:
+
+================================  =====================================================================================
+Check                             Fault, and what failed
+================================  =====================================================================================
+Shared-pool load (``load_fit``)   Mutant 99: the copy leaves on the short load, overruns the partner's shared pool,
+                                  and ``PORT_CREDIT_SHARED[0]`` reads 0xFFF00.
+Case 7 (``buffer_stall``)         A ``buf_free`` lost in the cycle of a launch: no back-to-back launches, 45 beats on
+                                  60 single cycles, and ``PORT_STATUS`` reads 0x12F at the end.
+Case 8 (``launch_together``)      The bench's lane offset one cycle too large, and each beat counted as eight dwords:
+                                  every pair and every step of the buffer sequence fail.
+Test pins, ``scan_en``            The buffer's read register loaded on every clock of its gate: beats corrupted at
+                                  every port.
+Test pins, ``test_mode``          The synchronizer's bypass removed (the delay's left): ``in_ready`` falls after edge
+                                  3, the readies return 2 cycles earlier instead of 4, and the reset monitors fire.
+Access held (``access_waiting``)  The slave's return from waiting to armed in a core reset removed: no write executes
+                                  after the reset.
+================================  =====================================================================================
 
 Results
 -------
 
-The figures come from the sign-off runs ``tbplus/bench``, ``tbplus/mutants`` and ``tbplus/coverage``, all at the
-default seed, and ``tbplus/mutants2`` with ``--seed 2``. The draw before this work is the run ``mcr_top.mutants``.
+The figures of the first ten runs come from the sign-off runs ``tbplus/bench``, ``tbplus/mutants`` and
+``tbplus/coverage``, all at the default seed, and ``tbplus/mutants2`` with ``--seed 2``. The draw before that work is
+the run ``mcr_top.mutants``. The five tests added last were judged in the sign-off runs ``tb/final`` (bench and
+coverage, default seed), ``tb/mut_default`` (mutants, default seed) and ``tb/mut`` (mutants, ``--seed 2``).
 
 Runs
 ~~~~
 
-Every run passes, and the slowest port sends a flit every 8.0 cycles in ``workload``. The ten runs take 4.1 s of
-simulation together (2.1 s before the sequences above were added).
+Every run passes, and the slowest port sends a flit every 8.0 cycles in ``workload``. The twelve runs take 5.3 s of
+simulation together in ``tb/final``, of which the first ten take 4.3 s (2.1 s before the sequences above were added).
+The column of cycles before gives each run as it stood before those sequences.
 
-==================  ===========  ======  ======  ==============  ==========
-Run                 Cycles       TLPs    Flits   Cycles before   Time (s)
-==================  ===========  ======  ======  ==============  ==========
-``traffic``         6,294        354     2,338   6,294           0.27
-``latency``         26,564       821     2,388   21,196          0.98
-``groups``          3,514        330     1,133   3,514           0.10
-``credits``         34,580       1,199   1,484   4,786           1.18
-``backpressure``    8,170        235     1,159   4,184           0.30
-``core_reset``      16,638       513     2,556   4,086           0.63
-``axi_reset``       2,604        320     1,212   2,604           0.11
-``counters``        4,528        377     1,149   4,528           0.18
-``enables``         4,142        584     780     4,142           0.11
-``workload``        3,577        34      3,424   3,577           0.23
-==================  ===========  ======  ======  ==============  ==========
+============================================  ===========  ======  ======  ==============  ==========
+Run                                           Cycles       TLPs    Flits   Cycles before   Time (s)
+============================================  ===========  ======  ======  ==============  ==========
+``traffic``                                   6,294        354     2,338   6,294           0.19
+``latency``                                   26,564       821     2,388   21,196          0.98
+``groups``                                    3,514        330     1,133   3,514           0.15
+``credits``                                   34,580       1,199   1,484   4,786           1.29
+``backpressure``                              8,668        310     1,524   4,184           0.38
+``core_reset``                                16,638       513     2,556   4,086           0.69
+``axi_reset``                                 2,604        320     1,212   2,604           0.11
+``counters``                                  4,528        377     1,149   4,528           0.19
+``enables``                                   4,142        584     780     4,142           0.10
+``workload``                                  3,577        34      3,424   3,577           0.25
+``load_fit,buffer_stall,launch_together``     19,234       74      157                     0.61
+``test_pins,access_waiting``                  8,514        651     2,745                   0.38
+============================================  ===========  ======  ======  ==============  ==========
+
+Each of the five later tests, run alone with the same build and seed, takes the following.
+
+=====================  ===========  ======  ======  ==========
+Test                   Cycles       TLPs    Flits   Time (s)
+=====================  ===========  ======  ======  ==========
+``load_fit``           7,606        16      16      0.38
+``buffer_stall``       6,942        36      72      0.26
+``launch_together``    4,658        22      73      0.27
+``test_pins``          5,514        564     2,305   0.27
+``access_waiting``     2,946        160     410     0.11
+=====================  ===========  ======  ======  ==========
 
 The pacing trials measured 3 beats between the ingress and the launch on every port, and all 64 trials followed the
 formula cycle by cycle. Over the load sweeps the number of marked copies changes between the 3rd and the 7th step of
 16, depending on how far the port is from the middle, which shows that the sweeps cross the credit check.
 
+In ``buffer_stall``, 55 of the 60 single cycles of ``eg_ready`` freed a buffer beat at each port, and each free
+launched one beat, taken by the ingress 6 cycles (``u_port5``) and 8 cycles (``u_port0``) after the ``eg_ready``
+cycle. Nine pairs two cycles apart showed the one-cycle stall, and ten pairs in consecutive cycles two launches in
+consecutive cycles. In ``launch_together`` every pair left beat for beat, 0 or 3 cycles apart as the lane gives, and
+``u_port2`` received 22 beats on 24 single frees at ``u_port5``. In ``test_pins`` ``in_ready`` fell after ``clk``
+edge 5, or 1 with ``test_mode``, every ``cr_init`` rose 5 cycles after ``rst_n``, or 1, and the AXI readies returned
+after 7 cycles, or 3. Around an AXI reset the readies fell and returned at the third ``axi_clk`` edge, or the first.
+In ``access_waiting`` one write and one read of the six offsets were held through the reset and executed after it.
+
 Coverage
 ~~~~~~~~
 
-All runs together reach 99.7% of the RTL's lines (584 of 586) and 98.5% of its branches (326 of 331), as before this
-work. The lines and branches not reached are in the AXI4-Lite slave's handling of a core reset while an access waits
-(the branch on ``core_rst_n``), which the accesses across a core reset did not reach in any of their four offsets, and
-one arm of the wrapped data-credit compare in ``mcr_credit``.
+All twelve runs together reach 100% of the RTL's lines (586 of 586) and 99.4% of its branches (329 of 331) in
+``tb/final``. The first ten reached 99.7% of the lines (584 of 586) and 98.5% of the branches (326 of 331) in
+``tb/before``, because none of their accesses across a core reset was held by the AXI4-Lite slave when the core logic
+entered reset. In the run ``core_reset`` ``rst_n`` falls after a ``clk`` edge between two ``axi_clk`` edges, so the
+core logic enters reset one core cycle after the edge at which the slave passes an access on, and the access has
+already been executed. ``access_waiting`` lets ``rst_n`` fall after the ``axi_clk`` edge that takes the access, and
+reaches the return from waiting to armed, the wait in armed and a response held off in the slave.
+
+Two branches are still not reached:
+
+* The slave waiting for an acknowledge with the core logic running (the ``else`` of ``if (!core_rst_n)`` while
+  waiting). The core acknowledges at the ``clk`` edge after the request unless it is in reset, and a reset that
+  begins there lasts at least until the next ``axi_clk`` edge. Only a pulse of ``rst_n`` shorter than two ``clk``
+  periods, against the three that the specification requires, could end before it.
+* The arm of the data-credit compare in ``mcr_credit`` for a pool and increment that carry out of 12 bits, as
+  before.
 
 Mutants
 ~~~~~~~
@@ -282,6 +422,8 @@ Run                            All modules        Control logic      Survivors
 ``mcr_top.mutants`` (before)   28 of 30           19 of 20           10, 30, 100
 ``tbplus/mutants``             29 of 30           20 of 20           10
 ``tbplus/mutants2`` (seed 2)   26 of 30           18 of 20           4, 7, 8, 23, 99, 107
+``tb/mut_default``             29 of 30           20 of 20           10
+``tb/mut`` (seed 2)            27 of 30           20 of 20           4, 7, 8
 =============================  =================  =================  ==============================================
 
 Mutant 30 (bit 1 of the cap constant in the marked allowance of ``u_port3``, 128 read as 130) is caught by the pacing
@@ -319,5 +461,13 @@ Five survivors cannot be caught by a test written from the specification, becaus
   the register, which is the outcome of a write before the reset, and a read returns the reset value, which is the
   outcome of a read after it.
 
-Mutant 99 of seed 2 (``message_same_ok`` of ``u_port0`` in the credit stage inverted) survives every run, including
-increments swept across debits of each pool of ``u_port0``. No test answers it yet.
+Mutant 99 of seed 2 (``message_same_ok`` of ``u_port0`` in the credit stage inverted) is caught by ``load_fit``. The
+signal is the fit of a load message for the beat that stays in the credit check, and it is used only when a load
+reaches the credit stage while a first beat for the port waits there and is not launched. A pool's fit is computed
+again from the registers in every cycle, and a port is loaded from its shared-pool load on, so only the shared-pool
+load of a port with a TLP waiting for it matters, and only for one cycle. With loads that cover the TLP, as in every
+earlier run, the fault delays it by that cycle and nothing else. In ``load_fit`` the shared-pool load is one data
+credit short, and the mutant launches the copy at once. The link model flags the overrun of the partner's shared pool,
+the TLP does not wait, and ``PORT_CREDIT_SHARED[0]`` reads the wrapped 0xFFF00 (``tb/mut``, mutant 99, caught in the
+run ``load_fit,buffer_stall,launch_together``). Mutants 23 and 107 are caught there by the pool boundaries in
+``credits``, as expected, and mutants 4, 7 and 8 remain for the reasons above.

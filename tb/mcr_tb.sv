@@ -159,6 +159,7 @@ module mcr_tb;
   longint cycle = 0;
   longint watchdog_cycles = 20000;
   bit checking = 1'b0;
+  bit started = 1'b0;
   string test_name = "";
 
   always @(posedge clk)
@@ -216,14 +217,21 @@ module mcr_tb;
   bit readies_held = 1'b0;
   bit axi_held = 1'b0;
 
+  // test_mode bypasses the synchronizers and the delay, so that the reset pins act directly
+  wire core_sync_n = test_mode ? rst_n : core_sync[2];
+  wire core_logic_n = test_mode ? rst_n : core_sync[4];
+  wire axi_sync_n = test_mode ? axi_rst_n : axi_sync[2];
+  bit core_logic_was_n = 1'b0;
+
   always @(posedge clk) begin
     core_sync <= {core_sync[4:1], rst_n};
-    if (checking && !core_sync[5]) begin
+    if (checking && !core_logic_was_n) begin
       if (in_ready !== 1'b0)
         fail($sformatf("in_ready is high while the core logic is in reset (cycle %0d)", cycle));
       if (eg_valid !== 8'h00)
         fail($sformatf("eg_valid %b while the core logic is in reset (cycle %0d)", eg_valid, cycle));
     end
+    core_logic_was_n <= core_logic_n;
   end
 
   // the readies are low from the axi_clk edge after the core synchronizer asserts until the axi_clk
@@ -231,12 +239,12 @@ module mcr_tb;
   // until it releases
   always @(posedge axi_clk) begin
     axi_sync <= {axi_sync[1], axi_rst_n};
-    if (checking && (readies_held || (!axi_sync[2] && axi_held)) &&
+    if (checking && (readies_held || (!axi_sync_n && axi_held)) &&
         {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
       fail($sformatf("axi ready %b while a domain is in reset (cycle %0d)", {s_axi_awready, s_axi_wready,
                      s_axi_arready}, cycle));
-    readies_held <= !core_sync[2] || !core_sync[4];
-    axi_held <= !axi_sync[2];
+    readies_held <= !core_sync_n || !core_logic_n;
+    axi_held <= !axi_sync_n;
   end
 
   // link-layer protocol at the cr_* pins
@@ -344,8 +352,14 @@ module mcr_tb;
     return data;
   endfunction
 
+  // cycles of taken beats, for the directed sequences that time them
+  bit take_logging = 1'b0;
+  longint take_log[$];
+
   always @(posedge clk) begin
     if (in_valid && in_ready && sending != null) begin
+      if (take_logging)
+        take_log.push_back(cycle);
       if (in_sop) begin
         model.take(sending, cycle);
         group_last_id[sending.group] = sending.id;
@@ -390,12 +404,39 @@ module mcr_tb;
     end
   end
 
-  // scan_in moves under traffic, while scan_en and test_mode stay low
+  // scan_in moves under traffic, while scan_en and test_mode stay low unless a run moves them
   bit scan_in_moving = 1'b0;
 
+  // the rtl ties scan_out low, while a netlist with stitched chains shows them as scan_en shifts, and there
+  // scan_en scrambles every flip-flop, so no run may move it under traffic
+  bit chains_stitched = 1'b0;
+
   always @(posedge clk)
+    if (scan_en && scan_out !== '0)
+      chains_stitched = 1'b1;
+
+  bit scan_en_moving = 1'b0;
+  bit test_mode_moving = 1'b0;
+  bit test_mode_hold = 1'b0;
+
+  always @(posedge clk) begin
     if (scan_in_moving)
       scan_in_next <= {4'($urandom), $urandom};
+    if (scan_en_moving) begin
+      if ($urandom_range(3, 0) == 0)
+        scan_en_next <= !scan_en_next;
+    end else if (checking) begin
+      scan_en_next <= 1'b0;
+    end
+    if (test_mode_moving) begin
+      if ($urandom_range(9, 0) == 0)
+        test_mode_next <= !test_mode_next;
+    end else if (test_mode_hold) begin
+      test_mode_next <= 1'b1;
+    end else if (checking) begin
+      test_mode_next <= 1'b0;
+    end
+  end
 
   // ingress trace for the pacing checks: 0 idle, 1 stalled, 2 taken
   bit trace_on = 1'b0;
@@ -464,6 +505,26 @@ module mcr_tb;
   logic [7:0] held_valid = '0;
   logic [2047:0] held_data = '0;
 
+  // single cycles of eg_ready given by cycle number, which override ready_hold
+  longint ready_pulses[PORTS][$];
+  bit egress_logging = 1'b0;
+  longint egress_log[PORTS][$];
+
+  function automatic void ready_pulse(int p, longint at);
+    ready_pulses[p].push_back(at);
+  endfunction
+
+  function automatic bit pulse_due(int p, longint at);
+    bit due = 1'b0;
+    for (int i = ready_pulses[p].size() - 1; i >= 0; i--) begin
+      if (ready_pulses[p][i] == at)
+        due = 1'b1;
+      if (ready_pulses[p][i] <= at)
+        ready_pulses[p].delete(i);
+    end
+    return due;
+  endfunction
+
   initial
     for (int p = 0; p < PORTS; p++) begin
       ready_percent[p] = 100;
@@ -474,9 +535,12 @@ module mcr_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (rst_n && held_valid[p] && (!eg_valid[p] || eg_data[256*p +: 256] != held_data[256*p +: 256]))
         fail($sformatf("u_port%0d: an offered egress beat changed before eg_ready took it (cycle %0d)", p, cycle));
-      if (checking && eg_valid[p] && eg_ready[p])
+      if (checking && eg_valid[p] && eg_ready[p]) begin
         link[p].take_beat(eg_data[256*p +: 256], cycle);
-      eg_ready_next[p] <= !ready_hold[p] && $urandom_range(99, 0) < ready_percent[p];
+        if (egress_logging)
+          egress_log[p].push_back(cycle);
+      end
+      eg_ready_next[p] <= pulse_due(p, cycle + 1) || (!ready_hold[p] && $urandom_range(99, 0) < ready_percent[p]);
     end
     held_valid <= checking && rst_n ? eg_valid & ~eg_ready : 8'h00;
     held_data <= eg_data;
@@ -670,6 +734,7 @@ module mcr_tb;
       fail($sformatf("CONFIG reads %h, GROUP_ENTRIES outside 32 to 96", data));
     while (!all_loaded())
       @(posedge clk);
+    started = 1'b1;
   endtask
 
   task automatic write_groups(int groups[$], logic [7:0] masks[$]);
@@ -2003,58 +2068,660 @@ module mcr_tb;
       fail($sformatf("mean flit interval %0.2f cycles, one flit every 8 cycles expected", worst));
   endtask
 
+  // tests that can follow each other in one simulation
+
+  function automatic bit chained(string name);
+    return name == "load_fit" || name == "buffer_stall" || name == "launch_together" || name == "test_pins" ||
+           name == "access_waiting";
+  endfunction
+
+  // lane registers between the top and a partition
+  function automatic int hops(int p);
+    return p < PORTS / 2 ? PORTS / 2 - p : p - PORTS / 2 + 1;
+  endfunction
+
+  // the first test of a simulation starts the block, and a later one reloads it with the pools now set
+  task automatic open_test();
+    generating = 1'b0;
+    active_groups.delete();
+    bubble_percent = 0;
+    gap_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_percent[p] = 100;
+      ready_hold[p] = 1'b0;
+    end
+    if (!started) begin
+      start();
+    end else begin
+      drain();
+      while (!returns_done())
+        @(posedge clk);
+      reload();
+    end
+  endtask
+
+  // a shared-pool load that reaches the credit check while a tlp for the port waits there, with one data
+  // credit less than the tlp needs or exactly enough
+  task automatic load_meets_waiting_tlp(int p, int group, bit vc, bit enough);
+    tlp packet;
+    int waited = 0;
+    drain();
+    while (link[p].returns_pending() != 0)
+      @(posedge clk);
+    link[p].set_pools(vc ? 0 : 2, vc ? 0 : 3, vc ? 2 : 0, vc ? 3 : 0, 1, enough ? 4 : 3);
+    link[p].load_delay_min = 200;
+    link[p].load_delay_max = 200;
+    hold_returns(p);
+    save_rises();
+    core_reset(4);
+    while (init_rises[p] <= rises_before[p] && waited < 500) begin
+      waited++;
+      @(posedge clk);
+    end
+    axi_write(group_address(group), 32'(1 << p));
+    packet = directed_tlp(group, 20, vc, p, 0);
+    send(packet);
+    wait_ingress(100);
+    if (packet.first_cycle < 0 || link[p].loaded)
+      fail($sformatf("u_port%0d: the tlp did not reach the credit check before the loads", p));
+    wait_reloaded();
+    wait_cycles(100);
+    if (enough) begin
+      if (model.expected[p].size() != 0)
+        fail($sformatf("u_port%0d: vc%0d tlp still waits after a shared-pool load that covers it", p, vc));
+    end else begin
+      if (model.expected[p].size() != 1)
+        fail($sformatf("u_port%0d: vc%0d tlp sent on a shared-pool load one data credit short", p, vc));
+      axi_check(port_address(p, 16), credit_word(1, 3), $sformatf("PORT_CREDIT_SHARED[%0d] one credit short", p));
+      link[p].grant(SHARED, 0, 1, cycle);
+      wait_idle(300, $sformatf("u_port%0d: waiting tlp not sent after the missing data credit", p));
+    end
+    axi_check(port_address(p, 16), 32'h0, $sformatf("PORT_CREDIT_SHARED[%0d] after the tlp", p));
+    axi_check(port_address(p, 8 + 4 * vc), credit_word(2, 3), $sformatf("PORT_CREDIT_VC%0d[%0d] after the tlp", vc, p));
+    link[p].load_delay_min = 0;
+    link[p].load_delay_max = 6;
+    restore_returns(p);
+  endtask
+
+  task automatic run_load_fit();
+    set_pools_all(16, 512, 32, 1024, 2, 20);
+    open_test();
+    for (int p = 0; p < PORTS; p++) begin
+      load_meets_waiting_tlp(p, 12, 1'(p % 2), 1'b0);
+      load_meets_waiting_tlp(p, 12, 1'(1 - p % 2), 1'b1);
+    end
+    finish_run();
+  endtask
+
+  // model case 7 at the pins: a full buffer freed one beat at a time by single cycles of eg_ready, alone, two
+  // cycles apart (a one-cycle stall at one free beat) and in consecutive cycles (a free in the cycle of a launch)
+  task automatic free_stall(int p, int group);
+    tlp packet;
+    int held;
+    int delay = -1;
+    int pulses = 0;
+    int taken = 0;
+    int stalled_pairs = 0;
+    int joined_pairs = 0;
+    drain();
+    fill_buffer(p, group, 1);
+    take_log.delete();
+    take_logging = 1'b1;
+    packet = new_tlp(group, 1028);
+    send(packet);
+    wait_cycles(60);
+    held = take_log.size();
+    axi_check(port_address(p, 20), 32'h0000_0100, $sformatf("PORT_STATUS[%0d] after a launch at one free beat", p));
+    if (take_log.size() != held)
+      fail($sformatf("u_port%0d: ingress took beats with no free buffer beat", p));
+
+    for (int step = 0; step < 36; step++) begin
+      int spacing = step < 12 ? 0 : step < 24 ? 2 : 1;
+      longint at = cycle + 4;
+      int first_take = take_log.size();
+      ready_pulse(p, at);
+      pulses++;
+      if (spacing > 0) begin
+        ready_pulse(p, at + spacing);
+        pulses++;
+      end
+      wait_cycles(48);
+      if (delay < 0 && take_log.size() > first_take)
+        delay = int'(take_log[first_take] - at);
+      for (int i = first_take; i < take_log.size(); i++)
+        if (take_log[i] != at + delay && (spacing == 0 || take_log[i] != at + spacing + delay) ||
+            (i > first_take && take_log[i] == take_log[i - 1]))
+          fail($sformatf("u_port%0d: beat taken in cycle %0d, frees from eg_ready in cycles %0d and %0d allow %0d and %0d",
+                         p, take_log[i], at, at + spacing, at + delay, at + spacing + delay));
+      taken += take_log.size() - first_take;
+      if (take_log.size() - first_take == 2) begin
+        if (spacing == 2)
+          stalled_pairs++;
+        else
+          joined_pairs++;
+      end
+    end
+    take_logging = 1'b0;
+    axi_check(port_address(p, 20), 32'h0000_0100, $sformatf("PORT_STATUS[%0d] after single frees", p));
+    $display("u_port%0d: %0d of %0d single frees launched a beat %0d cycles after eg_ready, %0d one-cycle stalls, %0d launches on a free in the same cycle",
+             p, taken, pulses, delay, stalled_pairs, joined_pairs);
+    if (delay < 0 || stalled_pairs == 0 || joined_pairs == 0)
+      fail($sformatf("u_port%0d: single frees did not give both a one-cycle stall and back-to-back launches", p));
+
+    // a flit carries 59 tlp dwords in eight beats, so nearly every egress beat frees a buffer beat
+    if (64 * taken < 59 * pulses - 256)
+      fail($sformatf("u_port%0d: %0d beats launched on %0d single egress beats", p, taken, pulses));
+
+    ready_hold[p] = 1'b0;
+    link[p].open_window(cycle + 40, cycle + 200);
+    wait_cycles(200);
+    if (link[p].mean_interval() >= 8.05)
+      fail($sformatf("u_port%0d: a flit every %0.2f cycles while its buffer drains, expected 8", p,
+                     link[p].mean_interval()));
+    wait_idle(3000, "tlps not delivered after the buffer drained");
+  endtask
+
+  task automatic run_buffer_stall();
+    set_pools_all(16, 1024, 32, 2048, 2, 40);
+    open_test();
+    free_stall(5, 13);
+    free_stall(0, 14);
+    finish_run();
+  endtask
+
+  // model case 8 at the pins: a tlp for two idle ports waits for the link credit of one, and both copies must
+  // then leave in the same cycles, apart only by the lane registers between them
+  task automatic launch_on_credit(int a, int b, int group);
+    tlp packet;
+    logic [31:0] prior[3];
+    int shift = hops(a) - hops(b);
+    drain();
+    while (!returns_done())
+      @(posedge clk);
+    set_pools_all(16, 512, 32, 1024, 2, 20);
+    link[b].set_pools(0, 0, 0, 0, 0, 0);
+    reload();
+    axi_write(group_address(group), 32'((1 << a) | (1 << b)));
+    for (int k = 0; k < 3; k++)
+      axi_read(port_address(a, 8 + 4 * k), prior[k]);
+    packet = directed_tlp(group, $urandom_range(300, 120), 1'b0, a, 1);
+    packet.expect_marked[b] = 1;
+    for (int p = 0; p < PORTS; p++)
+      egress_log[p].delete();
+    egress_logging = 1'b1;
+    send(packet);
+    repeat (120) begin
+      @(posedge clk);
+      if (eg_valid[a] || eg_valid[b])
+        fail($sformatf("u_port%0d or u_port%0d offered a beat while u_port%0d had no credit", a, b, b));
+    end
+    for (int k = 0; k < 3; k++)
+      axi_check(port_address(a, 8 + 4 * k), prior[k], $sformatf("u_port%0d pool %0d while the tlp waits for u_port%0d",
+                                                                  a, k, b));
+    link[b].grant(0, 1, packet.data_fc, cycle);
+    wait_idle(1000, $sformatf("tlp for u_port%0d and u_port%0d not delivered after the credit", a, b));
+    egress_logging = 1'b0;
+    if (egress_log[a].size() == 0 || egress_log[a].size() != egress_log[b].size()) begin
+      fail($sformatf("u_port%0d sent %0d beats and u_port%0d %0d for one tlp", a, egress_log[a].size(), b,
+                     egress_log[b].size()));
+    end else begin
+      foreach (egress_log[a][i])
+        if (egress_log[a][i] - egress_log[b][i] != shift) begin
+          fail($sformatf("beat %0d of the tlp left u_port%0d in cycle %0d and u_port%0d in cycle %0d, expected %0d apart",
+                         i, a, egress_log[a][i], b, egress_log[b][i], shift));
+          break;
+        end
+      $display("u_port%0d and u_port%0d: %0d beats each, %0d cycles apart", a, b, egress_log[a].size(), shift);
+    end
+  endtask
+
+  // model case 8 with buffer credit: the tlp waits for a full buffer, and each single free there releases
+  // exactly one beat to the other destination
+  task automatic launch_on_free(int a, int b, int group_b, int group_both);
+    tlp packet;
+    logic [31:0] prior[3];
+    int held;
+    int launched = 0;
+    drain();
+    while (!returns_done())
+      @(posedge clk);
+    set_pools_all(16, 512, 32, 1024, 2, 20);
+
+    // unmarked copies, so that every beat at a carries eight dwords of the tlp
+    link[a].set_pools(0, 0, 0, 0, 32, 2048);
+    reload();
+    fill_buffer(b, group_b, 0);
+    axi_write(group_address(group_both), 32'((1 << a) | (1 << b)));
+    for (int k = 0; k < 3; k++)
+      axi_read(port_address(a, 8 + 4 * k), prior[k]);
+    egress_log[a].delete();
+    egress_logging = 1'b1;
+    take_log.delete();
+    take_logging = 1'b1;
+    packet = new_tlp(group_both, 520);
+    send(packet);
+    repeat (120) begin
+      @(posedge clk);
+      if (eg_valid[a])
+        fail($sformatf("u_port%0d sent a beat while u_port%0d had no buffer space for their tlp", a, b));
+    end
+    for (int k = 0; k < 3; k++)
+      axi_check(port_address(a, 8 + 4 * k), prior[k], $sformatf("u_port%0d pool %0d while the tlp waits for u_port%0d",
+                                                                  a, k, b));
+    held = take_log.size();
+    for (int step = 0; step < 24; step++) begin
+      int dwords = 0;
+      ready_pulse(b, cycle + 4);
+      wait_cycles(40);
+      launched = take_log.size() - held;
+      foreach (egress_log[a][i])
+        dwords += i % 8 == 7 ? 3 : 8;
+      if (dwords > 8 * launched || dwords <= 8 * launched - 8)
+        fail($sformatf("u_port%0d sent %0d dwords of the tlp after %0d beats were launched on frees at u_port%0d", a,
+                       dwords, launched, b));
+    end
+    take_logging = 1'b0;
+    egress_logging = 1'b0;
+    $display("u_port%0d: %0d beats launched on 24 single frees at u_port%0d", a, launched, b);
+    if (launched < 12)
+      fail($sformatf("u_port%0d: only %0d beats launched on 24 single frees at u_port%0d", a, launched, b));
+    ready_hold[b] = 1'b0;
+    wait_idle(3000, "multicast tlp not delivered after the buffer drained");
+  endtask
+
+  task automatic run_launch_together();
+    set_pools_all(16, 512, 32, 1024, 2, 20);
+    open_test();
+    launch_on_credit(2, 5, 12);
+    launch_on_credit(1, 6, 12);
+    launch_on_credit(0, 4, 12);
+    launch_on_credit(7, 3, 12);
+    launch_on_free(2, 5, 13, 14);
+    finish_run();
+  endtask
+
+  // a core reset alone under the test pins: cycles from the fall of rst_n to in_ready low, and from its rise
+  // to each cr_init and to the AXI readies
+  task automatic pin_core_reset(bit bypass, int groups[$], logic [7:0] masks[$], output int fall,
+                                output int rise[PORTS], output int readies);
+    longint changed;
+    drain();
+    test_mode_hold = bypass;
+    wait_cycles(8);
+    save_rises();
+    if (in_ready !== 1'b1)
+      fail("in_ready low before a core reset with the ingress idle");
+    @(posedge clk);
+    rst_n_next <= 1'b0;
+    changed = cycle;
+    fall = -1;
+    repeat (8) begin
+      @(posedge clk);
+      if (fall < 0 && in_ready === 1'b0)
+        fall = int'(cycle - changed) - 1;
+    end
+    @(posedge axi_clk);
+    rst_n_next <= 1'b1;
+    changed = cycle;
+    model.reset_core();
+    readies = -1;
+    foreach (rise[p])
+      rise[p] = -1;
+    repeat (40) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (rise[p] < 0 && cr_init[p] === 1'b1)
+          rise[p] = int'(cycle - changed);
+      if (readies < 0 && s_axi_arready === 1'b1)
+        readies = int'(cycle - changed);
+    end
+    test_mode_hold = 1'b0;
+    wait_reloaded();
+    axi_check(ADDR_PORT_ENABLE, 32'hFF, "PORT_ENABLE after a core reset under the test pins", 0);
+    write_groups(groups, masks);
+    generating = 1'b1;
+    wait_cycles(300);
+  endtask
+
+  // an AXI reset alone: axi_clk edges from the fall of axi_rst_n to the readies low, and from its rise to high
+  task automatic pin_axi_reset(bit bypass, output int fall, output int back);
+    test_mode_hold = bypass;
+    wait_cycles(8);
+    @(posedge axi_clk);
+    if (s_axi_arready !== 1'b1)
+      fail("arready low before an AXI reset");
+    axi_rst_n_next <= 1'b0;
+    fall = -1;
+    for (int k = 1; k <= 6; k++) begin
+      @(posedge axi_clk);
+      if (fall < 0 && s_axi_arready === 1'b0)
+        fall = k;
+    end
+    axi_rst_n_next <= 1'b1;
+    back = -1;
+    for (int k = 1; k <= 6; k++) begin
+      @(posedge axi_clk);
+      if (back < 0 && s_axi_arready === 1'b1)
+        back = k;
+    end
+    wait_cycles(4);
+    test_mode_hold = 1'b0;
+    axi_check(ADDR_ID, ID_VALUE, "ID after an AXI reset under the test pins", 0);
+    wait_cycles(200);
+  endtask
+
+  // scan_en opens every clock gate and test_mode bypasses the reset synchronizers, which in functional use
+  // must change no output while the resets are released, and in a reset only its timing
+  task automatic run_test_pins();
+    int groups[$] = '{0, 1, 2, 3};
+    logic [7:0] masks[$] = '{8'hFF, 8'h0F, 8'hF0, 8'h99};
+    int fall[2];
+    int rise[2][PORTS];
+    int readies[2];
+    int axi_fall[2];
+    int axi_back[2];
+    set_pools_all(16, 1024, 32, 2048, 2, 40);
+    open_test();
+    write_groups(groups, masks);
+    active_groups = groups;
+    short_max = 64;
+    long_percent = 5;
+    long_max = 300;
+    gap_percent = 20;
+    gap_max = 4;
+    for (int p = 0; p < PORTS; p++)
+      ready_percent[p] = 85;
+    generating = 1'b1;
+    if (chains_stitched)
+      $display("scan chains stitched: scan_en stays low under traffic, because it shifts them");
+    else
+      scan_en_moving = 1'b1;
+    wait_cycles(800);
+
+    save_rises();
+    test_mode_moving = 1'b1;
+    wait_cycles(800);
+    test_mode_moving = 1'b0;
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++)
+      if (init_rises[p] != rises_before[p])
+        fail($sformatf("u_port%0d raised cr_init while test_mode moved with the resets released", p));
+    finish_run();
+
+    generating = 1'b1;
+    for (int bypass = 0; bypass < 2; bypass++)
+      pin_core_reset(1'(bypass), groups, masks, fall[bypass], rise[bypass], readies[bypass]);
+    for (int bypass = 0; bypass < 2; bypass++)
+      pin_axi_reset(1'(bypass), axi_fall[bypass], axi_back[bypass]);
+    $display("core reset: in_ready low after edge %0d, %0d with test_mode; readies back after %0d and %0d cycles",
+             fall[0], fall[1], readies[0], readies[1]);
+    for (int p = 0; p < PORTS; p++)
+      $display("core reset: u_port%0d raises cr_init %0d cycles after rst_n, %0d with test_mode", p, rise[0][p],
+               rise[1][p]);
+    $display("axi reset: readies low at axi_clk edge %0d, %0d with test_mode; back at %0d and %0d", axi_fall[0],
+             axi_fall[1], axi_back[0], axi_back[1]);
+    if (fall[0] != 5 || fall[1] != 1)
+      fail($sformatf("in_ready low from clk edge %0d after rst_n falls, %0d with test_mode, expected 5 and 1", fall[0],
+                     fall[1]));
+    if (readies[0] < 0 || readies[1] != readies[0] - 4)
+      fail($sformatf("AXI readies back %0d cycles after rst_n rises, %0d with test_mode, expected 4 fewer", readies[0],
+                     readies[1]));
+    for (int p = 0; p < PORTS; p++)
+      if (rise[0][p] < 0 || rise[1][p] != rise[0][p] - 4)
+        fail($sformatf("u_port%0d: cr_init up %0d cycles after rst_n rises, %0d with test_mode, expected 4 fewer", p,
+                       rise[0][p], rise[1][p]));
+    if (axi_fall[0] != 3 || axi_fall[1] != 1 || axi_back[0] != 3 || axi_back[1] != 1)
+      fail($sformatf("AXI readies low at axi_clk edge %0d and back at %0d after axi_rst_n changes, %0d and %0d with test_mode, expected 3 and 3, 1 and 1",
+                     axi_fall[0], axi_back[0], axi_fall[1], axi_back[1]));
+
+    test_mode_moving = 1'b1;
+    wait_cycles(600);
+    test_mode_moving = 1'b0;
+    scan_en_moving = 1'b0;
+    wait_cycles(4);
+    finish_run();
+  endtask
+
+  // an access presented in the axi_clk cycle in which the readies return after a core reset, on the channel
+  // that the access held across the reset leaves free
+  task automatic first_cycle_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
+    bit address_done = 1'b0;
+    bit data_done = !write;
+    int waited = 0;
+    int offered = 0;
+    logic [33:0] response;
+    while (core_sync[4] !== 1'b0 && waited < 8) begin
+      waited++;
+      @(posedge clk);
+    end
+    waited = 0;
+    do
+      @(posedge axi_clk);
+    while (core_sync[4] !== 1'b1);
+    if (write) begin
+      s_axi_awaddr_next <= address;
+      s_axi_wdata_next <= value;
+      s_axi_wstrb_next <= 4'hF;
+      s_axi_awvalid_next <= 1'b1;
+      s_axi_wvalid_next <= 1'b1;
+    end else begin
+      s_axi_araddr_next <= address;
+      s_axi_arvalid_next <= 1'b1;
+    end
+    @(posedge axi_clk);
+    if (write ? !(s_axi_awready && s_axi_wready) : !s_axi_arready)
+      fail($sformatf("%s presented in the first axi_clk cycle after a core reset is not taken there",
+                     write ? "write" : "read"));
+
+    // the response is held off for two cycles, and must stay as offered
+    forever begin
+      bit valid = write ? s_axi_bvalid : s_axi_rvalid;
+      logic [33:0] seen = write ? {s_axi_bresp, 32'h0} : {s_axi_rresp, s_axi_rdata};
+      if (write) begin
+        address_done |= s_axi_awvalid && s_axi_awready;
+        data_done |= s_axi_wvalid && s_axi_wready;
+        s_axi_awvalid_next <= !address_done;
+        s_axi_wvalid_next <= !data_done;
+      end else begin
+        address_done |= s_axi_arvalid && s_axi_arready;
+        s_axi_arvalid_next <= !address_done;
+      end
+      if (offered > 0 && (!valid || seen !== response))
+        fail($sformatf("%s response after a core reset changed before it was taken", write ? "write" : "read"));
+      if (valid && (write ? s_axi_bready : s_axi_rready)) begin
+        if (seen[33:32] !== OKAY)
+          fail($sformatf("%s in the first cycle after a core reset: response not OKAY", write ? "write" : "read"));
+        data = seen[31:0];
+        break;
+      end
+      if (valid) begin
+        response = seen;
+        offered++;
+      end
+      if (write)
+        s_axi_bready_next <= offered >= 2;
+      else
+        s_axi_rready_next <= offered >= 2;
+      if (++waited > 60) begin
+        fail($sformatf("no response to the %s in the first cycle after a core reset", write ? "write" : "read"));
+        break;
+      end
+      @(posedge axi_clk);
+    end
+    if (write) begin
+      s_axi_awvalid_next <= 1'b0;
+      s_axi_wvalid_next <= 1'b0;
+      s_axi_bready_next <= 1'b0;
+    end else begin
+      s_axi_arvalid_next <= 1'b0;
+      s_axi_rready_next <= 1'b0;
+    end
+  endtask
+
+  // rst_n falls `offset` clk edges after the axi_clk edge that takes an access, and the slave holds the access
+  // in the core reset that begins when it would issue it at offset 0; the access in the first cycle after the
+  // reset is of the other kind and to the same register
+  task automatic access_waiting(bit write, int offset, output bit after);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] final_data;
+    int target = 20;
+    drain();
+    axi_write(group_address(target), 32'h33);
+    fork
+      if (write)
+        axi_write(group_address(target), 32'h5A, 4'hF, OKAY, 0);
+      else
+        axi_read(group_address(target), data, OKAY, 0);
+      begin
+        do
+          @(posedge axi_clk);
+        while (!((s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) ||
+                 (s_axi_arvalid && s_axi_arready)));
+        repeat (offset)
+          @(posedge clk);
+        save_rises();
+        rst_n_next <= 1'b0;
+        wait_cycles(4);
+        @(posedge axi_clk);
+        rst_n_next <= 1'b1;
+        model.reset_core();
+        first_cycle_access(!write, group_address(target), 32'h66, first_data);
+      end
+    join
+    repeat (8) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("second response to an access held across a core reset (offset %0d)", offset));
+    end
+    axi_read(group_address(target), final_data);
+    if (write) begin
+      if (first_data !== final_data || (final_data !== 32'h0 && final_data !== 32'h5A))
+        fail($sformatf("GROUP[%0d] written with 5a across a core reset (offset %0d): first read %h, then %h", target,
+                       offset, first_data, final_data));
+      after = final_data === 32'h5A;
+    end else begin
+      if (final_data !== 32'h66 || (data !== 32'h33 && data !== 32'h0 && data !== 32'h66))
+        fail($sformatf("GROUP[%0d] read across a core reset (offset %0d) returns %h, then %h after a write of 66",
+                       target, offset, data, final_data));
+      after = data !== 32'h33;
+    end
+    model.group_mask[target] = final_data[7:0];
+    wait_reloaded();
+  endtask
+
+  task automatic run_access_waiting();
+    bit after;
+    int writes_after = 0;
+    int reads_after = 0;
+    set_pools_all(8, 256, 16, 512, 2, 40);
+    open_test();
+    for (int offset = 0; offset < 6; offset++) begin
+      access_waiting(1'b1, offset, after);
+      writes_after += after;
+      access_waiting(1'b0, offset, after);
+      reads_after += after;
+    end
+    $display("accesses held across a core reset: %0d writes and %0d reads of 6 executed after it", writes_after,
+             reads_after);
+    if (writes_after == 0 || reads_after == 0)
+      fail("no access was held by the slave across a core reset");
+    axi_write(group_address(1), 32'hFF);
+    active_groups = '{1};
+    generating = 1'b1;
+    wait_cycles(400);
+    finish_run();
+  endtask
+
+  // a run is one test, or several separated by commas that follow each other in one simulation
+  task automatic run_named(string name);
+    case (name)
+      "traffic": begin
+        watchdog_cycles = cycle + 20000;
+        run_traffic();
+      end
+      "latency": begin
+        watchdog_cycles = cycle + 120000;
+        run_latency();
+      end
+      "groups": begin
+        watchdog_cycles = cycle + 30000;
+        run_groups();
+      end
+      "credits": begin
+        watchdog_cycles = cycle + 80000;
+        run_credits();
+      end
+      "backpressure": begin
+        watchdog_cycles = cycle + 40000;
+        run_backpressure();
+      end
+      "core_reset": begin
+        watchdog_cycles = cycle + 40000;
+        run_core_reset();
+      end
+      "axi_reset": begin
+        watchdog_cycles = cycle + 20000;
+        run_axi_reset();
+      end
+      "counters": begin
+        watchdog_cycles = cycle + 20000;
+        run_counters();
+      end
+      "enables": begin
+        watchdog_cycles = cycle + 20000;
+        run_enables();
+      end
+      "workload": begin
+        watchdog_cycles = cycle + 20000;
+        run_workload();
+      end
+      "load_fit": begin
+        watchdog_cycles = cycle + 30000;
+        run_load_fit();
+      end
+      "buffer_stall": begin
+        watchdog_cycles = cycle + 30000;
+        run_buffer_stall();
+      end
+      "launch_together": begin
+        watchdog_cycles = cycle + 30000;
+        run_launch_together();
+      end
+      "test_pins": begin
+        watchdog_cycles = cycle + 30000;
+        run_test_pins();
+      end
+      "access_waiting": begin
+        watchdog_cycles = cycle + 30000;
+        run_access_waiting();
+      end
+      default:
+        fail($sformatf("no run named '%s'", name));
+    endcase
+  endtask
+
   initial begin
     int seed;
+    string names[$];
+    int first = 0;
     for (int p = 0; p < PORTS; p++)
       link[p] = new(p, model);
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
-    case (test_name)
-      "traffic": begin
-        watchdog_cycles = 20000;
-        run_traffic();
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
       end
-      "latency": begin
-        watchdog_cycles = 120000;
-        run_latency();
-      end
-      "groups": begin
-        watchdog_cycles = 30000;
-        run_groups();
-      end
-      "credits": begin
-        watchdog_cycles = 80000;
-        run_credits();
-      end
-      "backpressure": begin
-        watchdog_cycles = 40000;
-        run_backpressure();
-      end
-      "core_reset": begin
-        watchdog_cycles = 40000;
-        run_core_reset();
-      end
-      "axi_reset": begin
-        watchdog_cycles = 20000;
-        run_axi_reset();
-      end
-      "counters": begin
-        watchdog_cycles = 20000;
-        run_counters();
-      end
-      "enables": begin
-        watchdog_cycles = 20000;
-        run_enables();
-      end
-      "workload": begin
-        watchdog_cycles = 20000;
-        run_workload();
-      end
-      default:
-        fail($sformatf("no run named '%s'", test_name));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0 && !chained(names[i]))
+        fail($sformatf("run %s cannot follow another test in one simulation", names[i]));
+      else
+        run_named(names[i]);
+    end
     finish_bench();
   end
 
