@@ -24,7 +24,7 @@ TOP_OUT := $(TOP_WORK)/results/asap7/mcr_top/base
 PORT_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_port/config.mk WORK_HOME=$(ROOT)/$(PORT_WORK) NUM_CORES=$(PORT_CORES)
 TOP_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_top/config.mk WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
-.PHONY: ci flow-checks bench bench-port bench-top model port-place port-route port-eco top-abstract top-synth top-place top-route views signoff checks check-flat check-cells check-ir check-scan check-reset early floorplan-check pictures clean FORCE
+.PHONY: ci flow-checks bench bench-port bench-top model port-place port-route port-eco top-abstract top-synth top-place top-route views signoff checks check-flat check-cells check-ir check-scan check-reset early floorplan-check pictures ir-pictures clean FORCE
 
 # the test command: benches at both levels beside the partition flow and the early checks
 ci:
@@ -178,8 +178,8 @@ check-cells: port-route top-route
 	scripts/cell_report.sh mcr_port $(PORT_OUT)/6_final.odb $(CHECKS)/cells/mcr_port.txt
 	scripts/cell_report.sh mcr_top $(TOP_OUT)/6_final.odb $(CHECKS)/cells/mcr_top.txt $(PORT_OUT)/6_final.odb
 
-# The top takes each partition's power from the partition's run, so the partition goes first even when its drop
-# misses the limit.
+# The top takes each partition's power and drop from the partition's run, so the partition goes first even when its
+# drop misses the limit.
 check-ir: port-route top-route
 	status=0; \
 	scripts/ir_map.sh --out $(CHECKS)/ir --odb $(PORT_OUT)/6_final.odb --spef $(PORT_OUT)/6_final.spef mcr_port \
@@ -211,6 +211,24 @@ pictures: port-route top-route
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_port.txt doc/images/mcr_port_routed.png
 	LAYOUT_ODB=$(TOP_OUT)/6_final.odb LAYOUT_DUMP=build/pictures/mcr_top.txt openroad -no_init -exit scripts/layout_dump.tcl
 	WIDTH=1600 HEIGHT=230 $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_top.txt doc/images/mcr_top_routed.png
+
+# static IR maps of both levels from their last sign-off runs, on one colour scale for each level
+IR_WORK := build/ir_pictures
+IR_STAGE ?= after
+PORT_RUN ?= mcr_port
+TOP_RUN ?= mcr_top
+
+ir-pictures:
+	rm -rf $(IR_WORK)
+	mkdir -p $(IR_WORK)
+	for level in mcr_port mcr_top; do \
+	  LAYOUT_ODB=build/signoff/$$level/layout/final.odb LAYOUT_DUMP=$(IR_WORK)/$$level.txt LAYOUT_SUPPLY_PINS=1 \
+	    openroad -no_init -exit scripts/layout_dump.tcl > $(IR_WORK)/$$level.log || exit 1; \
+	done
+	$${PYTHON_EXE:-python3} scripts/ir_picture.py build/signoff/mcr_port/ir --supply 0.7 --scale 16 \
+	  --label $(PORT_RUN) --layout $(IR_WORK)/mcr_port.txt --out doc/images/ir_mcr_port_$(IR_STAGE)
+	$${PYTHON_EXE:-python3} scripts/ir_picture.py build/signoff/mcr_top/ir --supply 0.7 --scale 128 \
+	  --label $(TOP_RUN) --layout $(IR_WORK)/mcr_top.txt --bumps M9 --width 1600 --out doc/images/ir_mcr_top_$(IR_STAGE)
 
 clean:
 	rm -rf build/flow build/signoff build/stamps

@@ -18,8 +18,8 @@ Maps and breakdown
 ``scripts/ir_picture.py`` draws sign-off's drop at every instance pin of one rail, binned to a 1 um grid, with the
 worst pin of each bin shown. Each level has one fixed colour scale, 16 mV for the partition and 128 mV for the top,
 so that maps of later runs compare with these. A block that the solver sees as one node (each partition at the top,
-each SRAM in the partition) is filled with that node's colour. Black squares are the rail's own bump points and the
-black ring is the worst pin. Bins without a pin are grey.
+each SRAM in the partition) is filled with that node's colour. Black squares mark the rail's own bumps, which are the
+top's M9 supply pins, and the black ring is the worst pin. Bins without a pin are grey.
 
 ``scripts/ir_breakdown.py`` finds where the worst drop accrues. Sign-off writes the current in every resistor of the
 grid and the voltage at every instance pin, but not the voltage of the grid's own nodes. The script takes the
@@ -29,6 +29,47 @@ the drop at every node from the sources outwards. The rebuilt drop must agree wi
 the drop of each step to the metal or via layer of its resistor (V1 joins M1 and M2). Note that the M1 and M2 rails of
 a row are joined by V1 at every node, so the path follows one of them and the rail's drop appears under that layer.
 In the tables below the two are given as one row.
+
+Stacked drop of the two levels
+------------------------------
+
+The project's own map (``scripts/ir_map.sh``, run by ``make check-ir``) solves the partition from its M6 supply pins
+and the top from its M9 supply pins, the bumps. Every supply pin must lie on its level's top layer and on a strap of
+its own net, or the map stops. At the top each partition is a current sink at the power of the partition's own run.
+The limit in the top budgets (Power grid and IR drop) holds for the two levels stacked, so the top's figure adds the
+partition's own worst drop to the drop of the top's grid at the partitions' pins.
+
+The solver joins a partition's whole current to the middle of each of its M6 supply pins, and most of the drop that it
+reports at a partition lies along the pin (see Causes below). Inside the partition the current enters the same straps
+over their whole length, and the partition's own run already counts them from ideal pins. The top is therefore solved
+twice. The first analysis, at the platform's resistances, gives the drop at the top's own cells and the maps. The
+second sets the M6 resistance to 1.0e-6 per micron, about a ten-thousandth of the platform's 1.186e-2 in the same
+units, and only the partitions' nodes are read from it. The figure of each rail is the larger of two drops:
+
+- the worst drop at the top's own cells in the first analysis,
+- the worst drop at a partition in the second analysis plus the partition's own worst drop.
+
+The worse rail, times 1.25 for the power virus, is held against 21 mV. Note that the second analysis also makes the
+top's own M6 straps in the band, the centre region and the north strip nearly ideal. On the placed top with the bump
+pins and without its own cells, taking the top's grid below M7 out of the second analysis moved the partitions' drop
+by less than 0.05 mV, and a resistance of 1e-8 per micron lowered it by at most 0.2 mV more.
+
+The summary of the top keeps the figures of both analyses, so that the size of the modelling effect can be seen. Each
+key below is written once for ``vdd`` and once for ``vss``.
+
+=====================================  =================================================================
+Key                                    Value (mV)
+=====================================  =================================================================
+``top_cells_<rail>_mv``                worst drop at the top's own cells, first analysis, and the cell
+``partition_pins_<rail>_mv``           worst drop at a partition, first analysis, and the partition
+``partition_pins_ideal_m6_<rail>_mv``  worst drop at a partition, second analysis, and the partition
+``partition_own_<rail>_mv``            worst drop of the partition's own run
+``stacked_normal_<rail>_mv``           stacked figure with the first analysis at the partitions
+``stacked_<rail>_mv``                  stacked figure
+=====================================  =================================================================
+
+``scaled_normal_mv`` and ``scaled_mv`` are the worse rail of each stacked figure times 1.25, and the result follows
+``scaled_mv``.
 
 Before the hot-spot fixes
 -------------------------

@@ -2,35 +2,16 @@
 import re
 import struct
 import sys
-import tomllib
 import zlib
 
 import numpy
+
+NETS = ("VDD", "VSS")
 
 
 def fail(message):
     print(f"ir_map.py: {message}", file=sys.stderr)
     sys.exit(2)
-
-
-# bump sources
-
-def write_sources(config, output):
-    with open(config, "rb") as handle:
-        power = tomllib.load(handle).get("power", {})
-    lines = []
-    for net in ("VDD", "VSS"):
-        points = power.get("sources", {}).get(net)
-        if not points:
-            fail(f"{config} has no [power] sources.{net}")
-        for point in points:
-            if len(point) != 3 or not isinstance(point[0], str):
-                fail(f"{config}: source {point} of {net} is not [layer, x, y]")
-            layer, x, y = point
-            lines.append(f"{net} {layer} {float(x):.4f} {float(y):.4f}\n")
-    with open(output, "w") as handle:
-        handle.writelines(lines)
-    print(f"ir_map.py: {len(lines)} bump sources from {config}")
 
 
 # activity
@@ -342,59 +323,110 @@ def draw_map(path, title, die, macros, instances, x, y, drop_mv, scale_top_mv):
     write_png(path, image)
 
 
-def report(folder, limit_mv, factor):
+def read_drops(path, net, supply):
+    instances, x, y, volts = read_voltages(path)
+    return instances, x, y, 1000 * (supply - volts if net == "VDD" else volts)
+
+
+def report(folder, limit_mv, factor, partition_summary=None):
     layout = read_keys(f"{folder}/layout.txt")
     keys = read_keys(f"{folder}/summary.txt")
     try:
         die = [float(value) for value in layout["die"][0]]
-        macros = {fields[0]: [float(value) for value in fields[1:5]] for fields in layout.get("macro", [])}
+        macros = {fields[0]: [float(value) for value in fields[2:6]] for fields in layout.get("macro", [])}
+        masters = {fields[0]: fields[1] for fields in layout.get("macro", [])}
         supply = float(keys["supply_v"][0][0])
         level = keys["level"][0][0]
     except (KeyError, ValueError, IndexError):
-        fail(f"{folder}: die, supply_v or level missing")
+        fail(f"{folder}: die, macro, supply_v or level missing")
+    partitions = sorted(name for name, master in masters.items() if master == "mcr_port")
+    if partitions and partition_summary is None:
+        fail(f"{folder} holds partitions, and their own drop is needed for the stacked figure")
 
     worst = {}
     results = {}
-    for net in ("VDD", "VSS"):
-        instances, x, y, volts = read_voltages(f"{folder}/{net}.csv")
-        drop_mv = 1000 * (supply - volts if net == "VDD" else volts)
-        worst[net] = float(drop_mv.max())
-        results[net] = (instances, x, y, drop_mv)
+    for net in NETS:
+        results[net] = read_drops(f"{folder}/{net}.csv", net, supply)
+        worst[net] = float(results[net][3].max())
     # one scale for both nets, so that the pictures compare
     scale_top_mv = max(max(worst.values()), 0.1)
     for net, (instances, x, y, drop_mv) in results.items():
         title = f"{level} {net} drop (mV), worst {worst[net]:.2f}"
         draw_map(f"{folder}/{net}.png", title, die, macros, instances, x, y, drop_mv, scale_top_mv)
 
-    worst_mv = max(worst.values())
-    scaled_mv = factor * worst_mv
+    lines = [(f"worst_{net.lower()}_mv", f"{worst[net]:.2f}") for net in NETS]
+    if partitions:
+        stacked, stacked_normal, figures = stack(folder, partitions, partition_summary, results, supply)
+        lines += figures
+        figure_mv = max(stacked.values())
+        lines += [("scale", f"{factor:g}"), ("scaled_normal_mv", f"{factor * max(stacked_normal.values()):.2f}")]
+    else:
+        figure_mv = max(worst.values())
+        lines += [("scale", f"{factor:g}")]
+    scaled_mv = factor * figure_mv
     verdict = "PASS" if scaled_mv <= limit_mv else "FAIL"
-    lines = [
-        ("worst_vdd_mv", f"{worst['VDD']:.2f}"),
-        ("worst_vss_mv", f"{worst['VSS']:.2f}"),
-        ("scale", f"{factor:g}"),
-        ("scaled_mv", f"{scaled_mv:.2f}"),
-        ("limit_mv", f"{limit_mv:g}"),
-        ("result", verdict),
-    ]
+    lines += [("scaled_mv", f"{scaled_mv:.2f}"), ("limit_mv", f"{limit_mv:g}"), ("result", verdict)]
     with open(f"{folder}/summary.txt", "a") as handle:
         for key, value in lines:
             handle.write(f"{key} {value}\n")
     return verdict == "PASS"
 
 
+def stack(folder, partitions, partition_summary, results, supply):
+    """Stacks the partition's own worst drop on the top's drop at the partitions' pins, the latter from the
+    analysis with ideal M6, and keeps the figure of the normal analysis beside it."""
+    own = read_keys(partition_summary)
+    if "result" not in own:
+        fail(f"the partition's run of {partition_summary} did not finish")
+    stacked, stacked_normal, lines = {}, {}, []
+    for net in NETS:
+        try:
+            own_mv = float(own[f"worst_{net.lower()}_mv"][0][0])
+        except (KeyError, ValueError):
+            fail(f"{partition_summary} has no worst_{net.lower()}_mv")
+        instances, _, _, drop_mv = results[net]
+        ideal_instances, _, _, ideal_mv = read_drops(f"{folder}/{net}.ideal_m6.csv", net, supply)
+
+        at_pins = numpy.isin(instances, partitions)
+        ideal_at_pins = numpy.isin(ideal_instances, partitions)
+        for name in partitions:
+            if not (instances == name).any() or not (ideal_instances == name).any():
+                fail(f"{folder}: {name} has no {net} node in one of the two analyses")
+        if at_pins.all():
+            fail(f"{folder}/{net}.csv holds no node of the top's own cells")
+        top_cells = int(numpy.flatnonzero(~at_pins)[numpy.argmax(drop_mv[~at_pins])])
+        normal = int(numpy.flatnonzero(at_pins)[numpy.argmax(drop_mv[at_pins])])
+        ideal = int(numpy.flatnonzero(ideal_at_pins)[numpy.argmax(ideal_mv[ideal_at_pins])])
+
+        # a second solution that is not lower means the new M6 resistance never reached psm
+        if ideal_mv[ideal] >= drop_mv[normal]:
+            fail(f"{net}: the drop at the partitions' pins with ideal M6, {ideal_mv[ideal]:.2f} mV, is not below "
+                 f"the normal {drop_mv[normal]:.2f} mV")
+
+        stacked_normal[net] = max(drop_mv[top_cells], drop_mv[normal] + own_mv)
+        stacked[net] = max(drop_mv[top_cells], ideal_mv[ideal] + own_mv)
+        name = net.lower()
+        lines += [
+            (f"top_cells_{name}_mv", f"{drop_mv[top_cells]:.2f} {instances[top_cells]}"),
+            (f"partition_pins_{name}_mv", f"{drop_mv[normal]:.2f} {instances[normal]}"),
+            (f"partition_pins_ideal_m6_{name}_mv", f"{ideal_mv[ideal]:.2f} {ideal_instances[ideal]}"),
+            (f"partition_own_{name}_mv", f"{own_mv:.2f}"),
+            (f"stacked_normal_{name}_mv", f"{stacked_normal[net]:.2f}"),
+            (f"stacked_{name}_mv", f"{stacked[net]:.2f}"),
+        ]
+    return stacked, stacked_normal, lines
+
+
 def main():
-    usage = ("usage: ir_map.py sources CONFIG OUTPUT | vcd SOURCE SCOPE NAMES OUTPUT MISSING | "
-             "report FOLDER LIMIT_MV FACTOR")
+    usage = "usage: ir_map.py vcd SOURCE SCOPE NAMES OUTPUT MISSING | report FOLDER LIMIT_MV FACTOR [PARTITION_SUMMARY]"
     if len(sys.argv) < 2:
         fail(usage)
     command, arguments = sys.argv[1], sys.argv[2:]
-    if command == "sources" and len(arguments) == 2:
-        write_sources(*arguments)
-    elif command == "vcd" and len(arguments) == 5:
+    if command == "vcd" and len(arguments) == 5:
         rewrite_vcd(*arguments)
-    elif command == "report" and len(arguments) == 3:
-        sys.exit(0 if report(arguments[0], float(arguments[1]), float(arguments[2])) else 1)
+    elif command == "report" and len(arguments) in (3, 4):
+        passed = report(arguments[0], float(arguments[1]), float(arguments[2]), *arguments[3:])
+        sys.exit(0 if passed else 1)
     else:
         fail(usage)
 

@@ -1,20 +1,16 @@
 #!/bin/bash
-# usage: scripts/ir_map.sh [--out FOLDER] [--vcd FILE] [--odb FILE] [--spef FILE] [--partition-power MW]
-#   [--bumps TOML] [--views FOLDER] mcr_port|mcr_top...
+# usage: scripts/ir_map.sh [--out FOLDER] [--vcd FILE] [--odb FILE] [--spef FILE] [--views FOLDER] mcr_port|mcr_top...
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: ir_map.sh [--out FOLDER] [--vcd FILE] [--odb FILE] [--spef FILE] [--partition-power MW] [--bumps TOML]
-  [--views FOLDER] mcr_port|mcr_top..."
+usage="usage: ir_map.sh [--out FOLDER] [--vcd FILE] [--odb FILE] [--spef FILE] [--views FOLDER] mcr_port|mcr_top..."
 out=$root/build/ir
 vcd=""
 odb=""
 spef=""
-partition_power=""
-bumps=$root/signoff/mcr_top.toml
 views=$root/build/flow/mcr_top/abstract
 levels=()
-threads=3
+threads=2
 
 fail() {
   echo "ir_map: $*" >&2
@@ -27,8 +23,6 @@ while [ $# -gt 0 ]; do
     --vcd) vcd=$(realpath -m "${2:?$usage}"); shift 2 ;;
     --odb) odb=$(realpath -m "${2:?$usage}"); shift 2 ;;
     --spef) spef=$(realpath -m "${2:?$usage}"); shift 2 ;;
-    --partition-power) partition_power=${2:?$usage}; shift 2 ;;
-    --bumps) bumps=$(realpath -m "${2:?$usage}"); shift 2 ;;
     --views) views=$(realpath -m "${2:?$usage}"); shift 2 ;;
     mcr_port|mcr_top) levels+=("$1"); shift ;;
     *) fail "$usage" ;;
@@ -38,7 +32,7 @@ done
 if [ ${#levels[@]} -gt 1 ] && [ -n "$odb$spef" ]; then
   fail "--odb and --spef need a single level"
 fi
-# the top takes its partitions' power from the partition's run
+# the top takes its partitions' power and drop from the partition's run
 if [ ${#levels[@]} -gt 1 ] && [ "${levels[0]}" = mcr_top ]; then
   levels=(mcr_port mcr_top)
 fi
@@ -46,7 +40,7 @@ mkdir -p "$out"
 out=$(realpath "$out")
 
 python=${PYTHON_EXE:-python3}
-"$python" -c 'import numpy, tomllib' || fail "$python lacks numpy or tomllib"
+"$python" -c 'import numpy' || fail "$python lacks numpy"
 command -v openroad > /dev/null || fail "openroad is not on PATH"
 liberty=$("$root/scripts/liberty_set.sh" typical) || fail "no Liberty set of the typical corner"
 
@@ -107,33 +101,29 @@ for level in "${levels[@]}"; do
   fi
   [ -n "$database" ] && [ -s "$database" ] || fail "no placed database of $level"
 
-  sources=""
   block_power=""
+  partition_summary=""
   level_liberty=$liberty
   if [ "$level" = mcr_port ]; then
     scope=mcr_tb.dut.u_port0
+    pin_layer=M6
   else
     scope=mcr_tb.dut
+    pin_layer=M9
     abstract=$views/mcr_port_typical.lib
     [ -s "$abstract" ] || fail "no typical timing view of the partition $abstract"
     level_liberty+=" $abstract"
-    sources=$folder/sources.txt
-    [ -s "$bumps" ] || fail "no bump configuration $bumps"
-    "$python" "$root/scripts/ir_map.py" sources "$bumps" "$sources"
-    block_power=$partition_power
-    if [ -z "$block_power" ]; then
-      partition_summary=$out/mcr_port/summary.txt
-      [ -s "$partition_summary" ] || fail "no partition power: run mcr_port first or give --partition-power"
-      grep -q "^result " "$partition_summary" || fail "the partition's run in $out/mcr_port did not finish"
-      block_power=$(awk '$1 == "power_mw" { print $2 }' "$partition_summary")
-      [ -n "$block_power" ] || fail "no power_mw in $partition_summary"
-    fi
+    partition_summary=$out/mcr_port/summary.txt
+    [ -s "$partition_summary" ] || fail "no partition run in $out/mcr_port: run mcr_port first"
+    grep -q "^result " "$partition_summary" || fail "the partition's run in $out/mcr_port did not finish"
+    block_power=$(awk '$1 == "power_mw" { print $2 }' "$partition_summary")
+    [ -n "$block_power" ] || fail "no power_mw in $partition_summary"
     echo "ir_map: each partition at $block_power mW"
   fi
 
   echo "ir_map: $level from $database"
   IR_LEVEL=$level IR_FOLDER=$folder IR_DATABASE=$database IR_LIBERTY=$level_liberty \
-    IR_SDC=$root/constraints/$level.sdc IR_SPEF=$spef IR_VCD=$vcd IR_SCOPE=$scope IR_SOURCES=$sources \
+    IR_SDC=$root/constraints/$level.sdc IR_SPEF=$spef IR_VCD=$vcd IR_SCOPE=$scope IR_PIN_LAYER=$pin_layer \
     IR_PARTITION_POWER_MW=$block_power IR_SRAM_POWER_MW=3 IR_SUPPLY=0.7 IR_PYTHON=$python \
     IR_HELPER=$root/scripts/ir_map.py \
     openroad -no_init -no_splash -exit -threads $threads "$root/scripts/ir_map.tcl" > "$folder/openroad.log" 2>&1 || {
@@ -142,11 +132,14 @@ for level in "${levels[@]}"; do
   }
   for net in VDD VSS; do
     [ -s "$folder/$net.csv" ] || fail "psm wrote no voltages of $net, see $folder/openroad.log"
+    if [ "$level" = mcr_top ]; then
+      [ -s "$folder/$net.ideal_m6.csv" ] || fail "psm wrote no voltages of $net with ideal M6, see $folder/openroad.log"
+    fi
   done
 
   # the limit of 3% of 0.7 V holds at 1.25 times the workload's power, and static drop is linear in current
   status=0
-  "$python" "$root/scripts/ir_map.py" report "$folder" 21 1.25 || status=$?
+  "$python" "$root/scripts/ir_map.py" report "$folder" 21 1.25 ${partition_summary:+"$partition_summary"} || status=$?
   cat "$folder/summary.txt"
   case $status in
     0) ;;

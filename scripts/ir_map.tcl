@@ -72,58 +72,50 @@ if { [floating_supplies $block] > 0 } {
 }
 record supplies_connected_here $floating
 
-# sources: a partition's own supply pins, or the bump points of the top
-set source_args {VDD {} VSS {}}
-if { $::env(IR_SOURCES) == "" } {
-  foreach net_name {VDD VSS} {
-    set bterm [$block findBTerm $net_name]
-    if { $bterm == "NULL" || [llength [$bterm getBPins]] == 0 } {
-      error "ir_map: $net_name has no supply pins to feed the grid"
-    }
-  }
-  record sources "supply pins"
-} else {
-  foreach net_name {VDD VSS} {
-    set vsrc($net_name) [open $folder/$net_name.vsrc w]
-    dict set source_args $net_name [list -vsrc $folder/$net_name.vsrc]
-  }
-  set points [open $::env(IR_SOURCES)]
-  set source_count 0
-  while { [gets $points line] >= 0 } {
-    lassign $line net_name layer_name x y
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    if { $layer == "NULL" || $net_name ni {VDD VSS} } {
-      error "ir_map: unparsed source '$line' in $::env(IR_SOURCES)"
-    }
-
-    # psm moves a source to the nearest node without a word, so a point off its strap is caught here
-    set point_x [ord::microns_to_dbu $x]
-    set point_y [ord::microns_to_dbu $y]
-    set on_strap 0
+# sources: the level's own supply pins, on M6 for a partition and on M9 (the bumps) for the top
+# Sign-off feeds a net only over its pins on the highest layer, so a supply pin on another layer, or one that lies on
+# no strap of its own net, stops the map here.
+set pin_layer [[[ord::get_db] getTech] findLayer $::env(IR_PIN_LAYER)]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set pins 0
+  set shapes 0
+  if { $bterm != "NULL" } {
+    set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
-        if { ![$box isVia] && [$box getTechLayer] == $layer && [$box xMin] <= $point_x && $point_x <= [$box xMax] \
-          && [$box yMin] <= $point_y && $point_y <= [$box yMax] } {
-          set on_strap 1
+        if { ![$box isVia] && [$box getTechLayer] == $pin_layer } {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
-    if { !$on_strap } {
-      error "ir_map: source $net_name $layer_name ($x, $y) lies on no $net_name shape"
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set where "([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])"
+        if { [$box getTechLayer] != $pin_layer } {
+          error "ir_map: $net_name has a supply pin on [[$box getTechLayer] getName] at $where,\
+            where only $::env(IR_PIN_LAYER) may feed the grid"
+        }
+        set on_strap 0
+        foreach strap $straps {
+          lassign $strap x1 y1 x2 y2
+          if { [$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax] } {
+            set on_strap 1
+            break
+          }
+        }
+        if { !$on_strap } {
+          error "ir_map: the $net_name supply pin at $where lies on no $::env(IR_PIN_LAYER) shape of $net_name"
+        }
+        incr shapes
+      }
+      incr pins
     }
-
-    # each point is a square as wide as the M9 strap
-    puts $vsrc($net_name) "$x,$y,1.6,[expr { $net_name == "VDD" ? $supply : 0 }]"
-    incr source_count
   }
-  close $points
-  foreach net_name {VDD VSS} {
-    close $vsrc($net_name)
+  if { $shapes == 0 } {
+    error "ir_map: $net_name has no supply pins on $::env(IR_PIN_LAYER) to feed the grid"
   }
-  if { $source_count == 0 } {
-    error "ir_map: no source in $::env(IR_SOURCES)"
-  }
-  record sources "$source_count bump points"
+  record sources_[string tolower $net_name] "$pins pins of $shapes shapes on $::env(IR_PIN_LAYER)"
 }
 
 # constraints, with the clock propagated once a tree is built
@@ -235,6 +227,7 @@ set total [lindex [sta::design_power $scene] 3]
 # Macros take the power given for the analysis instead of their Liberty power.
 set liberty_power 0.0
 set given_power 0.0
+set macro_count {}
 foreach inst $macros {
   set master [[$inst getMaster] getName]
   if { $master == "fakeregfile_128x64" } {
@@ -265,8 +258,8 @@ puts $layout "die [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die y
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
 foreach inst $macros {
   set box [$inst getBBox]
-  puts $layout "macro [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+  puts $layout "macro [$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns [$box xMin]]\
+    [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
 }
 close $layout
 
@@ -274,7 +267,20 @@ close $layout
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -voltage_file $folder/$net_name.csv -error_file $folder/$net_name.errors \
-    {*}[dict get $source_args $net_name]
+  analyze_power_grid -net $net_name -voltage_file $folder/$net_name.csv -error_file $folder/$net_name.errors
+}
+
+# drop at the partitions' pins without the drop along them
+# psm joins a partition's whole current to the middle of each of its M6 pins, while the partition's own analysis
+# feeds those pins over their whole length. A second analysis with M6 close to ideal gives the drop of the top's
+# grid down to the pins, and only the partitions' nodes are read from it.
+if { [dict exists $macro_count mcr_port] } {
+  set ideal_m6 1.0e-6
+  set_layer_rc -layer M6 -resistance $ideal_m6
+  record ideal_m6_resistance $ideal_m6
+  foreach net_name {VDD VSS} {
+    analyze_power_grid -net $net_name -voltage_file $folder/$net_name.ideal_m6.csv \
+      -error_file $folder/$net_name.ideal_m6.errors
+  }
 }
 close $summary

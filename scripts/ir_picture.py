@@ -3,7 +3,6 @@ import argparse
 import os
 import re
 import sys
-import tomllib
 
 import numpy
 
@@ -21,6 +20,7 @@ def fail(message):
 def read_layout(path, dbu, masters):
     die = None
     blocks = []
+    supply = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -34,21 +34,18 @@ def read_layout(path, dbu, masters):
                 die = box
             elif fields[0] == "inst" and fields[2] in masters:
                 blocks.append((fields[1], box))
+            elif fields[0] == "supply":
+                supply.append((fields[1], fields[2], box))
     if die is None:
         fail(f"{path} holds no die line")
-    return die, blocks
+    return die, blocks, supply
 
 
-def read_bumps(path, net):
-    with open(path, "rb") as handle:
-        points = tomllib.load(handle).get("power", {}).get("sources", {}).get(net)
-    if not points:
-        fail(f"{path} has no [power] sources.{net}")
-    bumps = []
-    for point in points:
-        if len(point) != 3 or not isinstance(point[0], str):
-            fail(f"{path}: source {point} of {net} is not [layer, x, y]")
-        bumps.append((float(point[1]), float(point[2])))
+def bump_centres(supply, net, layer, path):
+    bumps = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, pin_layer, box in supply
+             if name == net and pin_layer == layer]
+    if not bumps:
+        fail(f"{path} holds no supply pin of {net} on {layer} (the dump needs LAYOUT_SUPPLY_PINS=1)")
     return bumps
 
 
@@ -131,12 +128,14 @@ def main():
     parser.add_argument("--layout", help="text dump of the layout by layout_dump.tcl")
     parser.add_argument("--outline", nargs="+", default=["mcr_port", "fakeregfile_128x64"],
                         help="masters drawn as outlines")
-    parser.add_argument("--bumps", help="sign-off configuration with [power] sources")
+    parser.add_argument("--bumps", metavar="LAYER", help="mark the layout's supply pins on this layer as bumps")
     parser.add_argument("--dbu", type=float, default=1000.0, help="database units a micron in the dump")
     parser.add_argument("--bin", type=float, default=1.0, help="bin size (um)")
     parser.add_argument("--width", type=int, default=800, help="largest map width (pixels)")
     parser.add_argument("--height", type=int, default=640, help="largest map height (pixels)")
     args = parser.parse_args()
+    if args.bumps and not args.layout:
+        fail("--bumps takes the supply pins of --layout")
     if args.supply <= 0 or args.scale <= 0 or args.bin <= 0:
         fail("--supply, --scale and --bin must be positive")
     missing = set(args.label) - set(ir_map.FONT)
@@ -164,12 +163,12 @@ def main():
             fail(f"{path}: drop from {drop_mv.min():.2f} to {drop_mv.max():.2f} mV at {args.supply} V")
 
         if layout:
-            die, blocks = layout
+            die, blocks, supply_pins = layout
         else:
-            die, blocks = [x.min(), y.min(), x.max(), y.max()], []
+            die, blocks, supply_pins = [x.min(), y.min(), x.max(), y.max()], [], []
         if x.min() < die[0] - 1 or x.max() > die[2] + 1 or y.min() < die[1] - 1 or y.max() > die[3] + 1:
             fail(f"nodes of {path} lie outside the die {die}: wrong layout or --dbu")
-        bumps = read_bumps(args.bumps, net) if args.bumps else []
+        bumps = bump_centres(supply_pins, net, args.bumps, args.layout) if args.bumps else []
         for bump_x, bump_y in bumps:
             if not (die[0] <= bump_x <= die[2] and die[1] <= bump_y <= die[3]):
                 fail(f"bump ({bump_x}, {bump_y}) of {net} lies outside the die {die}")
