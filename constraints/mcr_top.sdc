@@ -98,6 +98,12 @@ if {$mode eq "shift"} {
     # count from the clock edge
     set_input_delay {*}$core -max 0 $test_controls
     set_input_delay {*}$core -min 0 $test_controls
+    if {$mode eq "flow"} {
+        # Both sign-off modes hold scan_en constant. It changes only between shift cycles, with 6 ns to its
+        # registers, so the flow gives it those 6 ns instead of one core cycle, to which it was buffered for
+        # nothing (mcr_top-08: -179.8 ps at u_port0/scan_en).
+        set_max_delay 6000 -from [get_ports scan_en]
+    }
 
     # axi4-lite slave
     set slave [at_mean_arrival axi_clk]

@@ -92,3 +92,86 @@ Findings
      - ``mcr_reset_sync`` synchronizes assertion as well as release with two plain flip-flops, and its output is timed
        to every flip-flop as an ordinary path.
      - ``axi_reset`` (write in flight as ``axi_rst_n`` falls), timing of the synchronizer output in sign-off
+   * - 12
+     - The top's logic does not fit its centre region. 29,830 cells, 4,641 um2 routed, in 60 x 90 um fill about 86% of
+       its rows, so the group table and the AXI4-Lite slave spill into the 7.6 um band, where global routing overflows
+       by 569 at x = 450 to 500 um and 425 router violations and 53 shorts are left (mcr_top-08).
+     - serious
+     - Centre region of 90.072 um at about 55% of its rows, die 970.92 x 100 um. Soft blockages keep global placement
+       out of the band beside the centre and out of the margins, so the band holds only wires and repeaters.
+     - Global route of the top without overflow, sign-off ``routing`` and ``lvs`` of the top
+   * - 13
+     - The north strip is unfed. The 2,344 port buffers above the partitions sit on rails whose M5 straps were all
+       left out for the pin wires across whole partitions, so sign-off read 85 mV on VDD and 120 mV on VSS there.
+     - serious
+     - M5 straps at 1.8 um, many of which fit between the pin wires, and a VDD and VSS pair of M6 over the strip that
+       meets the M7 straps.
+     - Sign-off ``ir`` of the top, own IR map
+   * - 14
+     - The clock is unbalanced along the strip. Skew across the hierarchy is 243.6 ps at SS, the top's registers sit at
+       705 ps, and ``axi_clk`` is delayed by 18 BUFx24 at its root (129 ps of clock-pin slew at TT).
+     - serious
+     - A one-dimensional H-tree drawn by script to the eight partition clock pins, the top's own trees for ``clk`` and
+       ``axi_clk`` behind a folded copy of one trunk path and a few buffers of the same cell for the partitions' own
+       latency.
+     - Own skew script at SS and FF, sign-off ``clocks``
+   * - 15
+     - Both power grids are light for about 7 W/mm2. The partition read VDD 1.07% and VSS 1.82% against 0.6%, the
+       top 12.1% and 17.2% against 1.8%. The partition's worst points are rails with no via to a strap: the row above
+       the SRAMs, whose rail the core straps missed by the SRAM grid's halo, and the channel between SRAM pairs.
+     - serious
+     - Partition: SRAM grid halo of 1 um, M5 at 3.6 um. Top: M7 at 2.7 um, M8 and M9 of 0.48 um at 1.04 um, both nets
+       on every layer, bump pads drawn as strap pieces under 2 um wide.
+     - Sign-off ``ir`` at both levels, own IR map stacked at 1.25 times the virus power
+   * - 16
+     - The partition's ECO stage stops in detailed routing on DRT-1231 in every round (mcr_port-08).
+     - serious
+     - A working ECO stage on the routed database at both levels.
+     - ``make signoff``
+   * - 17
+     - Without port buffers the top fails sign-off's port buffer rule, since a port net that meets a partition pin
+       counts as unbuffered. The 2,344 egress and credit ports would need buffers where no row was left above the
+       partitions.
+     - serious
+     - Port buffers kept. The partitions stand at y = 8.64 um with the core up to 99.9 um and a row halo of 0.27 um,
+       which leaves three rows above them for the buffers, under a pair of M6 straps.
+     - Sign-off ``electrical`` of the top
+   * - 18
+     - Partition origins off the routing grid. At y = 9.18 um the lane pins of all eight partitions miss the top's M4
+       tracks by 12 nm, and a partition pitch of 109.192 um puts six of the eight copies off the M5 tracks.
+     - serious
+     - Origins on a 0.432 um grid: channels of 4.104 um, a centre region of 90.072 um, margins of 7.344 um, and
+       y = 8.64 um, which is on a row and on the M4 and M6 tracks.
+     - Floorplan log of the top, sign-off ``routing``
+   * - 19
+     - The IR shares hold at the workload's power, while the limit of 21 mV holds at 1.25 times the virus power. At
+       99.1 mW a partition, a grid that meets 1.8% at the top reads 13 to 15 mV there, and a partition at 0.6% reads
+       7.2 mV, which stack to about 21 to 22 mV.
+     - serious
+     - The grids are designed against the stacked figure at 1.25 times the virus power, and the own map of both levels
+       is the judge of the 21 mV limit.
+     - Own IR map stacked at 1.25 times the virus power
+   * - 20
+     - The delay line of the top's own trees does not track the trunk at FF. A line of BUFx12f sized at SS arrives 15
+       to 25 ps early at FF against a trunk that is partly wire, and a partition view that counted a driving cell
+       would make it 25 ps too long.
+     - serious
+     - The line is a folded copy of one trunk path (the same cells driving the same spans of wire), and the partition's
+       views are written without a driving cell on the clock, one corner a session.
+     - Own skew script at SS and FF
+   * - 21
+     - M8 and M9 straps of 1.6 um at 0.4 um spacing break the LEF's spacing of 1.0 um for wires of 1 um and more.
+     - minor
+     - Straps of 0.48 um, under the 0.5 um width at which the spacing stays 0.04 um.
+     - Sign-off ``drc`` of the top
+   * - 22
+     - The partition's utilization is misstated: 3,631.6 + 43.0 + 1,123.6 um2 is 50.6% of 9,486.2 um2.
+     - minor
+     - No change. The 53% is of the core, 103.032 x 88.02 um (9,068.9 um2) inside the 1.08 um margins, and
+       4,798.2 um2 is 52.9% of it.
+     - mcr_port-09 record (utilization of the routed partition)
+   * - 23
+     - The via cut pitches of the upper grid are not stated.
+     - minor
+     - M6 to M7 and M7 to M8 at 0.078 um, M8 to M9 at 0.114 um (flow/mcr_top/pdn.tcl).
+     - Sign-off ``drc`` of the top

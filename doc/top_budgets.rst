@@ -9,45 +9,45 @@ on M1 to M7, and M8 and M9 carry power only.
 Outline
 -------
 
-The bump pitch is 50 um and the strip holds two rows, at y = 25 um and y = 75 um, so the die is 100 um tall. The die
-is as wide as the partition row and a margin of 7.2 um at each end, which holds the input buffers of the AXI4-Lite pins
-on the west edge and the end cells of the rows. The partition is 96.552 x 90.18 um, so the row is
+The bump pitch is 50 um and the strip holds two rows, at y = 25 um and y = 75 um, so the die is 100 um tall. The
+partition is 105.192 x 90.18 um, the outline fixed at RTL freeze. The die is as wide as the partition row and a margin
+of 7.344 um at each end:
 
-    8 x 96.552 + 6 x 4 + 60 = 856.416 um
+    8 x 105.192 + 6 x 4.104 + 90.072 + 2 x 7.344 = 970.92 um
 
-wide (eight partitions, six channels of 4 um and the centre region of 60 um), and the die is 870.816 um wide. The flow
-reads the partition's width from its abstract, so the die follows a new partition outline.
+Every position is a multiple of 0.432 um, the least common multiple of the site width (0.054 um) and the M4 and M5
+track pitch (0.048 um), so that the pins of the R0 and MY copies fall on the top's tracks. The partitions stand at
+y = 8.64 um, which is on a row and on the M4 and M6 tracks. The flow reads the partition's width from its abstract.
 
 =====================================  ================================================
 Item                                   Value
 =====================================  ================================================
-Die                                    870.816 x 100 um
-Core (rows)                            0.54 to 870.276 um by 0.54 to 99.36 um
-Partition row                          y = 7.584 um to 97.764 um
-``u_port0`` to ``u_port3``             R0, west edges at 7.200, 107.760, 208.320, 308.880 um
-``u_port4`` to ``u_port7``             MY, west edges at 465.408, 565.968, 666.528, 767.088 um
-Channels                               4.008 um
-Centre region                          x = 405.432 um to 465.408 um (59.976 um)
+Die                                    970.92 x 100 um (97,092 um2)
+Core (rows)                            0.54 to 970.38 um by 0.54 to 99.9 um
+Partition row                          y = 8.64 um to 98.82 um
+``u_port0`` to ``u_port3``             R0, west edges at 7.344, 116.640, 225.936, 335.232 um
+``u_port4`` to ``u_port7``             MY, west edges at 530.496, 639.792, 749.088, 858.384 um
+Channels                               4.104 um
+Centre region                          x = 440.424 um to 530.496 um (90.072 um)
 =====================================  ================================================
 
-The partitions are placed by a query for the instances of ``mcr_port`` and are snapped to the routing grid, so that
-the pins of the mirrored copies stay on their tracks. This moves them by up to 24 nm from the nominal positions.
+The top's cells take 4,641 um2 routed in the first full pass (mcr_top-08). The centre region holds 90.072 x 99.36 um
+of rows, about 8,950 um2, so they fill about 52% of it, against 86% of the old centre region of 60 um. Soft placement
+blockages cover the band outside the centre region and the margins, so that global placement keeps the synthesized
+cells in the centre region, while repeaters, port buffers and clock buffers added later may be legalized in the band.
 
 Band and north strip
 --------------------
 
-The band below the partitions is 7.584 um tall, 28 placement rows less the halo of one row at the partitions. It
-carries the clock trunks to the partitions' clock pins, the resets, ``scan_en`` and ``test_mode``, and the AXI4-Lite
-wires from the west edge to the middle. Those are about 110 wires, against 150 M4 tracks and 110 M6 tracks in the band,
-less two VDD and VSS pairs of M6 straps. The band also holds the input and output buffers of the pins on the south edge.
+The band below the partitions runs from 0.54 um to 8.37 um, 29 rows, less the halo of one row under the partitions.
+It carries the clock trunk to the partitions' clock pins, the resets, ``scan_en`` and ``test_mode``, and the AXI4-Lite
+wires from the west edge to the middle, with their repeaters. Those are about 85 wires east and west (79 used AXI4-Lite
+wires, the trunk, two resets and two test controls). Over 7.83 um the band has 163 M4 tracks and 122 M6 tracks, less
+two VDD and VSS pairs of M6 straps (about 24 tracks), so about 260 tracks are free for them.
 
-The strip above the partitions is 2.236 um tall and holds four placement rows. Every egress and credit port gets a
-buffer there, 2,344 buffers of 0.075 um2, which fill about 18% of those rows. Each of these ports sits straight above
-the partition pin that it serves, so its wire only crosses the strip.
-
-After global placement, the rows of the centre region are 56% full, those of the band 18% and those of the north strip
-26%. The placer puts the group table in the band west of the centre region and spreads the AXI4-Lite slave along the
-band towards its pins.
+The strip above the partitions holds three rows, from 99.09 um to 99.9 um. Every egress and credit port gets a buffer
+there, 293 a partition, which fill about 30% of those rows. Each of these ports sits straight above the partition pin
+that it serves, so its wire only crosses the strip.
 
 The channels between partitions hold no rows, since the 2 um row halo on each side of a partition covers them. A lane
 hop crosses a channel on one M4 track.
@@ -110,53 +110,72 @@ a partition without a tree states no latency, since its unbuffered clock net wou
 Clock trees
 -----------
 
-The top's tree is built by the flow's tree builder, with clock wires estimated on M5, and balanced against the
-partitions' insertion delay. At SS the top's registers take about 705 ps of latency, and the partitions' clock pins
-370 to 420 ps, which with the partitions' own 340 ps gives the same arrival. ``axi_clk`` enters on its own pin and
-reaches only 79 registers, so its tree came out 400 ps ahead of the core clock's, while the constraints time the two as
-one synchronous pair. After the tree, a chain of BUFx24 buffers at the ``axi_clk`` root brings its registers' mean
-arrival to within 15 ps of that of ``clk`` at the slow corner (``flow/cts_post.tcl``). The constraints are then read
-again, so that the port budgets count from the new mean arrival, and timing is repaired.
+``clk`` reaches the eight partitions over a trunk that ``flow/mcr_top/clock_trunk.tcl`` draws in the band after the
+tree builder has run. Before the builder runs, the partitions' clock pins are taken off the clock net
+(``flow/mcr_top/cts_pre.tcl``), so that the builder builds only the top's own register trees. The trunk is a
+one-dimensional H-tree. Each node lies midway between the two that it drives, and the partitions' clock pins lie at the
+middle of their south edges, mirrored about the die's centre, so every path from the root to a pin has the same length
+(about 425 um) and the same cells.
+
+=========  ==========================================  =========================================
+Level      Nodes                                       Repeaters on each branch
+=========  ==========================================  =========================================
+Root       the die's centre                            none
+1          midway between the level-2 nodes of a side  four, at equal spans of about 52 um
+2          midway between two partition pins           one, at the middle of the span
+Leaf       under each partition's clock pin            none (one span of about 55 um)
+=========  ==========================================  =========================================
+
+Every node, repeater and leaf is a BUFx12f_ASAP7_75t_L. The trunk runs on the band's middle row, and the leaves sit
+three rows under the partitions.
+
+The top's own trees, for ``clk`` and ``axi_clk`` alike, hang from their ports behind a copy of one root-to-pin path of
+the trunk: the same nine cells driving the same eight spans of wire, folded along the band, ``clk`` to the east and
+``axi_clk`` to the west, so that the copy tracks the trunk at every corner. Buffers of the same cell beside the port
+then stand for the partitions' own latency, which the partition's slow view states as the mean of its earliest and
+latest clock tree path. They are added one at a time until the top's registers' mean arrival at SS is within 10 ps of
+that of the partitions' registers. The constraints are then read again, so that the port budgets count from the new
+mean arrival, and timing is repaired.
+
+The target is 100 ps of skew across every register of both levels, ``clk`` and ``axi_clk`` together, at SS and FF,
+measured by the project's own flat timing. Sign-off's own limit on the registers at the ports is 5% of each period
+(47.1 ps for ``clk`` and 94.1 ps for ``axi_clk``).
 
 Routing
 -------
 
-The top routes on M2 to M7. The partitions' views block M2 to M6 over them, so every east-west wire of the top runs
-in the band (7.6 um) or the north strip, and the band east of the centre region is where global routing overflows.
-The top keeps a reserve of 10% of each layer instead of the platform's 25% (``flow/mcr_top/fastroute.tcl``), drops the
-clock roots' non-default rules before global routing (``flow/mcr_top/grt_pre.tcl``), and runs its global route as a
-script of its own (``flow/mcr_top/global_route.tcl``) that allows the overflow left, because the flow's step follows
-the route with incremental routes that stop on it. Detailed routing stops after four passes. The band's capacity is
-the open problem of this floorplan.
+The top routes on M2 to M7 with the flow's own global routing, its reserve of 25% of each layer, and the repair that
+follows it. The partitions' views block M2 to M6 over them, so every east-west wire of the top runs in the band or in
+the centre region.
 
 Power grid and IR drop
 ----------------------
 
-The limit is 3% of 0.7 V per rail at 1.25 times the power-virus power, which is 2.4% at the virus power itself. The
-partition takes 0.6% from its supply pins to its cells, and the top takes 1.8% (12.6 mV) from the bumps to the
-partitions' pins and its own cells.
+The limit is 3% of 0.7 V per rail at 1.25 times the power-virus power, 21 mV, for the drop of both levels stacked.
+Sign-off's shares are 0.6% inside the partition and 1.8% (12.6 mV) at the top, at the virus power itself. At
+1.25 times the virus power a partition draws about 99 mW, and each VDD bump feeds about 57 mA.
 
 =======  ===========  ============  =========  ==========================================================
 Layer    Direction    Width (um)    Pitch      Use
 =======  ===========  ============  =========  ==========================================================
 M1, M2   horizontal   0.018         0.54 um    followpin rails of the top's rows
-M5       vertical     0.12          5.4 um     band, centre region, margins and north strip
-M6       horizontal   0.288         5.4 um     two pairs in the band, one in the north strip, centre region
-M7       vertical     0.544         10.8 um    whole die, lands on the partitions' M6 supply pins
-M8       horizontal   1.6           10 um      whole die
-M9       vertical     1.6           8 um       50 um tiles in a checkerboard, one net a tile
+M5       vertical     0.12          1.8 um     band, centre region, margins and north strip
+M6       horizontal   0.288         5.4 um     two pairs in the band, one over the north strip, centre region
+M7       vertical     0.544         2.7 um     whole die, lands on the partitions' M6 supply pins
+M8       horizontal   0.48          1.04 um    whole die
+M9       vertical     0.48          1.04 um    whole die, cut round the bump pads
 =======  ===========  ============  =========  ==========================================================
 
-The band's M5 straps end at the partitions' halo, 0.5 um below the partitions' south edge, which is below the VDD
-rail on top of the band's highest row. That rail would be fed only from its ends, so the flow takes the band's highest
-row out from under each partition (a row halo of 0.54 um round the partitions).
+The pitch is that of one net, and the other net lies half a pitch away. M8 and M9 carry no signal. Their straps stay
+under 0.5 um wide, where the spacing may be 0.04 um, so each net covers 46% of both layers. A grid study of the placed
+top at 1.25 times the virus power, with the partitions as current sinks, read 34 mV at the partitions' pins with M7 at
+5.4 um and 26 mV with M7 at 2.7 um. The M5 straps in the north strip are left out where they would cross the straight
+wire between a partition pin and the die pin that faces it, and with a pitch of 1.8 um most of them still fit between
+those wires. The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um, and those from M8 to M9 0.114 um,
+because the default pitch breaks the V6 and V8 spacing rules of the layout checks.
 
-The pitch is that of one net, and the other net lies half a pitch away. M8 and M9 carry no signal. M5 straps are left
-out where they would cross the straight wire between a partition pin and the die pin that faces it, which leaves about
-one in three in the north strip. The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um, and those from
-M8 to M9 0.114 um, because the default pitch breaks the V6 and V8 spacing rules of the layout checks.
-
-The bumps stand in 18 columns at x = 10.408 + 50k um (k = 0 to 17) in both rows. The bump at column k is VDD in the row
+The bumps stand in 20 columns at x = 10.46 + 50k um (k = 0 to 19) in both rows. The bump at column k is VDD in the row
 at 25 um when k is even and in the row at 75 um when k is odd, and VSS in the other row. Each bump is a 16 um square
-supply pin on M9 over the M9 straps of its tile, and M9 keeps in each 50 um tile only the straps of the tile's bump. The
-flow writes the points on those straps under each pad, which are the power sources for IR analysis at sign-off.
+window of M9 that holds only its own net's straps, since the other net's straps and their vias to M8 are cut out of it
+(``flow/mcr_top/bumps.tcl``). Its pieces, each 0.48 um wide, form the block's supply pin, which feeds the grid in IR
+analysis.

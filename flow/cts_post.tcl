@@ -1,9 +1,8 @@
 # POST_CTS_TCL at both levels, with SKIP_CTS_REPAIR_TIMING = 1.
 #
 # Each SRAM's clock pins, which cts_pre.tcl took off, get a buffer of their own in parallel with the nearest leaf of
-# the ungated register tree, and every clock other than clk is delayed at its root to the mean arrival of clk. The SDC
-# is then read again with clock_tree_built set, so that the port budgets count from the registers' mean clock arrival
-# instead of the ideal clock, and timing is repaired.
+# the ungated register tree. The SDC is then read again with clock_tree_built set, so that the port budgets count from
+# the registers' mean clock arrival instead of the ideal clock, and timing is repaired.
 
 set block [ord::get_db_block]
 
@@ -109,36 +108,6 @@ dict for {inst_name pins} $sram_clocks {
   incr index
 }
 
-detailed_placement
-
-# The SDC times clk and axi_clk as one synchronous pair, but the tree builder balances each clock alone, and the
-# AXI registers' short tree came out about 400 ps ahead of the core clock's. A chain of buffers at the root of every
-# other clock brings its registers' mean arrival up to that of clk at the slow corner.
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
-proc mcr_mean_arrival { clock } {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [dict get $means slow]
-}
-foreach clock [get_clocks -quiet *] {
-  set name [get_full_name $clock]
-  set source [lindex [get_property $clock sources] 0]
-  if { $name eq "clk" || $source eq "" || [get_property $source direction] ne "input" } {
-    continue
-  }
-  set port [lindex [[$block findBTerm [get_full_name $source]] getBPins] 0]
-  set box [$port getBBox]
-  set location [list [ord::dbu_to_microns [$box xMin]] [expr { [ord::dbu_to_microns [$box yMin]] + 2.0 }]]
-  set target [mcr_mean_arrival clk]
-  set count 0
-  while { [mcr_mean_arrival $name] < $target - 15e-12 && $count < 40 } {
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_full_name $source] -location $location \
-      -buffer_name clkdelay_${name}_$count -net_name clkdelay_net_${name}_$count
-    incr count
-  }
-  puts [format "cts_post.tcl: %s delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk" $name $count \
-    [expr { [mcr_mean_arrival $name] * 1e12 }] [expr { $target * 1e12 }]]
-}
 detailed_placement
 
 set ::clock_tree_built 1

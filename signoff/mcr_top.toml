@@ -66,8 +66,6 @@ modes = ["func"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
-# bump pads on M9, two points under each 16 um pad; written by flow/mcr_top/bumps.tcl for the die of 870.816 x 100 um
+# The die's supply pins are the bump pads on M9 (flow/mcr_top/bumps.tcl), which feed the grid.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 5.740, 25.000], ["M9", 13.740, 25.000], ["M9", 53.740, 75.000], ["M9", 61.740, 75.000], ["M9", 109.740, 25.000], ["M9", 117.740, 25.000], ["M9", 157.740, 75.000], ["M9", 165.740, 75.000], ["M9", 205.740, 25.000], ["M9", 213.740, 25.000], ["M9", 253.740, 75.000], ["M9", 261.740, 75.000], ["M9", 309.740, 25.000], ["M9", 317.740, 25.000], ["M9", 357.740, 75.000], ["M9", 365.740, 75.000], ["M9", 405.740, 25.000], ["M9", 413.740, 25.000], ["M9", 453.740, 75.000], ["M9", 461.740, 75.000], ["M9", 509.740, 25.000], ["M9", 517.740, 25.000], ["M9", 557.740, 75.000], ["M9", 565.740, 75.000], ["M9", 605.740, 25.000], ["M9", 613.740, 25.000], ["M9", 653.740, 75.000], ["M9", 661.740, 75.000], ["M9", 709.740, 25.000], ["M9", 717.740, 25.000], ["M9", 757.740, 75.000], ["M9", 765.740, 75.000], ["M9", 805.740, 25.000], ["M9", 813.740, 25.000], ["M9", 853.740, 75.000], ["M9", 861.740, 75.000]]
-sources.VSS = [["M9", 9.740, 75.000], ["M9", 17.740, 75.000], ["M9", 57.740, 25.000], ["M9", 65.740, 25.000], ["M9", 105.740, 75.000], ["M9", 113.740, 75.000], ["M9", 153.740, 25.000], ["M9", 161.740, 25.000], ["M9", 209.740, 75.000], ["M9", 217.740, 75.000], ["M9", 257.740, 25.000], ["M9", 265.740, 25.000], ["M9", 305.740, 75.000], ["M9", 313.740, 75.000], ["M9", 353.740, 25.000], ["M9", 361.740, 25.000], ["M9", 409.740, 75.000], ["M9", 417.740, 75.000], ["M9", 457.740, 25.000], ["M9", 465.740, 25.000], ["M9", 505.740, 75.000], ["M9", 513.740, 75.000], ["M9", 553.740, 25.000], ["M9", 561.740, 25.000], ["M9", 609.740, 75.000], ["M9", 617.740, 75.000], ["M9", 657.740, 25.000], ["M9", 665.740, 25.000], ["M9", 705.740, 75.000], ["M9", 713.740, 75.000], ["M9", 753.740, 25.000], ["M9", 761.740, 25.000], ["M9", 809.740, 75.000], ["M9", 817.740, 75.000], ["M9", 857.740, 25.000], ["M9", 865.740, 25.000]]

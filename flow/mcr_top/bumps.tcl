@@ -6,7 +6,7 @@ foreach keepout $::mcr_pin_keepouts {
 }
 
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
-set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set m9 [[[ord::get_db] getTech] findLayer M9]
 
 # bump grid: rows from the configuration, columns centred on the die, VDD and VSS in a checkerboard
 set bump_pitch $::env(MCR_BUMP_PITCH)
@@ -14,65 +14,73 @@ set bump_rows $::env(MCR_BUMP_ROWS)
 set pad_width 16.0
 set column_count [expr { int(floor(($die_width - $pad_width) / $bump_pitch)) + 1 }]
 set first_column [expr { ($die_width - ($column_count - 1) * $bump_pitch) / 2 }]
-set row_split [expr { ([lindex $bump_rows 0] + [lindex $bump_rows 1]) / 2 }]
 
-proc bump_net { column row } {
-  return [expr { ($column + $row) % 2 == 0 ? "VDD" : "VSS" }]
+set bumps {}
+for { set column 0 } { $column < $column_count } { incr column } {
+  foreach y $bump_rows row {0 1} {
+    set net_name [expr { ($column + $row) % 2 == 0 ? "VDD" : "VSS" }]
+    lappend bumps [list $net_name [expr { $first_column + $column * $bump_pitch }] $y]
+  }
 }
 
-proc tile_column { x first pitch count } {
-  set column [expr { int(round(($x - $first) / $pitch)) }]
-  return [expr { min(max($column, 0), $count - 1) }]
+# A pad is the set of its own net's M9 straps inside a 16 um window, each within M9's maximum width of 2 um. The other
+# net's straps and their vias to M8 are cut out of the window with a clearance of one strap space, so that nothing but
+# the pad's net lies under the bump.
+set clearance [ord::microns_to_dbu 0.4]
+set half_pad [ord::microns_to_dbu [expr { $pad_width / 2 }]]
+proc in_window { box window margin } {
+  lassign $window x1 y1 x2 y2
+  return [expr { [$box xMax] > $x1 - $margin && [$box xMin] < $x2 + $margin
+                 && [$box yMax] > $y1 - $margin && [$box yMin] < $y2 + $margin }]
 }
-
-# M9 is cut into 50 um tiles, one a bump, each keeping only the straps of its bump's net, so that a bump pad
-# covers straps of its own net alone. Vias to M8 go with the strap pieces they sat on.
-set m9 [[[ord::get_db] getTech] findLayer M9]
-set split [ord::microns_to_dbu $row_split]
-set removed_vias 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
+set cut_straps 0
+set cut_vias 0
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set centre_x [ord::microns_to_dbu $x]
+  set centre_y [ord::microns_to_dbu $y]
+  set window [list [expr { $centre_x - $half_pad }] [expr { $centre_y - $half_pad }] \
+    [expr { $centre_x + $half_pad }] [expr { $centre_y + $half_pad }]]
+  set other [$block findNet [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]]
+  foreach swire [$other getSWires] {
     foreach box [$swire getWires] {
+      if { ![in_window $box $window $clearance] } {
+        continue
+      }
       if { [$box isVia] } {
         set via [$box getTechVia]
         if { $via == "NULL" } {
           set via [$box getBlockVia]
         }
-        if { [[$via getTopLayer] getName] != "M9" } {
-          continue
-        }
-        set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-        set row [expr { [$box yMin] < $split ? 0 : 1 }]
-        if { [bump_net [tile_column $x $first_column $bump_pitch $column_count] $row] != $net_name } {
+        if { [[$via getTopLayer] getName] == "M9" } {
           odb::dbSBox_destroy $box
-          incr removed_vias
+          incr cut_vias
         }
         continue
       }
       if { [$box getTechLayer] != $m9 } {
         continue
       }
-      set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-      set column [tile_column $x $first_column $bump_pitch $column_count]
       set x1 [$box xMin]
       set x2 [$box xMax]
       set y1 [$box yMin]
       set y2 [$box yMax]
       odb::dbSBox_destroy $box
-      if { [bump_net $column 0] == $net_name && $y1 < $split } {
-        odb::dbSBox_create $swire $m9 $x1 $y1 $x2 [expr { min($y2, $split) }] STRIPE
+      set low [expr { [lindex $window 1] - $clearance }]
+      set high [expr { [lindex $window 3] + $clearance }]
+      if { $y1 < $low } {
+        odb::dbSBox_create $swire $m9 $x1 $y1 $x2 $low STRIPE
       }
-      if { [bump_net $column 1] == $net_name && $y2 > $split } {
-        odb::dbSBox_create $swire $m9 $x1 [expr { max($y1, $split) }] $x2 $y2 STRIPE
+      if { $y2 > $high } {
+        odb::dbSBox_create $swire $m9 $x1 $high $x2 $y2 STRIPE
       }
+      incr cut_straps
     }
   }
 }
-puts "M9 cut into a checkerboard of $column_count columns, $removed_vias vias to M8 removed"
+puts "bumps.tcl: [llength $bumps] pads, $cut_straps M9 straps and $cut_vias vias to M8 of the other net cut out"
 
-# Each bump is a supply pin of the block, a square pad on M9 over the straps of its net. The points on those
-# straps are also written out as power sources for IR analysis.
+# Each bump is a supply pin of the block made of its strap pieces, which IR analysis takes as the feed.
 foreach net_name {VDD VSS} sig_type {POWER GROUND} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -83,42 +91,32 @@ foreach net_name {VDD VSS} sig_type {POWER GROUND} {
   $bterm setIoType INOUT
   $bterm setSpecial
 }
-set half_pad [ord::microns_to_dbu [expr { $pad_width / 2 }]]
-set sources [dict create VDD {} VSS {}]
-for { set column 0 } { $column < $column_count } { incr column } {
-  set x [expr { $first_column + $column * $bump_pitch }]
-  foreach y $bump_rows row {0 1} {
-    set net_name [bump_net $column $row]
-    puts [format "bump %s %.1f %.1f" $net_name $x $y]
-    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
-    set centre_x [ord::microns_to_dbu $x]
-    set centre_y [ord::microns_to_dbu $y]
-    odb::dbBox_create $pin $m9 [expr { $centre_x - $half_pad }] [expr { $centre_y - $half_pad }] \
-      [expr { $centre_x + $half_pad }] [expr { $centre_y + $half_pad }]
-    $pin setPlacementStatus FIRM
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if { [$box isVia] || [$box getTechLayer] != $m9 } {
-          continue
-        }
-        set strap [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-        set low [ord::dbu_to_microns [$box yMin]]
-        set high [ord::dbu_to_microns [$box yMax]]
-        if { abs($strap - $x) <= $pad_width / 2 && $low <= $y && $high >= $y } {
-          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap $y]
-        }
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set centre_x [ord::microns_to_dbu $x]
+  set centre_y [ord::microns_to_dbu $y]
+  set window [list [expr { $centre_x - $half_pad }] [expr { $centre_y - $half_pad }] \
+    [expr { $centre_x + $half_pad }] [expr { $centre_y + $half_pad }]]
+  set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+  set pieces 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] != $m9 } {
+        continue
       }
+      if { [$box xMin] < [lindex $window 0] || [$box xMax] > [lindex $window 2]
+           || [$box yMin] > [lindex $window 1] || [$box yMax] < [lindex $window 3] } {
+        continue
+      }
+      odb::dbBox_create $pin $m9 [$box xMin] [lindex $window 1] [$box xMax] [lindex $window 3]
+      incr pieces
     }
   }
-}
-set source_file [open $::env(RESULTS_DIR)/power_sources.toml w]
-dict for { net_name points } $sources {
-  if { [llength $points] == 0 } {
-    utl::error FLW 911 "no M9 strap of $net_name lies under its bumps"
+  if { $pieces == 0 } {
+    utl::error FLW 911 "no M9 strap of $net_name lies under the bump at $x $y"
   }
-  puts $source_file "sources.$net_name = \[[join $points {, }]\]"
+  $pin setPlacementStatus FIRM
+  puts [format "bump %s %.3f %.3f, %d strap pieces" $net_name $x $y $pieces]
 }
-close $source_file
-
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -24,7 +24,7 @@ MCR_PORT_LEF := $(wildcard $(MCR_ABSTRACT)/mcr_port.lef)
 ifneq ($(MCR_PORT_LEF),)
   export ADDITIONAL_LEFS = $(MCR_PORT_LEF)
   export ADDITIONAL_LIBS = $(MCR_ABSTRACT)/mcr_port_slow.lib
-  MCR_SLOW_VIEW = $(MCR_ABSTRACT)/mcr_port_slow.lib
+  export MCR_SLOW_VIEW = $(MCR_ABSTRACT)/mcr_port_slow.lib
   MCR_FAST_VIEW = $(MCR_ABSTRACT)/mcr_port_fast.lib
 else
   export VERILOG_FILES += $(addprefix $(MCR_ROOT)/rtl/, mcr_port.v mcr_lane.v mcr_buffer.v mcr_packer.v \
@@ -49,26 +49,29 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-# A strip of two bump rows. The partitions stand in one row on a band of top cells along the south edge, and the die
-# is as wide as that row and a margin at each end.
-export MCR_BAND_HEIGHT = 7.56
-export MCR_CHANNEL_WIDTH = 4.0
-export MCR_CENTRE_WIDTH = 60.0
-MCR_MARGIN = 7.2
+# A strip of two bump rows. The partitions stand in one row near the top of the core, over a band of wires and
+# repeaters along the south edge, and the die is as wide as that row and a margin at each end. The centre region takes
+# the top's own cells at about 55% of its rows (doc/top_budgets.rst).
+# Positions are multiples of 0.432 um, the least common multiple of the site width and the M4 and M5 track pitch, so
+# that the pins of the R0 and MY copies fall on the top's tracks. The partitions stand 8.64 um up, on a row and on the
+# M4 and M6 tracks, which leaves three rows above them for the egress and credit port buffers.
+export MCR_CHANNEL_WIDTH = 4.104
+export MCR_CENTRE_WIDTH = 90.072
+export MCR_PARTITION_Y = 8.64
+MCR_MARGIN = 7.344
 ifneq ($(MCR_PORT_LEF),)
   MCR_PORT_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(MCR_PORT_LEF))
   MCR_DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", 8 * $(MCR_PORT_WIDTH) + 6 * $(MCR_CHANNEL_WIDTH) \
     + $(MCR_CENTRE_WIDTH) + 2 * $(MCR_MARGIN) }')
   export DIE_AREA = 0 0 $(MCR_DIE_WIDTH) 100
-  export CORE_AREA = 0.540 0.540 $(shell awk 'BEGIN { printf "%.3f", $(MCR_DIE_WIDTH) - 0.54 }') 99.360
+  export CORE_AREA = 0.540 0.540 $(shell awk 'BEGIN { printf "%.3f", $(MCR_DIE_WIDTH) - 0.54 }') 99.900
 endif
 export FOOTPRINT_TCL = $(MCR_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MCR_ROOT)/flow/mcr_port/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 0.27
 export MACRO_ROWS_HALO_X = 2
-# The band's M5 straps end at the partitions' halo, below the VDD rail on top of the band's highest row, so a halo of
-# two rows keeps that row, whose rail would be fed only from its ends, out from under the partitions.
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+
 
 # power grid
 export PDN_TCL = $(MCR_FLOW)/pdn.tcl

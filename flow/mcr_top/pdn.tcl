@@ -9,18 +9,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# top cells: followpin rails, M5 and M6 straps in the band, the centre region and the strip above the partitions
-# The M6 offset puts two pairs in the band and one in the north strip, clear of the partitions' halo.
+# top cells: followpin rails, M5 and M6 straps in the band, the centre region, the margins and the north strip
+# The M5 straps are close, so that many of them fit between the egress pin wires of the north strip, where the rails
+# of the port buffers were fed only from the channels before (mcr_top-08: 85 mV on VDD there). The M6 offset puts two
+# pairs in the band and one over the three rows of the north strip, where pdngen keeps only straps over rows.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.600
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.780 -pitch 1.8 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.930
 
 # upper grid: M7 over the whole die lands on the partitions' M6 supply pins, M8 and M9 carry power only
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 1.700
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0 -offset 1.200
+# A bump feeds about 57 mA at 1.25 times the virus power into layers of 0.4 ohm a square. M8 and M9 straps stay under
+# 0.5 um, where their spacing may be 0.04 um, so that each net covers 46% of both layers. Over the partitions M7 is
+# free of signals, and its 2.7 um pitch took the drop at the partitions' pins from 34 to 26 mV in a grid study at that
+# power. VDD and VSS alternate on every layer.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width 0.480 -spacing 0.040 -pitch 1.04 -offset 1.000
+add_pdn_stripe -grid top -layer M9 -width 0.480 -spacing 0.040 -pitch 1.04 -offset 1.000
 
 # Vias between the upper layers need a wider cut pitch than pdngen's default to pass the deck's V6 and V8
 # spacing rules.
@@ -63,5 +69,7 @@ foreach inst [$block getInsts] {
 }
 
 # partitions: the top's M7 straps meet their M6 supply pins
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells mcr_port -halo {2.0 0.27 2.0 0.27}
+# A halo of 0.1 um above and below lets the M5 straps reach the rails of the rows next to the partitions, which begin
+# one row from them.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells mcr_port -halo {2.0 0.1 2.0 0.1}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
