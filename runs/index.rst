@@ -179,6 +179,26 @@ page, under the run's name.
      - 425 router violations
      - not recorded
      - axi_clk delayed to clk, own global route, band row dropped
+   * - mcr_port-09
+     - RTL, frozen
+     - GDS, signed off (SIGNOFF PASS)
+     - +6.8 at SS, sign-off
+     - 0
+     - +4.3 at FF, +20.1 at SS, after 2,283 hold buffers
+     - 0
+     - 0
+     - 3,689.7
+     - outline 105.192 x 90.18 um, SRAM grid halo, M5 at 3.6 um, balanced tree levels
+   * - mcr_top-09
+     - RTL, frozen
+     - detailed routing (this record stops at global route)
+     - -79.0 at global route, flow's mode, eg_ready
+     - -777.1 (end of repair)
+     - 2,666 hold misses repaired after global route, 3,896 hold buffers after the tree
+     - 0
+     - see record
+     - not recorded
+     - centre region of 90 um, trunk to the partitions, upper grid for the bumps
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:
