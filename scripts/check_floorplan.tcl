@@ -4,8 +4,10 @@ set odb_file [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) :
 set config_file [expr { [info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) :
   "$root/flow/mcr_port/config.mk" }]
 
+# The outline holds 53% of the routed area. A placed database still lacks the tree and the hold buffers, about 10% of
+# its cell area (mcr_port-09: 49.3% placed, 53.1% routed), hence the wider margin below.
 set target_utilization 53.0
-set utilization_below 3.0
+set utilization_below 5.0
 set utilization_above 7.0
 set halo 2.0
 set channel_low 8.0

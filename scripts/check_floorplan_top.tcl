@@ -9,11 +9,12 @@ set config_file "$root/flow/mcr_top/config.mk"
 
 # targets
 set die_height 100.0
-set margin 7.2
-set channel_width 4.0
-set centre_width 60.0
-set band_low 7.0
-set band_high 8.5
+set margin 7.344
+set channel_width 4.104
+set centre_width 90.072
+set band_low 8.63
+set band_high 8.65
+set die_width_limit 980.0
 set channel_limit 10.0
 set top_layer M7
 set tolerance 0.01
@@ -54,6 +55,9 @@ set height [microns [$die dy]]
 if { [$die xMin] != 0 || [$die yMin] != 0 || abs($width - $die_width) > $tolerance
      || abs($height - $die_height) > $tolerance } {
   fail "die is [microns [$die xMin]] [microns [$die yMin]] $width x $height, expected 0 0 $die_width x $die_height"
+}
+if { $width > $die_width_limit } {
+  fail "die is $width um wide, more than $die_width_limit"
 }
 
 # partitions: one row above the band, west to east, R0 west of the middle and MY east of it
