@@ -9,61 +9,69 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
-The routed partition (run mcr_port-07), cells coloured by unit over the grey filler: the four SRAMs as two back-to-back
-pairs on the south side, the lane registers at the east (inner) edge, and the egress registers under the north edge.
+The routed partition of the first full pass (run mcr_port-07), cells coloured by unit over the grey filler: the four
+SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
+registers under the north edge.
 
 ## Status
 
 The RTL is frozen at commit 97794de, the last change to `rtl/`; a later change needs a reason from a report, a review
-or a failing test. Both levels have been taken from it through the clock tree, routing and GDS, and `signoff run` has
-been run on both, so every class of violation has been seen once. The design is **not signed off**. Every miss stands
-in `signoff/pending` with its figure, and the table gives the measured figures with the runs that made them.
+or a failing test. The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS on run
+mcr_port-09, at the outline that RTL freeze fixed (105.192 x 90.18 um). The top is **not signed off**. Its closure
+floorplan, clock trunk and power grid (doc/top_budgets.rst) were reviewed and then run in mcr_top-09, whose global
+route has no overflow, against 569 in the first full pass; that run had not finished routing when this release was
+made, so the top's figures below are still those of the first full pass (mcr_top-08) unless the row names mcr_top-09.
+Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload`, sign-off bench |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Setup at SS, partition, routed | 0 | +9.6 ps | sign-off, mcr_port-07 |
-| Hold at SS and FF, partition, routed | 0 | func +17.2 and +5.1 ps; shift at FF -3.3 ps (five inputs, open) | own flat timing and sign-off, mcr_port-07 |
-| Setup and hold, top, routed | 0 | setup -301.9 ps at SS (173 endpoints), hold -33.0 ps at FF (282) (open) | sign-off, mcr_top-08 |
-| Flat timing across the hierarchy | 0 | setup -301.1 ps at SS (587 endpoints), hold -38.0 ps at SS and -72.4 ps at FF | `make check-flat`, mcr_top-08 |
-| Skew across all registers | 100 ps | partition alone 59.1 ps at SS, 56.2 at FF; across the hierarchy clk 243.6 ps at SS and 183.6 at FF, axi_clk 129.0 and 110.5 ps | `make check-flat` |
-| Cells, partition (synthesis) | 22,000 planned, 44,000 ceiling | 22,563 | sign-off size, mcr_port-07 |
-| Cells, top without partitions (synthesis) | 16,000 planned, 32,000 ceiling | 29,830 with 32 group entries | sign-off size, mcr_top-08 |
-| Partition utilization, routed | 53% | 57.8% of the 96.552 x 90.18 um outline | `scripts/cell_report.sh`, mcr_port-07 |
-| SLVT share | 32% of cells a level | partition 17.4%, top 21.1% | `scripts/cell_report.sh` |
-| Static IR drop, sign-off | 0.6% partition, 1.8% top, at virus power | partition VDD 1.07%, VSS 1.82% (open); top VDD 12.1%, VSS 17.2% (open) | sign-off ir |
-| Static IR drop at 1.25 x virus power, own map | 21 mV (3% of 0.7 V) a level | partition 23.1 mV (79.3 mW); top 67.3 mV (658.2 mW, VDD 53.9 and VSS 50.7 mV before scaling) | `make check-ir` |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `make check-scan` |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `make check-reset` |
-| RTL coverage (lines, branches) | 90% | 99.7%, 98.5% | sign-off coverage (now in `make ci`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition passes | `make ci` |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | mcr_port-09 |
+| Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-09 |
+| Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func), shift met | sign-off, mcr_port-09 |
+| Skew, partition alone | 100 ps | 53.8 ps at SS, 44.3 ps at FF | `scripts/flat_timing.sh`, mcr_port-09 |
+| Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-09 |
+| Static IR drop at 1.25 x virus power, partition, own map | 21 mV stacked over both levels | partition alone 15.4 mV (80.2 mW) | `scripts/ir_map.sh`, mcr_port-09 |
+| Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-09 |
+| SLVT share | 32% of cells a level | partition 16.9% (mcr_port-09), top 21.1% (mcr_top-08) | `scripts/cell_report.sh` |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | floorplan, mcr_top-09 |
+| Global route overflow, top | 0 | 0 | mcr_top-09 |
+| Setup and hold, top, routed | 0 | setup -301.9 ps at SS, hold -33.0 ps at FF (open) | sign-off, mcr_top-08 |
+| Flat timing across the hierarchy | 0 | setup -301.1 ps at SS, hold -72.4 ps at FF (open) | `make check-flat`, mcr_top-08 |
+| Skew across all registers | 100 ps | 243.6 ps at SS (open); the trunk of mcr_top-09 aligns the top's registers with the partitions' within 4 ps at SS with the tree builder's wire estimate | `make check-flat`, mcr_top-08; tree log of mcr_top-09 |
+| Static IR drop, top, sign-off | 1.8% | VDD 12.1%, VSS 17.2% (open) | sign-off ir, mcr_top-08 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `make check-scan`, mcr_port-07 and mcr_top-08 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `make check-reset`, mcr_port-07 and mcr_top-08 |
+| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants |
 
 ## Outline at RTL freeze
 
-The routed partition of mcr_port-07 has 3,631.6 um2 of cells, 43.0 um2 of tap cells and 1,123.6 um2 of SRAMs, which
-take 57.8% of its core. At the height that the strip fixes (90.18 um, core 88.02 um), a utilization of 53% needs a
-core of 9,053 um2. With the width rounded up to 0.216 + 0.432k um as the partition budgets require, that is a
-partition of **105.192 x 90.18 um (9,486.2 um2)** and a die of **939.936 x 100 um (93,993.6 um2)**, from
-8 x 105.192 + 6 x 4.0 + 60 + 2 x 7.2 um. The layouts of this release still use the outline that the synthesized
-netlist gave at 53% (96.552 x 90.18 um, die 870.816 x 100 um), which the routed cells fill to 57.8%.
+The routed partition of mcr_port-07 has 3,631.6 um2 of cells, 43.0 um2 of tap cells and 1,123.6 um2 of SRAMs. At the
+height that the strip fixes (90.18 um, core 88.02 um), a utilization of 53% needs a core of 9,053 um2, so the
+partition is **105.192 x 90.18 um (9,486.2 um2)**. The top's die is **970.92 x 100 um (97,092 um2)**, from
+8 x 105.192 + 6 x 4.104 + 90.072 + 2 x 7.344 um, with every position on a 0.432 um grid so that the mirrored
+partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-`signoff run signoff/mcr_port.toml` ends in SIGNOFF OPEN (24 checks passed; slack, electrical and ir open).
-`signoff run signoff/mcr_top.toml` on the routed top (mcr_top-08, 425 router violations left) ended in SIGNOFF FAIL, with 7 checks passed. The checks that failed did so only because rows of the pending list, written before the layout existed, named no miss; those rows are gone, and the 27 unread AXI write-data bits and the partitions' reset pins, which structure and crossings flagged, are listed in the configuration (a run of those two passes). The
-top's misses are slack, electrical, clocks, routing, lvs, drc, ir and levels, each with its figure in
-`signoff/pending` and in run mcr_top-08. The band east of the centre region is too thin for the top's east-west wiring,
-because the partitions' views block M2 to M6 over them, and the top's own register tree spreads over 188 ps along the
-870 um strip. Both call for floorplan work before timing can close.
+`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-09). The top's last full sign-off run is that of the
+first full pass (mcr_top-08, SIGNOFF FAIL); its misses are slack, electrical, clocks, routing, lvs, drc and ir, each
+with its figure in `signoff/pending`. The closure floorplan of mcr_top-09 removes their main causes: the top's logic
+now fits its centre region and global routing has no overflow, the north strip's port buffers sit under their own M6
+pair, the clock reaches the partitions over a trunk balanced by construction, and the bump pads are drawn as strap
+pieces within M9's width limit.
 
 ![routed top](doc/images/mcr_top_routed.png)
 
+The routed top of the first full pass (mcr_top-08).
+
 The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
 the hierarchy (`flat_timing.sh`), the SLVT share, utilization and outline (`cell_report.sh`), static IR maps of the
-virus run scaled to 1.25 times its power (`ir_map.sh`), the scan shift (`scan_shift.sh`) and the four-state reset
-simulation (`reset_xcheck.sh`). Each fails on a bad input (tests/cases) and when it cannot run. The IR maps are the
-record before any hot-spot fix, and both levels miss the 21 mV limit there.
+virus run scaled to 1.25 times its power and stacked over both levels (`ir_map.sh`), the scan shift (`scan_shift.sh`)
+and the four-state reset simulation (`reset_xcheck.sh`). Each fails on a bad input (tests/cases) and when it cannot
+run. `doc/power_integrity.rst` holds the IR maps before and after the hot-spot fixes.
 
 ## Tools
 
@@ -79,7 +87,8 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of both levels, then the own checks (`make checks`). |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
 | `make port-route`, `make top-route` | A level through the clock tree, routing, fill and GDS. |
-| `make port-eco` | The ECO on the routed partition; it stops in detailed routing (run mcr_port-08) and is not part of `make signoff`. |
+| `make port-eco` | The ECO on the routed partition (`flow/mcr_port/eco.tcl`). |
+| `make ir-pictures` | IR maps of both levels from their last sign-off runs. |
 | `make model` | Runs both Murphi models (about 5 minutes). |
 
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
@@ -93,7 +102,7 @@ On 8 threads the partition takes about 1.5 hours to GDS and the top about 2.5 ho
 | `tb/` | The top-level testbench and its reference model |
 | `model/` | Murphi models of the credit protocol and the credit pipeline |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level: scan stitch, clock tree hooks, the partition's ECO, the top's global routing, the views of both levels |
+| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level: floorplans, power grids and bumps, scan stitch, clock tree hooks and the top's clock trunk, ECOs, the views of both levels |
 | `scripts/` | The project's own checks: floorplan, scan shift, reset four-state simulation, flat timing and skew, cell report (SLVT share, utilization, outline), static IR maps |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, budgets, review table, models, scan |
