@@ -99,7 +99,8 @@ Findings
      - serious
      - Centre region of 90.072 um at about 55% of its rows, die 970.92 x 100 um. Soft blockages keep global placement
        out of the band beside the centre and out of the margins, so the band holds only wires and repeaters.
-     - Global route of the top without overflow, sign-off ``routing`` and ``lvs`` of the top
+     - Global route of the top without overflow (mcr_top-09: 0, against 569), sign-off ``routing`` and ``lvs`` of the
+       top (not yet run on mcr_top-09)
    * - 13
      - The north strip is unfed. The 2,344 port buffers above the partitions sit on rails whose M5 straps were all
        left out for the pin wires across whole partitions, so sign-off read 85 mV on VDD and 120 mV on VSS there.
@@ -114,7 +115,8 @@ Findings
      - A one-dimensional H-tree drawn by script to the eight partition clock pins, the top's own trees for ``clk`` and
        ``axi_clk`` behind a folded copy of one trunk path and a few buffers of the same cell for the partitions' own
        latency.
-     - Own skew script at SS and FF, sign-off ``clocks``
+     - Own skew script at SS and FF, sign-off ``clocks`` (mcr_top-09's tree log: the top's registers within 4 ps of the
+       partitions' at SS with the builder's wire estimate, about 130 ps late with the global route's, open)
    * - 15
      - Both power grids are light for about 7 W/mm2. The partition read VDD 1.07% and VSS 1.82% against 0.6%, the
        top 12.1% and 17.2% against 1.8%. The partition's worst points are rails with no via to a strap: the row above
@@ -122,7 +124,8 @@ Findings
      - serious
      - Partition: SRAM grid halo of 1 um, M5 at 3.6 um. Top: M7 at 2.7 um, M8 and M9 of 0.48 um at 1.04 um, both nets
        on every layer, bump pads drawn as strap pieces under 2 um wide.
-     - Sign-off ``ir`` at both levels, own IR map stacked at 1.25 times the virus power
+     - Sign-off ``ir`` at both levels (partition, mcr_port-09: 0.49% against 0.6%, pass; top not yet run on
+       mcr_top-09), own IR map stacked at 1.25 times the virus power (partition alone 15.4 mV)
    * - 16
      - The partition's ECO stage stops in detailed routing on DRT-1231 in every round (mcr_port-08).
      - serious
@@ -135,14 +138,14 @@ Findings
      - serious
      - Port buffers kept. The partitions stand at y = 8.64 um with the core up to 99.9 um and a row halo of 0.27 um,
        which leaves three rows above them for the buffers, under a pair of M6 straps.
-     - Sign-off ``electrical`` of the top
+     - Sign-off ``electrical`` of the top (not yet run on mcr_top-09)
    * - 18
      - Partition origins off the routing grid. At y = 9.18 um the lane pins of all eight partitions miss the top's M4
        tracks by 12 nm, and a partition pitch of 109.192 um puts six of the eight copies off the M5 tracks.
      - serious
      - Origins on a 0.432 um grid: channels of 4.104 um, a centre region of 90.072 um, margins of 7.344 um, and
        y = 8.64 um, which is on a row and on the M4 and M6 tracks.
-     - Floorplan log of the top, sign-off ``routing``
+     - Floorplan check of the top (mcr_top-09: pass), sign-off ``routing``
    * - 19
      - The IR shares hold at the workload's power, while the limit of 21 mV holds at 1.25 times the virus power. At
        99.1 mW a partition, a grid that meets 1.8% at the top reads 13 to 15 mV there, and a partition at 0.6% reads
