@@ -64,3 +64,21 @@ parasitics, so the partition's own 460 ps budget is exceeded by that much. The s
 paths from the partitions' return lanes into the top, which the repair then mended with buffers. Both point at the
 balance of the top's own trees against the trunk, which is for the routed database's ECO to trim, by taking buffers out
 of the two delay lines.
+
+The global route's own parasitics, read again in a separate session on ``5_1_grt.odb``, put the eight partition clock
+pins within 5 ps of each other (384.3 to 389.5 ps), so the trunk holds its balance, but the top's ``clk`` registers at a
+mean of 746 ps (704 to 864 ps) and its ``axi_clk`` registers at 819 ps, against 635 ps for the partitions' registers.
+
+A trial of two fixes (``topz``, 4 threads, from this run's placement, stopped in the repair after the tree) did not
+serve:
+
+- The tree builder with ``-balance_levels`` at the top left 161.6 ps of hold misses after the tree, and the repair
+  stalled at -125.7 ps on the scan input of ``u_credit/port[6].allowance[3]``, so the top's own tree is not balanced by
+  that option as the partition's is.
+- Reading the arrivals with the platform's clock wire estimate instead of the builder's M5 put the partitions' pins at
+  439.6 ps, 50 ps over the global route's figure, while it put the top's own registers close to it. The trunk's long
+  nets and the local tree's short ones need their own estimates, for example by giving the trunk nets a layer range on
+  M6 and M7 and reading each set of nets with its layer's resistance.
+
+Both were taken back. Detailed routing of this run was still in its second pass (12,793 violations after the first)
+when this record was written.
