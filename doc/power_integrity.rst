@@ -195,4 +195,15 @@ between rail and via stack, and the partitions' own drop is not added to the top
 After the hot-spot fixes
 ------------------------
 
-This section is filled from the closure runs.
+The partition of run mcr_port-09 has a SRAM grid halo of 1 um, under the rows' halo of 2 um, so that the core M5 straps
+reach the rails of the rows beside the SRAMs, and M5 straps at 3.6 um instead of 5.4 um. Sign-off's static drop on the
+workload's 58.7 mW is 0.49% (3.43 mV), against 0.6%, with the worst point beside the west SRAM pair. The own map at
+1.25 times the virus power (80.2 mW) reads 10.9 mV on VDD and 12.3 mV on VSS before scaling and 15.4 mV scaled, and its
+hot spot is now the CRC and FEC logic north-west of the SRAMs, where the densest rows' rails carry most of the drop.
+
+.. image:: images/ir_mcr_port_after_VDD.png
+
+.. image:: images/ir_mcr_port_after_VSS.png
+
+The top's closure run (mcr_top-09) had not reached a routed layout when this page was last written, so the top has no
+map after the fixes yet, and the stacked figure of both levels is open.
