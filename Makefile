@@ -76,21 +76,24 @@ $(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
 	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
 	$(ORFS) $(PORT_FLOW) finish
 
-# ECO on the routed partition, then its final report and GDS. It stops in detailed routing (DRT-1231, run
-# mcr_port-08), so the stages below take the routed partition as it is.
+# ECO on the routed partition: a session at SS (setup by sizing), one at FF (hold buffers, slew), then detailed
+# routing of every net from its guides, fill, the flow's final report and GDS (run mcr_port-10). It is not yet part of
+# make signoff.
 PORT_ECO := $(PORT_WORK)/results/asap7/mcr_port/eco
 
 port-eco: $(PORT_ECO)/6_final.gds
 
 $(PORT_ECO)/6_final.gds: build/stamps/port_eco.sha $(PORT_OUT)/6_final.gds
-	rm -rf $(PORT_ECO) $(PORT_WORK)/logs/asap7/mcr_port/eco $(PORT_WORK)/reports/asap7/mcr_port/eco \
-	  $(PORT_WORK)/objects/asap7/mcr_port/eco
+	rm -rf $(foreach kind, results logs reports objects, $(PORT_WORK)/$(kind)/asap7/mcr_port/eco)
 	mkdir -p $(PORT_ECO)
 	cp $(PORT_OUT)/6_final.odb $(PORT_ECO)/6_0_base.odb
 	cp $(PORT_OUT)/6_final.spef $(PORT_ECO)/6_0_base.spef
-	cp $(PORT_OUT)/6_1_fill.sdc $(PORT_ECO)/6_1_fill.sdc
-	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/mcr_port/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	for step in slow fast route; do \
+	  $(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco MCR_ECO_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/mcr_port/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
+	done
+	cp $(PORT_ECO)/6_1_fill.sdc $(PORT_ECO)/6_final.sdc
+	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco SKIP_REPORT_METRICS=0 do-6_report do-gds
 
 # partition views for the top, one corner a session, from the routed partition and its extracted parasitics
 TOP_ABSTRACT := $(TOP_WORK)/abstract

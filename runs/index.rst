@@ -189,6 +189,16 @@ page, under the run's name.
      - 0
      - 3,689.7
      - outline 105.192 x 90.18 um, SRAM grid halo, M5 at 3.6 um, balanced tree levels
+   * - mcr_port-10
+     - ECO on mcr_port-07
+     - GDS, ECO routed clean
+     - +10.8 at SS, sign-off timing
+     - 0
+     - +7.4 at FF (func and shift), 219 hold buffers
+     - 0
+     - 0
+     - not recorded
+     - every wire destroyed and routed again from guides cures DRT-1231
    * - mcr_top-09
      - RTL, frozen
      - detailed routing (this record stops at global route)

@@ -1,5 +1,5 @@
 mcr_port-10: ECO on the routed partition, routed clean
-=====================================================
+======================================================
 
 The ECO of ``flow/mcr_port/eco.tcl`` was run on the routed partition of mcr_port-07 (the database and parasitics
 that sign-off read) in the flow's ``eco`` variant at 3 threads. It now runs as three sessions, selected by
@@ -15,23 +15,23 @@ The session set-up of mcr_port-08 matched the flow's own detailed routing in eve
 routing layers (M2 to M6, clock M4 to M6) are stored in the database, the platform sets no via-in-pin layers, and what
 ``load_design`` adds (Liberty of both corners, the SDC, ``setRC.tcl``) does not reach the router. Pin access was the
 same too. The preferred access points stored in the database did not change through routing, fill and
-``remove_fillers`` (123,451 pins of mcr_top-08 compared at ``5_1_grt``, ``5_2_route``, ``5_3_fillcell`` and
-``6_final`` after ``remove_fillers``), and ``pin_access`` run afresh on the partition after ``remove_fillers`` gave
-exactly the stored points for all 87,459 pins, with no pin left without one.
+``remove_fillers`` (123,451 pins of mcr_top-08 compared at ``5_1_grt``, ``5_2_route`` and ``6_final``, and after
+``remove_fillers``). ``pin_access`` run afresh on the partition after ``remove_fillers`` gave exactly the stored
+points for its 87,459 pins and left no pin without one.
 
 What differed was the wiring. In the flow, detailed routing starts from guides alone. The ECO started it on the routed
-wires, and the router kept them: in round 5 of mcr_port-08 the first pass ended with 2,534 violations and 229,343 um
-of wire, against 8,008 after the first pass of the flow's own routing (mcr_port-07). Both pins on which it stopped
-are SI pins of SDFHx1 flops, whose pin has a short M2 shape of its own. The routed wire of each ends in that M2 shape
-as a planar stub, 72 nm away from the access point of the session::
+wires, and the router kept them. In round 5 of mcr_port-08 its first pass ended with 2,534 violations and 229,343 um
+of wire, against 8,008 violations after the first pass of the flow's own routing (mcr_port-07). Both pins on which
+it stopped are SI pins of SDFHx1 flops, whose pin has a short M2 shape of its own. The routed wire of each ends in
+that M2 shape as a planar stub, 72 nm away from the access point of the session::
 
     u_packer.held[116]$_DFFE_PP_/SI                    wire end (11.961, 19.017) M2   access point (11.889, 19.017) M2
     u_buffer.side_group[8].entry[3][5]$_DFFE_PP_/SI   wire end (80.937, 66.537) M2   access point (80.865, 66.537) M1
 
 About 3,100 SI pins of the partition are reached the same way. The repair passes rip up only the nets near their
 violations, so the pin that stops the router depends on which nets they take up, which fits the stop moving to another
-flop in round 5 after the first flop's nets were routed anew. The edits play no part: the stops were far from every
-new cell. Destroying the wires of the failing nets alone is therefore not a fix.
+flop in round 5 after the first flop's nets were routed anew. The edits play no part, since the stops were far from
+every new cell. Destroying the wires of the failing nets alone is therefore not a fix.
 
 Fix
 ---
@@ -77,15 +77,17 @@ Edits
 =======  ===========================================================================================================
 Step     Edits
 =======  ===========================================================================================================
-slow     setup +9.61 ps at SS, under the 10 ps margin: one cell on the ``eg_ready`` path swapped to a faster Vt
-         (+10.71 ps)
-fast     219 hold buffers (BUFx2, two rounds of 208 and 11 endpoints under 10 ps: 178 D pins, 26 SI pins, 4 SRAM
-         write-data pins, 11 buffers already placed); ``net3435`` split by 4 buffers (BUFx12f, BUFx16f)
-legal    223 new cells placed with every other cell locked, at most 13.5 um from their queried spot, HPWL +0.4%
-route    7 passes to 0 violations, 229,928 um of wire and 294,026 vias (mcr_port-07: 229,001 um, 291,424 vias)
+slow     Setup at SS was +9.61 ps, under the 10 ps margin. One cell on the ``eg_ready`` path took a faster Vt
+         (+10.71 ps).
+fast     219 hold buffers (BUFx2) in two rounds of 208 and 11 endpoints under 10 ps, on 178 D pins, 26 SI pins,
+         4 SRAM write-data pins and 11 buffers of the first round. ``net3435`` split by 4 buffers (BUFx12f, BUFx16f).
+legal    223 new cells placed with every other cell locked, at most 13.5 um from their queried spot, HPWL +0.4%.
+route    7 passes to 0 violations, 229,928 um of wire and 294,026 vias (mcr_port-07: 229,001 um, 291,424 vias).
 =======  ===========================================================================================================
 
-With every hold buffer in place, SS setup read +10.71 ps before routing, so the buffers took nothing from setup.
+With every hold buffer in place, SS setup read +10.71 ps before routing, so the buffers took nothing from setup. The
+script in its final form, run again for the two timing steps, gave the same cells, places and connections as the
+database that was routed.
 
 Results
 -------
@@ -115,12 +117,31 @@ Run times at 3 threads: ``slow`` 58 s, ``fast`` 50 s, ``route`` 2 h 17 min (pin 
 The top
 -------
 
-TOP_PLACEHOLDER
+``flow/mcr_top/eco.tcl`` runs the same steps on the routed top of mcr_top-08, with the partition views of mcr_port-07
+and ``DETAILED_ROUTE_END_ITERATION = 3`` as that run was routed. Its own routing left 425 violations, so the top only
+shows that the steps run and make their edits:
+
+=======  ===========================================================================================  ==========
+Step     Edits and figures                                                                            Time
+=======  ===========================================================================================  ==========
+slow     Setup at SS read -301.9 ps (TNS -6,655 ps), as in sign-off. 363 cells sized, to -100.9 ps.   4 min 23 s
+         62 nets over the slew limit (up to 0.90 ns) split by 593 buffers.
+fast     Hold at FF read -32.98 ps, as in sign-off. 1,986 hold buffers in seven rounds (1,342         1 min 11 s
+         endpoints, then 490, 122, 21, 6, 3 and 2), output ports included, to +10.0 ps.
+route    Wires of 40,032 nets destroyed. 14,363, 3,402, 2,602 and 1,059 violations after the four     2 h 24 min
+         passes (mcr_top-08: 12,312, 2,429, 1,942 and 425).
+=======  ===========================================================================================  ==========
+
+With 2,579 more cells, the routing ended with more violations than the top's own. The final report and GDS followed
+in 4 minutes. The route session wrote its database and then stopped on a Tcl error, because the script file was
+changed while the session ran and OpenROAD reads it as it goes. The top was not taken through sign-off.
 
 Open
 ----
 
-Sign-off fails the two pending rows ``mcr_port:slack`` and ``mcr_port:electrical``, which no miss stands under any
-more. DRC, LVS, IR and the checks of the own scripts were not run on the ECO's layout, and the later stages (views,
-the top's abstract and GDS, ``make signoff``) still take the partition without the ECO. No router run on the unedited
-routed database was made, so the stop without any edit is inferred from the runs of mcr_port-08 and not seen.
+The sign-off run of the ECO failed only on the pending rows ``mcr_port:slack`` and ``mcr_port:electrical``, which were
+still listed at the time and had nothing left under them. DRC, LVS, IR and the checks of the own scripts were not run on
+the ECO's layout. The partition of record is mcr_port-09, which signed off without an ECO, and ``make signoff`` does not
+run the ECO yet. With the 10 ps margin the ECO would edit a partition at mcr_port-09's hold of +4.3 ps too, and each run
+routes every net again, for about 2 h 20 min at 3 threads. No router run on the unedited routed database was made, so
+the stop without any edit is inferred from the runs of mcr_port-08 and not seen.

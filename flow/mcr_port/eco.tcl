@@ -1,149 +1,193 @@
-# ECO on the routed partition, run by 'make run' of the flow with FLOW_VARIANT=eco. It reads the base variant's
-# 6_final.odb (copied to 6_0_base.odb) and writes 6_1_fill.odb for the flow's final report and GDS.
-#
-# Sign-off found five input ports whose hold at FF in shift mode misses by up to 3.3 ps on the routed base (run
-# mcr_port-07), because shift mode lets an input change right at the clock's mean arrival. They are mended in shift
-# mode, which holds the inputs to their tighter window.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-# Both misses are at the fast corner, which is read alone, as sign-off times each corner alone. With the slow corner
-# loaded too, the session found no hold miss. Its own extraction still reads hold about 6 ps better than sign-off's,
-# hence the margin of 12 ps.
-foreach file $::env(FAST_LIB_FILES) {
-  read_liberty $file
+# MCR_ECO_STEP picks the session: slow, then fast, then route
+set step $::env(MCR_ECO_STEP)
+set files [dict create slow {6_0_base.odb 6_0_slow.odb} fast {6_0_slow.odb 6_0_fast.odb} \
+  route {6_0_fast.odb 6_1_fill.odb}]
+if { ![dict exists $files $step] } {
+  error "eco.tcl: MCR_ECO_STEP is '$step', not slow, fast or route"
 }
-read_db $::env(RESULTS_DIR)/6_0_base.odb
+lassign [dict get $files $step] input output
 
-set ::SIGNOFF_MODE shift
-set ::clock_tree_built 1
-read_sdc $::env(MCR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_0_base.spef
-
-puts "eco.tcl: before"
-report_worst_slack -min
-report_tns -min
-
-# cells as routed
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc cell_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# Hold is mended only where the path starts at an input port, one buffer at a time on the register's data pin. Three
-# earlier rounds, with repair_design for the slew misses and a general hold repair, all stopped in detailed routing
-# on the SI pin of a packer flop far from the new cells, which had no access point left (DRT-1231). The slew misses
-# are left open.
-for { set round 0 } { $round < 4 } { incr round } {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 12 -group_path_count 200 -endpoint_path_count 1] {
-    if { [get_property [get_property $path startpoint] is_port] } {
-      lappend pins [get_full_name [get_property $path endpoint]]
+# nets with a pin over the Liberty or SDC slew and capacitance limits
+proc limit_nets { report } {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] } {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+      dict set nets [$net getName] $net
     }
   }
-  if { [llength $pins] == 0 } {
-    break
-  }
-  set index 0
-  foreach pin [lsort -unique $pins] {
-    insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
-    incr index
-  }
-  puts "eco.tcl: round $round, [llength [lsort -unique $pins]] input paths given a hold buffer"
+  close $stream
+  return $nets
 }
 
-# Cells that the repair left alone are locked while the new and resized ones are legalized, so that they keep their
-# routed wires. The new and resized cells keep a site clear on each side. That was tried against DRT-1231 and did not
-# cure it, and is kept only because it leaves the neighbours' pins as they were.
-set kept {}
-set moving {}
-foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
+if { $step ne "route" } {
+  # one corner a session, as sign-off times them
+  foreach file $::env([string toupper $step]_LIB_FILES) {
+    read_liberty $file
+  }
+  read_db $::env(RESULTS_DIR)/$input
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The SPEF is read before the SDC, because the port budgets take the registers' mean clock arrival when the SDC is
+  # read. The fast step reads the routed SPEF too, so the nets that the slow step changed are timed without wires.
+  read_spef $::env(RESULTS_DIR)/6_0_base.spef
+  set ::clock_tree_built 1
+
+  # The SDC's flow mode leaves scan_en free and takes the shift mode's input minimum, so it times both sign-off modes
+  # at once. Mode shift itself holds the clock gates' SE at 1, where OpenSTA passes no clock edge with the kit's
+  # Liberty, and its hold then read 12 ps better than sign-off's.
+  read_sdc $::env(MCR_SDC)
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # Both repairs aim at the flow's hold margin, because routing every net anew moves slack by a few ps (FF hold from
+  # 10.1 to 7.4 ps in mcr_port-10).
+  set margin $::env(HOLD_SLACK_MARGIN)
+
+  puts "eco.tcl: $step, as routed"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 2
+  report_check_types -max_slew -max_capacitance -violators
+
+  remove_fillers
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  global_route -start_incremental
+
+  # setup, by sizing alone
+  if { $step eq "slow" } {
+    repair_timing -setup -setup_margin $margin -sequence sizeup,vt_swap -skip_last_gasp -verbose
+  }
+
+  # hold, a buffer on each failing endpoint a round
+  if { $step eq "fast" } {
+    for { set round 0 } { $round < 8 } { incr round } {
+      set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+                   -endpoint_path_count 1]
+      if { [llength $paths] == 0 } {
+        break
+      }
+      set index 0
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        if { [get_property $pin is_port] } {
+          set load [get_ports [get_full_name $pin]]
+          set box [[$block findBTerm [get_full_name $pin]] getBBox]
+        } else {
+          set load $pin
+          set box [[sta::sta_to_db_pin $pin] getBBox]
+        }
+        set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+        set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $load -location [list $x $y] \
+          -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+        incr index
+      }
+      puts "eco.tcl: hold round $round, $index endpoints under $margin ps buffered"
+    }
+  }
+
+  puts "eco.tcl: $step, after the edits (new nets without wires)"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 2
+
+  # slew and capacitance
+  # The placement estimate reads these nets far below their routed RC (a 96-load net at 148 ps against 331 ps at FF),
+  # so repair_design finds nothing on them. The violating nets are taken from the SPEF instead and split by a wire
+  # length bound, with every other net held. 15 um cut that net into five.
+  set nets [limit_nets $::env(REPORTS_DIR)/6_eco_${step}_limits.rpt]
+  puts "eco.tcl: [dict size $nets] nets over a slew or capacitance limit: [dict keys $nets]"
+  if { [dict size $nets] > 0 } {
+    estimate_parasitics -placement
+    set held {}
+    foreach net [$block getNets] {
+      if { ![$net isDoNotTouch] && ![dict exists $nets [$net getName]] } {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -max_wire_length 15 -verbose
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+
+  # legalization of the new and resized cells alone
+  set kept {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst] } {
+      incr changed
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
-  } else {
-    lappend moving [$inst getName]
   }
-}
-set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco.tcl: $changed cells new or resized"
 
-# The router keeps a net's old wires, so every net on a new, moved or resized cell is routed again. A detailed route
-# of the changed nets alone stopped on a pin of an untouched neighbour that had lost its access (DRT-1231), so the nets
-# of every cell within 2 um of a changed one are routed again too.
-set changed {}
-foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state } {
-    lappend changed $inst
+  global_route -end_incremental
+
+  # the final report times the ECO with this SDC
+  if { $step eq "fast" } {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   }
+  write_db $::env(RESULTS_DIR)/$output
 }
-set reach [ord::microns_to_dbu 2.0]
-set touched {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach other $changed {
-    set near [$other getBBox]
-    if { [$box xMin] > [$near xMax] + $reach || [$box xMax] < [$near xMin] - $reach
-         || [$box yMin] > [$near yMax] + $reach || [$box yMax] < [$near yMin] - $reach } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set touched [$net getName] $net
-      }
-    }
-    break
-  }
-}
-# This flop's SI pin lost its access point in every earlier round, far from any changed cell, so its nets are routed
-# again too.
-set blocked [list {u_packer.held\[116\]$_DFFE_PP_}]
-foreach inst [$block getInsts] {
-  if { [$inst getName] ni $blocked } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
+
+if { $step eq "route" } {
+  read_db $::env(RESULTS_DIR)/$input
+  set block [ord::get_db_block]
+
+  # The wires of every net but the supplies are destroyed, and the nets are routed again from their guides as in the
+  # flow's own detailed routing. Started on the routed wires, the router stopped with DRT-1231 on pins of untouched
+  # flops in its second or third pass, although its pin access equalled the flow's (mcr_port-08, mcr_port-10).
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
-  puts "eco.tcl: nets of [$inst getName] routed again"
-}
-dict for {name net} $touched {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  puts "eco.tcl: wires of $count nets destroyed, [llength [$block getNets]] nets in all"
+
+  # detailed routing, with the flow's arguments
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log {*}$arguments -verbose 1 -drc_report_iter_step 5
+  if { ![design_is_routed] } {
+    error "eco.tcl: nets left unrouted"
   }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/$output
 }
-puts "eco.tcl: [llength $changed] cells changed, [dict size $touched] nets routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -placement
-puts "eco.tcl: after, placement parasitics on the changed nets"
-report_worst_slack -min
-report_tns -min
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
