@@ -36,7 +36,7 @@ flow-checks: floorplan-check early
 STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl flow/tracks.tcl \
   $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
 STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
-STAMP_port_eco := flow/mcr_port/eco.tcl constraints/mcr_port.sdc
+STAMP_port_eco := flow/eco.tcl constraints/mcr_port.sdc
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
 STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
 STAMP_top_place := flow/tracks.tcl flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.tcl flow/mcr_top/bumps.tcl flow/mcr_port/scan_swap.tcl \
@@ -76,9 +76,9 @@ $(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
 	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
 	$(ORFS) $(PORT_FLOW) finish
 
-# ECO on the routed partition: a session at SS (setup by sizing), one at FF (hold buffers, slew), then detailed
-# routing of every net from its guides, fill, the flow's final report and GDS (run mcr_port-10). It is not yet part of
-# make signoff.
+# ECO on the routed partition (flow/eco.tcl, which serves both levels): a session at SS (setup by sizing), one at FF
+# (hold buffers, slew), then detailed routing of every net from its guides, fill, the flow's final report and GDS (run
+# mcr_port-10). It is not yet part of make signoff.
 PORT_ECO := $(PORT_WORK)/results/asap7/mcr_port/eco
 
 port-eco: $(PORT_ECO)/6_final.gds
@@ -89,7 +89,7 @@ $(PORT_ECO)/6_final.gds: build/stamps/port_eco.sha $(PORT_OUT)/6_final.gds
 	cp $(PORT_OUT)/6_final.odb $(PORT_ECO)/6_0_base.odb
 	cp $(PORT_OUT)/6_final.spef $(PORT_ECO)/6_0_base.spef
 	for step in slow fast route; do \
-	  $(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco MCR_ECO_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/mcr_port/eco.tcl \
+	  $(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco MCR_ECO_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
 	done
 	cp $(PORT_ECO)/6_1_fill.sdc $(PORT_ECO)/6_final.sdc

@@ -1,7 +1,7 @@
 mcr_port-10: ECO on the routed partition, routed clean
 ======================================================
 
-The ECO of ``flow/mcr_port/eco.tcl`` was run on the routed partition of mcr_port-07 (the database and parasitics
+The ECO of ``flow/mcr_port/eco.tcl`` (since moved to ``flow/eco.tcl``, which serves both levels) was run on the routed partition of mcr_port-07 (the database and parasitics
 that sign-off read) in the flow's ``eco`` variant at 3 threads. It now runs as three sessions, selected by
 ``MCR_ECO_STEP``: ``slow`` reads the SS Liberty alone and sizes for setup, ``fast`` reads the FF Liberty alone and
 buffers hold, and both split the nets over a slew or capacitance limit. ``route`` then routes every net again from its
@@ -117,7 +117,7 @@ Run times at 3 threads: ``slow`` 58 s, ``fast`` 50 s, ``route`` 2 h 17 min (pin 
 The top
 -------
 
-``flow/mcr_top/eco.tcl`` runs the same steps on the routed top of mcr_top-08, with the partition views of mcr_port-07
+The same script (then a copy, ``flow/mcr_top/eco.tcl``) runs the same steps on the routed top of mcr_top-08, with the partition views of mcr_port-07
 and ``DETAILED_ROUTE_END_ITERATION = 3`` as that run was routed. Its own routing left 425 violations, so the top only
 shows that the steps run and make their edits:
 

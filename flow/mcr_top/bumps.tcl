@@ -28,6 +28,12 @@ for { set column 0 } { $column < $column_count } { incr column } {
 # the pad's net lies under the bump.
 set clearance [ord::microns_to_dbu 0.4]
 set half_pad [ord::microns_to_dbu [expr { $pad_width / 2 }]]
+proc pad_window { x y half } {
+  set centre_x [ord::microns_to_dbu $x]
+  set centre_y [ord::microns_to_dbu $y]
+  return [list [expr { $centre_x - $half }] [expr { $centre_y - $half }] [expr { $centre_x + $half }] \
+    [expr { $centre_y + $half }]]
+}
 proc in_window { box window margin } {
   lassign $window x1 y1 x2 y2
   return [expr { [$box xMax] > $x1 - $margin && [$box xMin] < $x2 + $margin
@@ -37,10 +43,7 @@ set cut_straps 0
 set cut_vias 0
 foreach bump $bumps {
   lassign $bump net_name x y
-  set centre_x [ord::microns_to_dbu $x]
-  set centre_y [ord::microns_to_dbu $y]
-  set window [list [expr { $centre_x - $half_pad }] [expr { $centre_y - $half_pad }] \
-    [expr { $centre_x + $half_pad }] [expr { $centre_y + $half_pad }]]
+  set window [pad_window $x $y $half_pad]
   set other [$block findNet [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]]
   foreach swire [$other getSWires] {
     foreach box [$swire getWires] {
@@ -93,10 +96,7 @@ foreach net_name {VDD VSS} sig_type {POWER GROUND} {
 }
 foreach bump $bumps {
   lassign $bump net_name x y
-  set centre_x [ord::microns_to_dbu $x]
-  set centre_y [ord::microns_to_dbu $y]
-  set window [list [expr { $centre_x - $half_pad }] [expr { $centre_y - $half_pad }] \
-    [expr { $centre_x + $half_pad }] [expr { $centre_y + $half_pad }]]
+  set window [pad_window $x $y $half_pad]
   set pin [odb::dbBPin_create [$block findBTerm $net_name]]
   set pieces 0
   foreach swire [[$block findNet $net_name] getSWires] {

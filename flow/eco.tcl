@@ -42,8 +42,9 @@ if { $step ne "route" } {
   read_spef $::env(RESULTS_DIR)/6_0_base.spef
   set ::clock_tree_built 1
 
-  # The SDC's flow mode, with the test inputs free, times the functional and the shift paths at once. Mode shift
-  # itself holds the clock gates' SE at 1, where OpenSTA passes no clock edge with the kit's Liberty.
+  # The SDC's flow mode leaves scan_en free and takes the shift mode's input minimum, so it times both sign-off modes
+  # at once. Mode shift itself holds the clock gates' SE at 1, where OpenSTA passes no clock edge with the kit's
+  # Liberty, and its hold then read 12 ps better than sign-off's.
   read_sdc $::env(MCR_SDC)
   set_dont_use $::env(DONT_USE_CELLS)
 
@@ -104,8 +105,9 @@ if { $step ne "route" } {
   report_tns -digits 2
 
   # slew and capacitance
-  # The placement estimate reads long nets far below their routed RC, so repair_design misses them. The violating
-  # nets are taken from the SPEF instead and split by a wire length bound, with every other net held.
+  # The placement estimate reads long nets far below their routed RC (in the partition a 96-load net at 148 ps against
+  # 331 ps at FF), so repair_design finds nothing on them. The violating nets are taken from the SPEF instead and split by a wire
+  # length bound, with every other net held. 15 um cut that net into five.
   set nets [limit_nets $::env(REPORTS_DIR)/6_eco_${step}_limits.rpt]
   puts "eco.tcl: [dict size $nets] nets over a slew or capacitance limit: [dict keys $nets]"
   if { [dict size $nets] > 0 } {
@@ -156,8 +158,9 @@ if { $step eq "route" } {
   set block [ord::get_db_block]
 
   # The wires of every net but the supplies are destroyed, and the nets are routed again from their guides as in the
-  # flow's own detailed routing. Started on routed wires, the partition's ECO stopped with DRT-1231 on pins of
-  # untouched flops (mcr_port-08, mcr_port-10), and the top's wires still hold the violations of its own routing.
+  # flow's own detailed routing. Started on the routed wires, the router stopped with DRT-1231 on pins of untouched
+  # flops in its second or third pass, although its pin access equalled the flow's (mcr_port-08, mcr_port-10).
+  # At the top, the routed wires also still hold the violations of its own detailed routing.
   set count 0
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {

@@ -87,7 +87,7 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of both levels, then the own checks (`make checks`). |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
 | `make port-route`, `make top-route` | A level through the clock tree, routing, fill and GDS. |
-| `make port-eco` | The ECO on the routed partition (`flow/mcr_port/eco.tcl`). |
+| `make port-eco` | The ECO on the routed partition (`flow/eco.tcl`, run mcr_port-10); not yet part of `make signoff`. |
 | `make ir-pictures` | IR maps of both levels from their last sign-off runs. |
 | `make model` | Runs both Murphi models (about 5 minutes). |
 
