@@ -18,6 +18,10 @@ updated to the new plan). Global placement put the top's own cells in the centre
 (72 um2) stand in the band outside the centre region, the repeaters of the AXI4-Lite wires and the port buffers of the
 scan pins, and 173 in the margins, the input buffers of the AXI4-Lite pins.
 
+The top at global route, the top's own cells in the centre region:
+
+.. image:: ../doc/images/mcr_top_09_global_route.png
+
 Clock
 -----
 

@@ -9,7 +9,7 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
-The routed partition of the first full pass (run mcr_port-07), cells coloured by unit over the grey filler: the four
+The routed partition of run mcr_port-09, the signed-off layout, cells coloured by unit over the grey filler: the four
 SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
 registers under the north edge.
 
@@ -21,7 +21,9 @@ mcr_port-09, at the outline that RTL freeze fixed (105.192 x 90.18 um). The top 
 floorplan, clock trunk and power grid (doc/top_budgets.rst) were reviewed and then run in mcr_top-09, whose global
 route has no overflow, against 569 in the first full pass; that run had not finished routing when this release was
 made, so the top's figures below are still those of the first full pass (mcr_top-08) unless the row names mcr_top-09.
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. The partition's figures come from mcr_port-09, built from
+commit e82701a; the top's closure figures from mcr_top-09, built from commit 1d8e64c; the first-pass figures from
+mcr_port-07 and mcr_top-08 (commit 148d900).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,9 +65,11 @@ now fits its centre region and global routing has no overflow, the north strip's
 pair, the clock reaches the partitions over a trunk balanced by construction, and the bump pads are drawn as strap
 pieces within M9's width limit.
 
-![routed top](doc/images/mcr_top_routed.png)
+![top at global route](doc/images/mcr_top_09_global_route.png)
 
-The routed top of the first full pass (mcr_top-08).
+The top of mcr_top-09 at global route: the top's own cells held in the 90 um centre region between the grey partitions,
+and only repeaters and port buffers in the band below them. The routed top of the first full pass (mcr_top-08) is
+`doc/images/mcr_top_routed.png`.
 
 The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
 the hierarchy (`flat_timing.sh`), the SLVT share, utilization and outline (`cell_report.sh`), static IR maps of the
