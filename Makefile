@@ -132,33 +132,42 @@ $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
 	$(ORFS) $(TOP_FLOW) finish
 
-# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
+# hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF and SDC a mode
+# The views are taken from the routed layouts as they stand, so this never starts the flow. A stamp holds the hashes
+# of each level's layout and of the scripts that read it.
 VIEWS := build/views
+VIEWS_WORK := build/views-work
+VIEWS_SCRIPTS := flow/views.tcl scripts/views_build.sh scripts/views_netlist.tcl scripts/views_sdc.tcl \
+  scripts/liberty_set.sh
+VIEWS_mcr_port := $(addprefix $(PORT_OUT)/6_final., odb gds spef) constraints/mcr_port.sdc
+VIEWS_mcr_top := $(addprefix $(TOP_OUT)/6_final., odb gds spef) constraints/mcr_top.sdc flow/mcr_top/final_rc.tcl
+VIEWS_COMMITTED := $(foreach level, mcr_port mcr_top, \
+  $(addprefix $(level)/$(level), .lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc))
 
-views: $(VIEWS)/mcr_port/mcr_port.gds $(VIEWS)/mcr_top/mcr_top.gds
+views: $(VIEWS)/manifest.tsv
+	scripts/views_check.py
 
-$(VIEWS)/mcr_port/mcr_port.gds: $(TOP_ABSTRACT)/mcr_port.lef
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(TOP_ABSTRACT)/mcr_port.lef $(TOP_ABSTRACT)/mcr_port_*.lib $(@D)/
-	cp $(PORT_OUT)/6_final.v $(@D)/mcr_port.v
-	cp $(PORT_OUT)/6_final.spef $(@D)/mcr_port.spef
-	cp $(PORT_OUT)/6_final.sdc $(@D)/mcr_port.sdc
-	cp $(PORT_OUT)/6_final.gds $@
+$(VIEWS_WORK)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(VIEWS_$*) $(VIEWS_SCRIPTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEWS)/mcr_top/mcr_top.gds: $(TOP_OUT)/6_final.gds build/stamps/top_abstract.sha
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for corner in slow typical fast; do \
-	  MCR_LEVEL=mcr_top MCR_VIEW_ODB=$(TOP_OUT)/6_final.odb MCR_VIEW_SPEF=$(TOP_OUT)/6_final.spef \
-	    MCR_PORT_VIEWS=$(TOP_ABSTRACT) MCR_CORNER=$$corner MCR_VIEW_DIR=$(@D) \
-	    openroad -no_init -exit flow/views.tcl > $(@D)/views_$$corner.log || exit 1; \
+$(VIEWS)/mcr_port/mcr_port.gds: $(VIEWS_WORK)/mcr_port.sha
+	scripts/views_build.sh mcr_port
+
+$(VIEWS)/mcr_top/mcr_top.gds: $(VIEWS_WORK)/mcr_top.sha $(VIEWS)/mcr_port/mcr_port.gds
+	scripts/views_build.sh mcr_top
+
+$(VIEWS)/manifest.tsv: $(VIEWS)/mcr_port/mcr_port.gds $(VIEWS)/mcr_top/mcr_top.gds scripts/views_manifest.py
+	scripts/views_manifest.py mcr_port mcr_top
+
+# the small views and the manifest go into the repository, where sign-off compares them with a fresh build
+.PHONY: views-commit
+views-commit: views
+	for file in $(VIEWS_COMMITTED); do \
+	  install -D -m 644 $(VIEWS)/$$file views/$$file || exit 1; \
 	done
-	rm $(@D)/views_*.log
-	cp $(TOP_OUT)/6_final.v $(@D)/mcr_top.v
-	cp $(TOP_OUT)/6_final.spef $(@D)/mcr_top.spef
-	cp $(TOP_OUT)/6_final.sdc $(@D)/mcr_top.sdc
-	cp $(TOP_OUT)/6_final.gds $@
+	cp $(VIEWS)/manifest.tsv views/manifest.tsv
 
 # sign-off of both levels, then the project's own checks on the final layouts
 CHECKS := build/checks

@@ -83,3 +83,28 @@ load_ff = 5.0
 
 [power]
 workload = "test=workload"
+
+# hand-off views in the repository against those just built
+[[rebuilt]]
+committed = "views/mcr_port/mcr_port.lef"
+built = "build/views/mcr_port/mcr_port.lef"
+
+[[rebuilt]]
+committed = "views/mcr_port/mcr_port_slow.lib"
+built = "build/views/mcr_port/mcr_port_slow.lib"
+
+[[rebuilt]]
+committed = "views/mcr_port/mcr_port_typical.lib"
+built = "build/views/mcr_port/mcr_port_typical.lib"
+
+[[rebuilt]]
+committed = "views/mcr_port/mcr_port_fast.lib"
+built = "build/views/mcr_port/mcr_port_fast.lib"
+
+[[rebuilt]]
+committed = "views/mcr_port/mcr_port_func.sdc"
+built = "build/views/mcr_port/mcr_port_func.sdc"
+
+[[rebuilt]]
+committed = "views/mcr_port/mcr_port_shift.sdc"
+built = "build/views/mcr_port/mcr_port_shift.sdc"

@@ -69,3 +69,33 @@ output_ns = [0.0, 0.380]
 # The die's supply pins are the bump pads on M9 (flow/mcr_top/bumps.tcl), which feed the grid.
 [power]
 workload = "test=workload"
+
+# hand-off views in the repository against those just built
+[[rebuilt]]
+committed = "views/mcr_top/mcr_top.lef"
+built = "build/views/mcr_top/mcr_top.lef"
+
+[[rebuilt]]
+committed = "views/mcr_top/mcr_top_slow.lib"
+built = "build/views/mcr_top/mcr_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/mcr_top/mcr_top_typical.lib"
+built = "build/views/mcr_top/mcr_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/mcr_top/mcr_top_fast.lib"
+built = "build/views/mcr_top/mcr_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/mcr_top/mcr_top_func.sdc"
+built = "build/views/mcr_top/mcr_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/mcr_top/mcr_top_shift.sdc"
+built = "build/views/mcr_top/mcr_top_shift.sdc"
+
+# the manifest covers both levels and is compared once, here
+[[rebuilt]]
+committed = "views/manifest.tsv"
+built = "build/views/manifest.tsv"

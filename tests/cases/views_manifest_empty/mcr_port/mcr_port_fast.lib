@@ -1,0 +1,1 @@
+stand-in for mcr_port_fast.lib
