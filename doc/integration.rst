@@ -1,49 +1,344 @@
 Integration notes
 =================
 
-Rowanberry-MCR sits between the switch's central buffer and the link layers of eight x4 egress ports. This page lists
-what the neighbouring blocks must do for it to work. Signal names are those of the interface document.
+Rowanberry-MCR sits in a strip of the switch between the central buffer along its south edge and the eight x4 egress
+port tiles along its north edge. The block is 970.92 x 100 um. Its eight partitions stand in one row, ``u_port0`` to
+``u_port3`` west of a centre region in orientation R0 and ``u_port4`` to ``u_port7`` east of it mirrored (MY), over a
+band of wires along the south edge. The block routes signals on M1 to M7 and power on every layer up to M9 over its
+whole area, and the switch routes nothing across it. Signal names are those of the interface document.
+
+Every figure below names the run that made it. The partition's figures come from mcr_port-09, which is signed off.
+The top's come from mcr_top-09 where the routed top has given them, and otherwise from the first full pass,
+mcr_top-08.
+
+Pins
+----
+
+Signal pins are rectangles of 0.024 x 0.24 um at the die edge, on the routing tracks. Each egress, credit and
+partition scan port lies straight above or below the partition pin that it serves, and its wire inside the block only
+crosses the strip between the partition and the die edge. The counts and places are those of the routed top of
+mcr_top-09.
+
+==================  =================================================  =====  =====  ==========================
+Edge                Ports                                              Pins   Layer  Place (um)
+==================  =================================================  =====  =====  ==========================
+West                ``s_axi_*``                                        106    M4     y = 1.02 to 7.60
+South, middle       ``in_*``                                           280    M5     x = 442.67 to 528.25
+South, middle       ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,    6      M5     x = 484.72 to 486.20
+                    ``scan_en``, ``test_mode``
+South, middle       ``scan_in[35:32]``, ``scan_out[35:32]``            8      M5     x = 441.47 to 442.38 and
+                                                                                     528.54 to 529.45
+South, partitions   ``scan_in``, ``scan_out`` of chains 4p to 4p + 3   64     M5     below ``u_port<p>``
+North               ``eg_valid``, ``eg_ready``, ``eg_data`` of port p  2064   M5     above ``u_port<p>``
+North               ``cr_*`` of port p                                 280    M5     above ``u_port<p>``
+==================  =================================================  =====  =====  ==========================
+
+The block has 2,808 signal pins and no pin on the east edge. The AXI4-Lite pins lie level with the band that carries
+their wires to the middle. The ingress pins are split about the clock pins.
+``in_data[139:0]`` lie to the west of them, and ``in_data[255:140]`` with the other ``in_*`` fields to the east. The
+six single pins in the middle of the south edge are, from west to east:
+
+=================  ==========
+Port               x (um)
+=================  ==========
+``axi_rst_n``      484.716
+``rst_n``          485.004
+``axi_clk``        485.292
+``clk``            485.628
+``scan_en``        485.916
+``test_mode``      486.204
+=================  ==========
+
+Above and below each partition, the pins lie in these ranges. Every port has 258 egress pins and 35 credit pins, and
+its credit pins are always at the end nearer the middle.
+
+===========  ===========  ==================  ==================  ==================  ==================
+Partition    Orientation  ``eg_*`` x (um)     ``cr_*`` x (um)     ``scan_in`` x (um)  ``scan_out`` x (um)
+===========  ===========  ==================  ==================  ==================  ==================
+``u_port0``  R0           9.372 to 98.364     98.748 to 110.508   30.204 to 34.188    85.692 to 93.660
+``u_port1``  R0           118.668 to 207.660  208.044 to 219.804  139.500 to 143.484  194.988 to 202.956
+``u_port2``  R0           227.964 to 316.956  317.340 to 329.100  248.796 to 252.780  304.284 to 312.252
+``u_port3``  R0           337.260 to 426.252  426.636 to 438.396  358.092 to 362.076  413.580 to 421.548
+``u_port4``  MY           544.668 to 633.660  532.524 to 544.284  608.844 to 612.828  549.372 to 557.340
+``u_port5``  MY           653.964 to 742.956  641.820 to 653.580  718.140 to 722.124  658.668 to 666.636
+``u_port6``  MY           763.260 to 852.252  751.116 to 762.876  827.436 to 831.420  767.964 to 775.932
+``u_port7``  MY           872.556 to 961.548  860.412 to 872.172  936.732 to 940.716  877.260 to 885.228
+===========  ===========  ==================  ==================  ==================  ==================
+
+The pin map of mcr_top-09, with the partitions in grey, the bumps as squares and each pin as a tick outside the die
+edge. The two details below it show the west edge up to the corner of ``u_port0`` and the middle of the south edge
+between ``u_port3`` and ``u_port4``:
+
+.. image:: images/pin_map.png
+
+The picture is generated from the routed top database. ``scripts/pin_map_dump.tcl`` writes the die, the partitions
+and every block terminal with its box and layer to a text file, and ``scripts/pin_map_picture.py`` draws that file and
+prints the pin counts of the first table by group, edge and layer::
+
+    PIN_MAP_ODB=build/flow/mcr_top/results/asap7/mcr_top/base/6_final.odb PIN_MAP_DUMP=build/pinmap/mcr_top.txt \
+      openroad -no_init -exit scripts/pin_map_dump.tcl
+    ${PYTHON_EXE:-python3} scripts/pin_map_picture.py build/pinmap/mcr_top.txt doc/images/pin_map.png --label mcr_top-09
+
+The script needs only numpy. It stops on a port that belongs to no group, on a pin that is not on one die edge, and on
+a dump without partitions or bumps.
+
+Clocks
+------
+
+==============  ===========  =======================================================================
+Clock           Period       Source
+==============  ===========  =======================================================================
+``clk``         941 ps       The switch's core clock, 1.0625 GHz.
+``axi_clk``     1882 ps      ``clk`` divided by two, with its rising edges aligned to rising edges of
+                             ``clk`` at the block's pins.
+both, shift     10 ns        The tester, both clocks with the same waveform.
+==============  ===========  =======================================================================
+
+The constraints define ``axi_clk`` as generated from ``clk`` on its own pin, so the paths between the AXI4-Lite slave
+and the core registers are timed as single-cycle synchronous paths. Any offset between the two clock pins adds
+directly to those paths, which have no margin for it beyond the clock uncertainty. Both clocks take 28 ps of setup and
+8 ps of hold uncertainty at both levels, and cells and nets take a derate of 5% early and late.
+
+Inside the block, ``clk`` runs from its pin to the eight partitions' clock pins over a trunk of 27 BUFx12f buffers,
+balanced by construction, about 425.6 um to each pin. Each partition then has its own tree, which its timing view
+states as a minimum and a maximum clock tree path on ``clk``. The top's own registers of both clocks hang behind a
+copy of one trunk path and a few delay buffers, sized so that their mean arrival at SS matches that of the
+partitions' registers.
+
+==============================================  ======  ============================  ============================
+Quantity                                        Corner  Value                         Run
+==============================================  ======  ============================  ============================
+Partition view, minimum clock tree path         SS      216.9 ps rise, 234.9 ps fall  mcr_port-09
+Partition view, maximum clock tree path         SS      281.0 ps rise, 319.1 ps fall  mcr_port-09
+Partition view, minimum clock tree path         FF      136.3 ps rise, 139.4 ps fall  mcr_port-09
+Partition view, maximum clock tree path         FF      187.0 ps rise, 196.5 ps fall  mcr_port-09
+Trunk, ``clk`` pin to the eight partition pins  SS      384.3 to 389.5 ps             mcr_top-09, global route
+Partition registers, mean arrival               SS      635 ps                        mcr_top-09, global route
+**Top registers, mean arrival at SS**           SS      **see runs/mcr_top-09.rst**   **to be entered, routed top**
+==============================================  ======  ============================  ============================
+
+The last row is left open until the routed top's clock figures are read. At global route, the top's own ``clk``
+registers had a mean arrival of 746 ps and its ``axi_clk`` registers 819 ps, 110 to 185 ps behind the partitions'
+registers (mcr_top-09). That balance is among the open items below.
+
+Every port budget of the top counts from the mean clock arrival at the top's registers. The switch's registers that
+face the block must therefore see ``clk`` at that same arrival, or the difference must come out of the switch's share
+of the budget.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both are active low and asynchronous to the
+block, and either can be asserted and released at any time while the clocks run. Each must stay low for at least three
+periods of its own clock. A shorter ``rst_n`` pulse can reset the top and not a partition, or the reverse, because
+each level synchronizes ``rst_n`` in its own two-flop synchronizer.
+
+A normal start runs the two clocks, holds both resets low, and releases them in either order. The block then does
+the following, counted in rising edges of ``clk`` after ``rst_n`` changes, or of ``axi_clk`` after ``axi_rst_n``
+changes for the last row:
+
+============================================  ========================================  ================================
+Signal                                        Asserted                                  Released
+============================================  ========================================  ================================
+Core synchronizer output, seen by the slave   edge 2                                    edge 2
+Core logic, top and every partition           edge 4                                    edge 4
+``s_axi_awready``, ``wready``, ``arready``    low from the ``axi_clk`` edge after 2     high from the ``axi_clk`` edge
+                                                                                        after 4
+``in_ready``, ``eg_valid``                    low from edge 5                           as the logic allows after 4
+``axi_rst_n`` synchronizer output             ``axi_clk`` edge 2                        ``axi_clk`` edge 2
+============================================  ========================================  ================================
+
+After the core reset ends, every link layer loads its port's credits in answer to ``cr_init``, and software writes
+the group table. ``PORT_ENABLE`` comes out of reset at 0xFF and every group entry at 0, so until the table is written
+every multicast TLP has an empty mask and is dropped and counted in ``DROP_COUNT``. An access presented in the first
+cycle after both resets have ended is served normally.
+
+Each reset can also be asserted alone:
+
+=============  ====================================================  ============================================
+Reset alone    Core domain                                           AXI4-Lite slave
+=============  ====================================================  ============================================
+``rst_n``      Clears every register, counter, group table entry     Keeps running. Its readies are low while the core
+               and credit pool, and discards every beat in flight.   is in reset. An access in flight is executed once,
+               ``in_ready`` and ``eg_valid`` are low and credit      before or after the reset, and answered with OKAY.
+               messages are ignored. Each partition raises
+               ``cr_init`` when its reset ends.
+``axi_rst_n``  Keeps running, traffic included.                      Clears its own state and sends no response to an
+                                                                     access in progress. That access is dropped, or
+                                                                     completed whole in the core if it had already been
+                                                                     passed on.
+=============  ====================================================  ============================================
+
+Software must therefore expect every register at its reset value after a core reset, and write the group table again.
+
+Port budgets
+------------
+
+The budgets below are the external delays of the block's constraints, counted from the mean clock arrival at the
+top's registers. An input delay is the time that the switch takes to bring a signal to the block's pin, and an output
+delay the time that it needs from the pin to its own register. Every input is driven by a BUFx2_ASAP7_75t_R and every
+output drives 5 fF.
+
+=========================================  ========  =============  ===============  ===============
+Ports                                      Mode      Clock          Input (ps)       Output (ps)
+=========================================  ========  =============  ===============  ===============
+``in_*``                                   func      ``clk``        0 to 380         0 to 380
+``eg_*``, ``cr_*``                         func      ``clk``        0 to 425         0 to 425
+``s_axi_*``                                func      ``axi_clk``    0 to 940         0 to 940
+``scan_in``, ``scan_out``                  func      ``clk``        0 to 380         0 to 380
+``scan_en``, ``test_mode``                 func      held at 0
+``rst_n``, ``axi_rst_n``                   func      none           asynchronous
+Every port                                 shift     10 ns clocks   0 to 4000        0 to 4000
+=========================================  ========  =============  ===============  ===============
+
+The resets are taken only by the two-flop synchronizers of the top and of the partitions. Their input delay counts
+from the ideal clock edge, the wire from the pin to each synchronizer is bounded to one core cycle (941 ps), and they
+have no hold requirement. In mode ``shift`` the tester holds both resets released and ``scan_en`` and ``test_mode``
+at 1. Both test pins change only between shift cycles, up to 4 ns into a 10 ns cycle, and the implementation flow gives
+``scan_en`` the remaining 6 ns to its registers. The partitions' own budgets, which the top meets inside the block, are
+given in the partition budgets document (Port budgets).
 
 Central buffer
 --------------
 
-The central buffer sends each multicast TLP as beats of eight dwords, starting at dword 0 of a beat, and gives the
-group, the VC and the TLP's data credits (``in_data_fc``, from the TLP's Length field) with the first beat. It must hold
-a beat and its fields stable while ``in_valid`` is high and ``in_ready`` is low. ``in_ready`` is low while the core
-domain is in reset, from the fifth ``clk`` edge after ``rst_n`` falls.
+The central buffer sends each multicast TLP as beats of eight dwords, starting at dword 0 of the first beat. It gives
+the group, the VC and the TLP's data credits (``in_data_fc``, one for every four payload dwords) with the first beat,
+and ``in_end_dw`` with the last. A beat is transferred in a cycle in which ``in_valid`` and ``in_ready`` are both high.
+``in_ready`` comes from a register, so it never depends on ``in_valid`` in the same cycle. TLPs of 1 to 1028 dwords
+are supported.
+
+A TLP waits at the credit check until every destination port holds its credits, and the TLPs behind it wait as well.
+A port that is not loaded holds no credits, so a port whose link is down must be cleared in ``PORT_ENABLE``, or any
+TLP for it stops the ingress.
 
 Link layers
 -----------
 
-Each port's link layer must:
+Each port offers flit beats on ``eg_*`` and takes credit messages on ``cr_*``, at most one message a cycle. Each
+port's link layer must:
 
-- accept beats with gaps, because ``eg_valid`` can fall inside a flit while a TLP waits for its next dwords, and count
-  flit beats by transfers, not by cycles;
-- answer ``cr_init`` with one load message for each pool, VC0 dedicated, VC1 dedicated and the shared pool last, each
-  giving the credits free at the link partner net of the flits that the link layer has already taken, and with the
-  sequence number of the next flit that it expects on ``cr_seq`` with the shared-pool load;
-- discard a partly received flit when ``cr_init`` rises and expect beat 0 of a new flit next;
-- answer each rise of ``cr_init`` with exactly one set of loads, send a load only while ``cr_init`` is high, start the
-  whole set again after a reset that cut an answer short, and otherwise return credits as increments to the pool that
-  the receiver charged;
-- charge a TLP that follows the dedicated-credit marker dword (0x0000008D) to the dedicated pool of its VC and any other
-  TLP to the shared pool, and pass the marker to the receiver's flow-control logic rather than to the transaction layer;
-- keep every pool within 255 header and 4095 data credits, the width of the block's counters.
+- Accept beats with gaps, because ``eg_valid`` can fall inside a flit while a TLP waits for its next dwords, and count
+  flit beats by transfers, not by cycles.
+- Answer each rise of ``cr_init`` with exactly one set of three loads (``cr_load`` high), one for each dedicated pool
+  and the shared pool last. Each load gives the credits free at the link partner, net of the flits that the link layer
+  has already taken.
+- Give on ``cr_seq``, with the shared-pool load, the sequence number of the next flit that it expects. The port puts
+  it in its first flit after the load.
+- Send a load only in a cycle in which ``cr_init`` is high.
+- Discard a partly received flit when ``cr_init`` rises, and expect beat 0 of a new flit next.
+- Return every other credit as an increment (``cr_load`` low) to the pool that the receiver charged.
+- Keep every pool within 255 header and 4095 data credits, the width of the block's counters.
 
-Clocks and resets
------------------
+``cr_init`` falls in the second cycle after the shared-pool load is on ``cr_*``. A load that reaches a partition in
+reset is lost. When ``cr_init`` falls with a reset before the shared-pool load was sent, the link layer must answer
+the next rise with all three loads again.
 
-``axi_clk`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk`` at the block's pins,
-because the AXI4-Lite slave and the registers exchange data over single-cycle paths. Both resets are asynchronous
-inputs and can be asserted and released at any time while the clocks run, and each must stay low for at least three
-periods of its clock. The core reset reaches the core logic at the fourth rising edge of ``clk`` after ``rst_n`` changes, and the AXI reset
-reaches the slave at the second rising edge of ``axi_clk``. Before the core reset is released, software must expect every register at its reset
-value. After it, the group table must be written again, because a core reset clears it.
+A copy charged to a dedicated pool is preceded in the flit by the dedicated-credit marker dword 0x0000008D (byte 0 is
+0x8D). The link partner must charge the TLP that follows a marker to the dedicated pool of its VC and any other TLP to
+the shared pool, and must pass the marker to its flow-control logic rather than to its transaction layer. The marker
+carries no data credit.
+
+Power
+-----
+
+The block is fed from 40 bumps on a 50 um grid in two rows, at y = 25 um and y = 75 um. Column k (k = 0 to 19) lies
+at x = 10.46 + 50k um, and VDD and VSS alternate in a checkerboard. The bump at column k is VDD in the row at 25 um
+when k is even and in the row at 75 um when k is odd, and VSS in the other row. Each bump is a 16 um square window of
+M9 that holds only its own net's straps, and those strap pieces form the block's supply pin.
+
+=======  ======  ===================  =====================================================
+Net      Bumps   Layer                Positions (um)
+=======  ======  ===================  =====================================================
+VDD      20      M9, 16 x 16 um pad   (10.46 + 100j, 25) and (60.46 + 100j, 75), j = 0 to 9
+VSS      20      M9, 16 x 16 um pad   (60.46 + 100j, 25) and (10.46 + 100j, 75), j = 0 to 9
+=======  ======  ===================  =====================================================
+
+The latest top-level power on record is that of the own IR map of mcr_top-08, 658.2 mW at the power-virus workload,
+eight partitions at 79.3 mW each and 23.9 mW of the top's own cells. At 0.7 V that is 940 mA, so each VDD bump
+carries about 47 mA, and about 59 mA at 1.25 times the virus power. The figure is an estimate. The SRAM has a
+typical-only model, and the map takes each of the 32 SRAMs at the 3 mW that the specification sets. At the 8.9 mW of
+its Liberty power (Power integrity, Before the hot-spot fixes), they would add about 189 mW, or about 14 mA a bump.
+
+The static drop limit is 3% of 0.7 V on each rail at 1.25 times the virus power, 21 mV, for the two levels stacked.
+It is shared as 0.6% inside the partition and 1.8% at the top, from the bumps to the partitions' pins and the top's
+cells, both at the virus power itself. The block assumes ideal bumps at 0.7 V, because sign-off feeds each net at its
+M9 supply pins, and so does the project's own map. Whatever the switch's grid, bumps and package drop above the pads is
+not inside that budget, and the switch must hold it in a budget of its own.
 
 Scan
 ----
 
-Each partition has four scan chains and the top four, on ``scan_in[35:0]`` and ``scan_out[35:0]``. Chain 4p + c is chain
-c of ``u_port<p>``, and chains 32 to 35 are the top's. The chains are built from scan flip-flops that have only an
-inverting output, so a chain can invert the pattern. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
-opens every clock gate.
+The block has 36 scan chains. Chain 4p + c runs from ``scan_in[4p + c]`` through chain c of ``u_port<p>`` to
+``scan_out[4p + c]``, and chains 32 to 35 hold the top's own flip-flops. Every flip-flop is on a chain except the first
+stage of each reset synchronizer. The kit's scan flip-flop has only an inverting output, so a chain of odd length
+returns the pattern inverted.
+
+================  ================  ========  ==============================
+Chains            Scan flip-flops   Inverted  Run
+================  ================  ========  ==============================
+4p, 4p + 1        791 each          yes       routed netlist of mcr_port-09
+4p + 2, 4p + 3    790 each          no        routed netlist of mcr_port-09
+32 to 35          936 each          no        routed netlist of mcr_top-09
+================  ================  ========  ==============================
+
+A partition holds 3,162 scan flip-flops and the top 3,744. The longest chain, 936 flip-flops, sets the shift of one
+pattern at 9.36 us with 10 ns clocks. The counts were traced from the routed netlists by the chain tracer of the
+project's scan shift check.
+
+The top's chains 32 to 34 hold only ``clk`` flip-flops. Chain 35 holds the 80 ``axi_clk`` flip-flops of the slave
+first and then 856 ``clk`` flip-flops, and changes domain once. No lockup latch is placed there, because
+``axi_clk`` is ``clk`` divided by two with aligned edges, both clocks run the same 10 ns waveform in shift, and the
+crossing is timed and repaired like any other scan path.
+
+``scan_en`` switches every chain to shift and opens every clock gate through the test enable of its ICG.
+``test_mode`` bypasses the reset synchronizers and their delay stages, so that the reset pins drive the reset of the
+logic directly. Both must be 0 in functional use. Capture is not a mode of its own in the constraints. Mode ``func``
+times the data paths at 941 ps with ``test_mode`` at 0, and mode ``shift`` times the chains at 10 ns.
+
+SRAM macro
+----------
+
+Each partition holds four ``fakeregfile_128x64``, 32 in the block. Its Liberty view is typical only. Sign-off
+times its arcs with a derate of 10% early and late at every corner, against 5% for the cells, and every figure that
+rests on the SRAM's timing or power is an estimate. The macro has no layout in the kit. It is a black box in LVS and in
+the block's GDS, which has no layout for it, and the switch must merge the real macro's layout.
+
+Open items
+----------
+
+The block is not signed off at the top. The table lists every item of the sign-off's pending list, with the figure of
+the last run that measured it. It is the state at the commit that the README names in its status.
+
+==================  ==============================================  ===========  =====================================
+Item                Figure                                          Run          Reason
+==================  ==============================================  ===========  =====================================
+Top, slack          setup -301.9 ps at SS (173 endpoints), hold     mcr_top-08   the top's own clock tree against the
+                    -33.0 ps at FF (282), output hold -7.2 ps on                 partitions, and the congested band
+                    ``scan_out`` at FF (45)
+Top, clocks         port-register skew 79.0 ps against 47.1 ps      mcr_top-08   ``axi_clk`` delayed by 18 BUFx24 at
+                    (``clk``) and 108.2 ps against 94.1 ps                       its root, and the top's own tree
+                    (``axi_clk``) at SS, clock pin slew 129 ps                   spread over the strip
+                    against 60 ps at TT on 46 ``axi_clk`` pins
+Top, electrical     slew up to 0.90 ns against 0.32 ns on 146 pins  mcr_top-08   long wires in the congested band left
+                    at SS                                                        unrepaired after global routing
+Top, routing        425 router violations after four passes         mcr_top-08   global route overflow of 569 in the
+                                                                                 band east of the centre region
+Top, LVS            53 shorts                                       mcr_top-08   the router violations that were left
+Top, DRC            10 rule items                                   mcr_top-08   the router's leftovers by the centre
+                                                                                 region, and M9 wider than 2 um in the
+                                                                                 bump pads
+Top, IR drop        VDD 12.1%, VSS 17.2% against 1.8%               mcr_top-08   the north strip's output buffers on
+                                                                                 rails with too few M5 straps
+Skew, both levels   ``clk`` 243.6 ps at SS and 183.6 ps at FF,      mcr_top-08   the top's own tree over the strip
+                    ``axi_clk`` 129.0 ps at SS, against 100 ps
+Flat timing         setup -301.1 ps at SS (587 endpoints), hold     mcr_top-08   the same clock imbalance across the
+                    -38.0 ps at SS and -72.4 ps at FF                            hierarchy
+IR drop, stacked    67.3 mV against 21 mV at 1.25 times the virus   mcr_top-08,  the top's stacked figure waits for
+                    power, partition alone 15.4 mV (80.2 mW)        mcr_port-09  the routed top of mcr_top-09
+Clock gate mutants  enables stuck open change no output that the    sign-off     an open clock gate costs only power,
+                    specification defines                           mutants      which no functional output shows
+==================  ==============================================  ===========  =====================================
+
+mcr_top-09 was built on the closure floorplan, trunk and power grid to remove the causes of the top's misses. Its
+global route has no overflow and its trunk holds the eight partition clock pins within 5 ps, but its own sign-off run
+has not been recorded, and every figure of the top above is still that of mcr_top-08.
