@@ -84,5 +84,44 @@ serve:
   nets and the local tree's short ones need their own estimates, for example by giving the trunk nets a layer range on
   M6 and M7 and reading each set of nets with its layer's resistance.
 
-Both were taken back. Detailed routing of this run was still in its second pass (12,793 violations after the first)
-when this record was written.
+Both were taken back.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing ended clean after 1 h 28 min at 8 threads (``Number of violations = 0``, 239,905 um of wire, no M8
+or M9 signal wire). Sign-off was run on the routed database with every check but the DRC deck (6 threads, 20 min,
+``--only``): 15 checks passed, and these missed:
+
+==================  ==========================================================  ====================================
+Check               mcr_top-09                                                  mcr_top-08
+==================  ==========================================================  ====================================
+slack               setup -81.9 ps at SS on 13 endpoints (``eg_ready[6]`` to   setup -301.9 ps (173), hold -33.0 ps
+                    ``u_port6``), hold -18.1 ps at FF on one (``scan_in[32]``   (282)
+                    to ``u_core_reset/stage2``)
+electrical          slew 0.4215 ns on 6 pins at SS, all in the AXI4-Lite band   0.90 ns on 146 pins
+clocks              port-register skew 76.7 ps against 47.1 (``u_core_reset``  79.0 ps, and 129 ps slew on 46 pins
+                    at 710 ps, mean 633.5), clock-pin slew 112.9 ps against 60
+                    at TT on 51 ``axi_clk`` pins
+ir                  VDD 11.9%, VSS 2.4% against 1.8%                            VDD 12.1%, VSS 17.2%
+routing, lvs        pass (only their stale pending rows failed)                 425 violations, 53 shorts
+==================  ==========================================================  ====================================
+
+The own flat timing on the flow's extraction read setup -24.7 ps, hold -43.2 ps at SS and -72.1 ps at FF, and
+``clk`` skew of 208.4 ps at SS (partitions 502.5 to 595.0 ps, the top's registers 601.9 to 710.9 ps).
+
+Reading the clocks again in separate sessions showed three causes:
+
+- The delay lines were sized against a wrong target. The partitions' pins were measured while the root of the top's
+  own tree still hung on the ``clk`` port beside the trunk, which the SDC drives through a BUFx2. Read with the port
+  loaded as it stays (the trunk and the copy), the same database gives 313 ps at the pins with the same M5 estimate,
+  not 397 ps, so the top's registers stood about 85 ps behind the partitions'. The routed extraction agrees (633.5 ps
+  for the top's ``clk`` registers against about 550 ps for the partitions').
+- The trunk's west half reached its pins 38 ps after the east half (315 against 277 ps), though both run on M4 for
+  the same lengths. The west half shares the band with the AXI4-Lite wires, so its coupling is higher.
+- 264 of the 444 cells of the AXI4-Lite slave stood in the band by the west pins, so the ``axi_clk`` tree spanned
+  480 um with a few dozen registers and its leaf buffers stood up to 75 um from their registers (the 113 ps slews).
+  The core reset synchronizer and its delay registers stood under ``u_port2``, by the partitions' reset pins, where
+  the tree reached them 77 ps after its mean.
+
+mcr_top-10 takes all three from the tree on.
