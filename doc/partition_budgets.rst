@@ -8,30 +8,31 @@ the inner edge of every copy faces the top's centre region.
 Outline
 -------
 
-The strip is 100 um tall and the top keeps a band of about 8 um along its south edge, which leaves about 90 um for the
-partition row. The height is 334 placement rows of 0.27 um, 90.18 um. A margin of 1.08 um (four rows) is left between
-the die edge and the core on every side for pin access.
+The strip is 100 um tall, and the top keeps a band of 8.64 um along its south edge and a strip of 1.18 um for port
+buffers along its north edge, which leaves 90.18 um, 334 placement rows of 0.27 um, for the partition row. A margin of
+1.08 um (four rows) is left between the die edge and the core on every side for pin access.
 
-The width follows from a utilization of 53% of the core, counted as cells, tap cells and SRAMs over the core area. The
-cell area is that of the synthesized netlist plus the area that the scan swap adds (SDFH in place of DFFHQN, 0.073 um2 a
-flop at drive 1). The die width is rounded up to 0.216 + 0.432 k um, so that it is a whole number of placement sites
-(0.054 um) and so that a mirrored copy keeps its north and south pins on the M5 grid (pitch 0.048 um, offset 0.012 um).
+The width follows from a utilization of 53% of the core, counted as cells, tap cells and SRAMs over the core area. It
+was fixed at RTL freeze from the routed areas of mcr_port-07, in which the scan flip-flops, the clock tree and the hold
+buffers are already counted. The die width is rounded up to 0.216 + 0.432 k um, so that it is a whole number of
+placement sites (0.054 um) and so that a mirrored copy keeps its north and south pins on the M5 grid (pitch 0.048 um,
+offset 0.012 um).
 
-=====================================  ================
+=====================================  ================================================
 Item                                   Value
-=====================================  ================
-Cells, synthesized netlist             2987.8 um2
-Scan swap                              230.6 um2
-Tap and end cells                      57.0 um2
-Four SRAMs (8.36 x 33.6 um)            1123.6 um2
-Core, at 53%                           94.30 x 88.02 um
-Die                                    96.552 x 90.18 um
-=====================================  ================
+=====================================  ================================================
+Cells, routed (mcr_port-07)            3,631.6 um2
+Tap and end cells (mcr_port-07)        43.0 um2
+Four SRAMs (8.36 x 33.6 um)            1,123.6 um2
+Core width at 53%                      4,798.2 / 0.53 / 88.02 = 102.85 um
+Die                                    105.192 x 90.18 um (k = 243)
+Core                                   103.032 x 88.02 um, 52.9% used
+=====================================  ================================================
 
-``flow/mcr_port/outline.tcl`` prints these figures from a synthesized database, and the result is entered as
-``DIE_AREA`` and ``CORE_AREA`` in the flow configuration. Timing-driven placement removes the buffers of synthesis
-and the resizer adds its own, so the placed utilization stays near 53%. The floorplan check accepts 50% to 60%, which
-leaves room for the clock tree and timing repair.
+The result is entered as ``DIE_AREA`` and ``CORE_AREA`` in the flow configuration. ``flow/mcr_port/outline.tcl`` makes
+the same calculation from a synthesized database, where it adds the area that the scan swap will add (SDFH in place of
+DFFHQN, 0.073 um2 a flop at drive 1) and an estimate of the tap cells. The routed partition of mcr_port-09 uses 53.1% of
+the core. The floorplan check accepts 48% to 60%, which leaves room for the clock tree and timing repair.
 
 SRAM row
 --------
@@ -52,7 +53,7 @@ of the power grid, on which the top lands its M7 straps.
 =============================================  =========  =================================================
 Ports                                          Edge       Placement
 =============================================  =========  =================================================
-``fan_in_*``, ``ret_out_*``                    East       38 um to 88 um, outward lane above the inward lane
+``fan_in_*``, ``ret_out_*``                    East       38 um to 88.18 um, outward lane above inward lane
 ``fan_out_*``, ``ret_in_*``                    West       At the height of the ``fan_in`` or ``ret_out`` twin
 ``eg_*``, ``cr_*``                             North      ``eg_data`` from the west end, credits at the east end
 ``clk``                                        South      Middle of the channel between the inner SRAM pair
@@ -61,7 +62,7 @@ Ports                                          Edge       Placement
 ``scan_out``                                   South      4 um to 12 um east of the SRAM row
 =============================================  =========  =================================================
 
-A lane hop from one partition to the next therefore crosses only the 4 um channel between them, on one M4 track. The
+A lane hop from one partition to the next therefore crosses only the 4.104 um channel between them, on one M4 track. The
 twinless bits (``fan_in_mask[3]``, ``fan_in_ded[3]`` and ret_out slot 3) leave their west track empty.
 
 Port budgets
@@ -77,7 +78,7 @@ only a clock-gate enable on the receiving side. The period is split in half, so 
 from its pin to the register in the same time.
 
 The egress and credit pins face the top's north pins, which have a budget of 425 ps. The top adds an input or output
-buffer and about 2 um of wire between the partition's north edge and its own, which takes 35 ps, so the partition's
+buffer and 1.18 um of wire between the partition's north edge and its own, which takes 35 ps, so the partition's
 outside delay on ``eg_*`` and ``cr_*`` is 460 ps.
 
 For hold, every output must change no earlier than 10 ps after the clock (an output delay of -10 ps), and every input
@@ -102,6 +103,7 @@ early and late, and the SRAM, whose model is typical only, takes 10%. Figures th
 estimates.
 
 The implementation flow uses a third set of constraints, without a mode. It is ``func`` with ``scan_en`` and
-``test_mode`` left free, so that one run repairs the shift paths as well. Both ports are static in functional use and
-arrive 4 ns into a 10 ns shift cycle, so in that set they count from the clock edge, and ``rst_n`` is timed as in
-test mode.
+``test_mode`` left free, so that one run repairs the shift paths as well. Every input takes the minimum delay of mode
+``shift``, 0 ps, so that one hold repair covers both modes. ``scan_en`` and ``test_mode`` are static in functional use
+and change only between shift cycles, 4 ns into a 10 ns cycle, so in that set they take an input delay of 0 and a
+bound of 6 ns, the rest of the shift cycle. ``rst_n`` takes an input delay of 0 there, with no bound of its own.

@@ -6,7 +6,7 @@ straps through stacked vias, and the M5 straps meet the M6 horizontal straps tha
 SRAMs have a grid of their own, M5 straps over their M4 supply pins that meet the core M6 straps. The top repeats the
 followpin rails and M5 and M6 straps in its own rows, and adds M7 vertical straps that land on the partitions' M6 pins,
 M8 horizontal and M9 vertical straps, and the bumps on M9. The layers, widths and pitches are given in the
-specification (Power grid) and in the top budgets (Power grid and IR drop).
+specification (Power grid), and the shares of the drop in the top budgets (Power grid and IR drop).
 
 The static drop of each rail is limited to 0.6% of 0.7 V (4.2 mV) inside the partition, from its supply pins to its
 cells, and to 1.8% (12.6 mV) at the top, from the bumps to the partitions' pins and the top's own cells. Sign-off

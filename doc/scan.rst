@@ -10,27 +10,34 @@ Chains
 ------
 
 Synthesis maps every flip-flop to DFFHQN. After floorplanning, each one that is not a synchronizer's first stage is
-replaced by an SDFH of the same drive, with SE on ``scan_en``. SDFH has only an inverting output (QN), and shifting from
-SI to QN inverts as well, so a chain of odd length returns the pattern inverted.
+replaced by an SDFH of the same drive (at most 4) and threshold voltage, with SE on ``scan_en``. SDFH has only an
+inverting output (QN), and shifting from SI to QN inverts as well, so a chain of odd length returns the pattern
+inverted.
 
 The chains are stitched once the cells have their global placement, by ``flow/scan_stitch.tcl`` in the flow's
 ``POST_GLOBAL_PLACE_TCL`` hook. The hook after the placement without I/O is too early, because that placement is skipped
-when the pins are already placed, and the cells are then still unplaced. The script works the same at both levels. It
-connects each SI, drives each chain's ``scan_out`` port from the last flip-flop through a BUFx2 placed beside it, and
-removes the tie cells that the RTL puts on the port. The resizer and the detailed placer then treat the scan nets like
-any other. A synchronizer's first stage is recognized by its D input, which comes from ``rst_n`` or ``axi_rst_n``, or
-by its name. If it reaches the stitch as a scan flip-flop, it is left out all the same and its SI is connected to its
-D net, so that it acts as a plain flip-flop whatever ``scan_en`` does.
+when the pins are already placed, and the cells are then still unplaced. The script works the same at both levels. At
+the top the hook first moves the AXI4-Lite slave and the reset synchronizers into the centre region, so that the chains
+take those flip-flops there and not by the pins where global placement left them. The script connects each SI, drives
+each chain's ``scan_out`` port from the last flip-flop through a BUFx2 of the same threshold voltage placed beside it,
+and removes the tie cells that the RTL puts on the port. The resizer and the detailed placer then treat the scan nets
+like any other. A synchronizer's first stage is recognized by its D input, which comes from ``rst_n`` or ``axi_rst_n``
+through buffers at most, or by its name. If it reaches the stitch as a scan flip-flop, it is left out all the same and
+its SI is connected to its D net, so that it acts as a plain flip-flop whatever ``scan_en`` does.
 
-=========  ===========  ==========  ===================  ================================================
-Level      Chains       Scan flops  Length               Left out
-=========  ===========  ==========  ===================  ================================================
-mcr_port   0 to 3       3160        790 each             ``u_reset_sync/stage1``
-mcr_top    32 to 35     3506        877, 877, 876, 876   ``u_core_reset/stage1``, ``u_axi_reset/stage1``
-=========  ===========  ==========  ===================  ================================================
+The chains were counted on the routed netlists of mcr_port-09 and mcr_top-09 by ``scripts/scan_chains.py``, the chain
+tracer of the shift check below. The top's figures will be counted again on the final top.
 
-Chains 0 to 31 of the top hold only partition flip-flops and are 790 long. The longest chain, 877 flip-flops, sets the
-shift time of a pattern (8.77 us at 10 ns). Chains 32 and 33 have an odd length and invert.
+=========  ===========  ==========  ========================  ================================================
+Level      Chains       Scan flops  Length                    Left out
+=========  ===========  ==========  ========================  ================================================
+mcr_port   0 to 3       3,162       791, 791, 790, 790        ``u_reset_sync/stage1``
+mcr_top    32 to 35     3,744       936 each                  ``u_core_reset/stage1``, ``u_axi_reset/stage1``
+=========  ===========  ==========  ========================  ================================================
+
+Chains 0 to 31 of the top hold only partition flip-flops, so chains 4p and 4p + 1 are 791 long and invert, and chains
+4p + 2 and 4p + 3 are 790 long. The top's own chains have an even length and do not invert. The longest chain,
+936 flip-flops, sets the shift time of a pattern (9.36 us at 10 ns).
 
 Ordering
 --------
@@ -43,17 +50,18 @@ an area A, which roughly minimizes the sum of the steps along and across the ban
 hold flip-flops, because at the top the flip-flops ring the partitions and leave most of a strip empty. Chain c takes
 the c-th ``scan_in`` pin from the west and runs in the direction that gives the shorter wires to its two pins.
 
-Counted as Manhattan distance between cell centres and to the pins, this gives 1.4 to 1.7 mm of scan wire a chain in a
-partition (about 2 um a flip-flop). The same chains in name order would need 6.7 to 22 mm each. The top's chains take
-2.1 to 2.9 mm, because its pins sit in the middle of the south edge and the outer chains need a long wire to reach
-them.
+Counted as Manhattan distance between cell centres and to the pins, this gives 1.4 to 1.7 mm of scan wire a chain in the
+partition of mcr_port-09 (about 2 um a flip-flop). The same chains in name order would need 6.7 to 22 mm each (the run
+was not recorded). The top's chains took
+1.9 to 3.4 mm in mcr_top-09, because their pins sit in the middle of the south edge and the outer chains need a long
+wire to reach them.
 
 Clock domains and lockups
 -------------------------
 
 A partition has one clock domain. The top has two, ``clk`` and ``axi_clk``. Because the flip-flops are ordered by
 domain, only a chain whose strip meets the end of the ``clk`` flip-flops holds both domains, and it changes domain once.
-At present this is chain 35, with 796 ``clk`` flip-flops followed by the 80 of ``axi_clk``.
+In mcr_top-09 this is chain 35, which holds the 80 ``axi_clk`` flip-flops first and then 856 ``clk`` flip-flops.
 
 No lockup latch is added at that point. ``axi_clk`` is ``clk`` divided by two with aligned rising edges, so the
 constraints time every path between the domains as synchronous (in ``shift`` both clocks are 10 ns with the same

@@ -254,12 +254,19 @@ mcr_top     16,000         29,800              synthesis of mcr_top-06, 32 entri
 Floorplan
 ---------
 
-The switch leaves the block a strip 100 um tall and about nine times as long, with the central buffer along its south
-edge and the eight port tiles along its north edge. The eight partitions sit in one row above a band about 8 um tall
-that runs along the whole south edge. ``u_port0`` to ``u_port3`` lie west of the middle in orientation R0 and
-``u_port4`` to ``u_port7`` east of it mirrored (MY), so that every partition's inner edge faces the middle. The top's
-centre region, about 60 um wide between ``u_port3`` and ``u_port4``, holds the ingress pipeline, the group table, the
-credit counters, the register block, the AXI4-Lite slave and the lane launch. Channels between partitions are 4 um.
+The switch leaves the block a strip 100 um tall, with the central buffer along its south edge and the eight port tiles
+along its north edge. The die is 970.92 x 100 um. The eight partitions stand in one row at y = 8.64 um, ``u_port0`` to
+``u_port3`` west of the middle in orientation R0 and ``u_port4`` to ``u_port7`` east of it mirrored (MY), so that every
+partition's inner edge faces the middle. Neighbouring partitions are 4.104 um apart, the row ends 7.344 um from each end
+of the die, and every partition origin lies on a 0.432 um grid. The sizes are derived in the top budgets document
+(Outline).
+
+The centre region, 90.072 um wide between ``u_port3`` and ``u_port4``, holds the top's own logic: the ingress
+pipeline, the group table, the credit counters, the register block, the AXI4-Lite slave, the reset synchronizers and
+the lane launch. The band below the partitions holds no logic of the top. It carries the clock trunk, the resets, the
+test controls and the AXI4-Lite wires with their repeaters. Three rows above the partitions, the north strip, hold the
+buffers of the egress and credit ports. Global placement pulls the AXI4-Lite slave and the reset synchronizers towards
+their pins, so these cells are moved into the centre region after it.
 
 ==========================  =======================================================================================
 Pins                        Edge
@@ -267,8 +274,8 @@ Pins                        Edge
 ``in_*``, clocks, resets,   middle of the south edge
 ``scan_en``, ``test_mode``
 ``eg_*``, ``cr_*`` of p     north edge, above ``u_port<p>``
-``s_axi_*``                 west edge
-``scan_in``, ``scan_out``   south edge, below each partition (chains 32 to 35 near the middle)
+``s_axi_*``                 west edge, level with the band
+``scan_in``, ``scan_out``   south edge, below each partition (chains 32 to 35 at the ends of the centre region)
 ==========================  =======================================================================================
 
 Inside a partition, ``fan_in_*`` and ``ret_out_*`` are on the inner edge and ``fan_out_*`` and ``ret_in_*`` on the outer
@@ -278,33 +285,79 @@ pairs (R0 beside MY). The outer pairs' pin edges face the logic at either end of
 each other across a 10 um channel that also holds their hold buffers. The packer, CRC and FEC logic sits in the middle of
 the partition, between the bump rows and under the egress pins.
 
-Partitions route signals on M1 to M6 and the top on M1 to M7. M7 is vertical, so no top-level signal crosses a partition
+Partitions route signals on M2 to M6 and the top on M2 to M7. M7 is vertical, so no top-level signal crosses a partition
 horizontally, which is why the wide datapath runs through the partitions' lanes and the global signals run in the band.
 
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. The top's tree runs west and east along the band to the clock pin of each
-partition and to the centre region. Each partition builds its own tree, and the top balances the partitions' clock pins
-against its own flip-flops using the latency in each partition's timing view. Skew across all registers of both levels
-is held to 100 ps, measured by flat timing of both levels' netlists. Clock gates are ``mcr_clock_gate`` instances on the
-kit's ICG cell, with the test enable tied to ``scan_en``, on every wide register group that has an idle state.
+``clk`` enters at the middle of the south edge. A trunk of BUFx12f_ASAP7_75t_L cells, drawn by script along the band
+once the tree builder has run, carries it to the clock pins of the eight partitions. The trunk is a one-dimensional
+H-tree. Every node lies midway between the two nodes or pins that it drives, so every path from the root to a partition
+pin passes the same cells and the same length of wire. The trunk's nets are routed at twice the normal width and
+spacing. Each partition builds its own tree from its clock pin.
+
+The top's own registers of ``clk`` and of ``axi_clk`` hang on trees that the tree builder builds for each clock. Each
+tree is driven from its port through a copy of one root-to-pin path of the trunk, folded along the band so that it
+tracks the trunk at every corner, and a number of delay buffers of the same cell. The copies and the delay buffers are
+routed like the trunk. Delay buffers are added until the mean clock arrival of the top's registers at SS matches that
+of the partitions' registers. The partitions' registers are taken to arrive at the mean arrival on the partitions'
+clock pins plus the mean of the minimum and maximum clock tree path that the partition's slow timing view states.
+These arrivals are measured with each clock port loaded as it stays, by the trunk and the copy. The method is derived in
+the top budgets document (Clock trees).
+
+Inside a partition, the two clock pins of each SRAM are taken off the clock net before the tree is built. Afterwards
+they get a buffer of their own beside the SRAM, in parallel with the leaf buffer of the register tree that lies
+nearest.
+
+Skew across all registers of both levels is held to 100 ps, measured by flat timing of both levels' netlists. Clock
+gates are ``mcr_clock_gate`` instances on the kit's ICG cell, with the test enable tied to ``scan_en``, on every wide
+register group that has an idle state.
 
 Power grid
 ----------
 
-The partition grid has M1 and M2 followpin rails, M5 vertical and M6 horizontal straps, and its supply pins on M6. The
-top grid adds M7 vertical straps over the whole die that land on the partitions' M6 pins, and M8 horizontal and M9
-vertical straps that carry power only. Bumps on a 50 um grid, VDD and VSS in a checkerboard, feed the grid at two rows,
-y = 25 um and y = 75 um.
+Both levels are fed by one grid. The partition draws M1 to M6, and its M6 straps are its supply pins. The top draws the
+same lower layers in its own rows and M7 to M9 over the whole die, and its M7 straps land on the partitions' M6 pins.
+VDD and VSS alternate on every strap layer. The pitch below is that of one net, and the spacing is the gap between a
+VDD strap and the VSS strap beside it.
+
+=========  =========================  ==========  ==========  ==========  ===========================================
+Level      Layer                      Direction   Width (um)  Pitch (um)  Spacing (um)
+=========  =========================  ==========  ==========  ==========  ===========================================
+mcr_port   M1, M2 followpin rails     horizontal  0.018       0.54
+mcr_port   M5                         vertical    0.12        3.6         0.072
+mcr_port   M6, supply pins            horizontal  0.288       5.4         0.096
+mcr_port   M5 over each SRAM          vertical    0.12        2.0         0.072, halo of 1 um round the SRAM
+mcr_top    M1, M2 followpin rails     horizontal  0.018       0.54
+mcr_top    M5                         vertical    0.12        1.8         0.78
+mcr_top    M6                         horizontal  0.288       5.4         0.096
+mcr_top    M7                         vertical    0.544       2.7         0.806
+mcr_top    M8                         horizontal  0.48        1.04        0.04
+mcr_top    M9                         vertical    0.48        1.04        0.04
+=========  =========================  ==========  ==========  ==========  ===========================================
+
+The SRAM straps cross the SRAM's M4 supply pins and meet the partition's M6 straps. At the top, M1 to M6 cover the band,
+the centre region, the margins and the north strip. M6 leaves two VDD and VSS pairs in the band and one over the north
+strip. The VDD strap of that pair is drawn whole along the core, with vias to every M5 strap of the strip and to every
+M7 strap, and the M7 straps that stop short of it are extended to it. The top's M5 straps are left out wherever they
+would cross the straight wire between a partition pin and the die pin that faces it.
+
+The block has 40 bumps on a 50 um grid in two rows, at y = 25 um and y = 75 um, VDD and VSS in a checkerboard. Each bump
+is a 16 um square window of M9 that holds only its own net's straps. The other net's M9 straps and their vias to M8 are
+cut out of the window with a clearance of 0.4 um, and the pieces of the own net's straps inside the window form the
+block's supply pin of that net. The columns are placed in the top budgets document (Power grid and IR drop).
 
 The static drop limit is 3% of 0.7 V on each rail at 1.25 times the power-virus power. Drop scales with current, so the
 two levels together may drop 2.4% at the virus power itself. It is shared as 0.6% inside the partition (its supply pins
 to its cells) and 1.8% at the top (bumps to the partition pins and the top's cells). Each SRAM is taken at 3 mW for the
-analysis.
+analysis. The drop of each level is reported in the power integrity document.
 
 Scan
 ----
 
-Both levels have full scan, with the first stage of each reset synchronizer left out. Each partition has four chains and
-the top four, stitched by placement. The scan flip-flop of the kit has only an inverting output, so chains invert.
+Both levels have full scan, with the first stage of each reset synchronizer left out. Each partition has four chains,
+chain c running from ``scan_in[c]`` to ``scan_out[c]``, and the top has four of its own. At the top, chain 4p + c runs
+through chain c of ``u_port<p>``, and chains 32 to 35 hold the top's own flip-flops. The chains are stitched by
+placement. The scan flip-flop of the kit has only an inverting output, so a chain of odd length returns its pattern
+inverted. The lengths of the chains are given in the scan document (Chains).
