@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
 PORT_CORES ?= 6
-TOP_CORES ?= 6
+TOP_CORES ?= 8
 SIGNOFF_CORES ?= 8
 # the flow's own makefile takes one target at a time
 ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME)
@@ -40,6 +40,7 @@ STAMP_port_eco := flow/eco.tcl constraints/mcr_port.sdc
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
 STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
 STAMP_top_place := flow/tracks.tcl flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.tcl flow/mcr_top/bumps.tcl flow/mcr_port/scan_swap.tcl \
+  flow/mcr_top/place_post.tcl flow/mcr_top/strip_supply.tcl \
   flow/scan_stitch.tcl
 STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/cts_pre.tcl \
   flow/mcr_top/cts_post.tcl flow/mcr_top/clock_trunk.tcl flow/cts_pre.tcl flow/cts_post.tcl

@@ -5,6 +5,8 @@ foreach keepout $::mcr_pin_keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
+source [file join [file dirname [info script]] strip_supply.tcl]
+
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set m9 [[[ord::get_db] getTech] findLayer M9]
 

@@ -145,18 +145,17 @@ proc partition_arrival { pins latency } {
   }
   return [expr { $sum / [llength $pins] + $latency }]
 }
-set target [partition_arrival $pins $latency]
-puts [format "clock_trunk.tcl: partition registers at %.1f ps (view latency %.1f ps)" [expr { $target * 1e12 }] \
-  [expr { $latency * 1e12 }]]
+puts [format "clock_trunk.tcl: partition registers at %.1f ps with the tree's root on the port" \
+  [expr { [partition_arrival $pins $latency] * 1e12 }]]
 
 # The top's own trees, for clk and axi_clk alike, hang from their ports behind a copy of one root-to-pin path of the
 # trunk: the same cells driving the same spans of wire, folded along the band (clk to the east, axi_clk to the west),
-# so that it tracks the trunk at every corner. Buffers of the same cell beside the port then stand for the partitions'
-# own latency, as many as bring the registers' mean arrival to that of the partitions' registers at the slow corner.
+# so that it tracks the trunk at every corner.
 set spans [list {*}[lrepeat 5 [expr { ($root - [lindex $level1 0]) / 5 }]] \
   {*}[lrepeat 2 [expr { ([lindex $level1 0] - [lindex $level2 0]) / 2 }]] \
   [expr { [lindex $level2 0] - [lindex $leaves 0] }]]
 set copy_y [expr { $trunk_y - 2 * $row_height }]
+set lines {}
 foreach clock {clk axi_clk} direction {1 -1} {
   set port [$block findBTerm $clock]
   set net [$port getNet]
@@ -180,7 +179,20 @@ foreach clock {clk axi_clk} direction {1 -1} {
     $iterm disconnect
     $iterm connect $line
   }
-  estimate_parasitics -placement
+  dict set lines $clock [list $line $x [expr { $::mcr_trunk_count - $start }]]
+}
+
+# The partitions' registers are measured only now, with the clock port loaded as it will stay. Measured before the
+# copies, with the tree's root on the port beside the trunk, the pins read 44 to 84 ps late.
+estimate_parasitics -placement
+set target [partition_arrival $pins $latency]
+puts [format "clock_trunk.tcl: partition registers at %.1f ps (view latency %.1f ps)" [expr { $target * 1e12 }] \
+  [expr { $latency * 1e12 }]]
+
+# Buffers of the trunk's cell beside the port stand for the partitions' own latency, as many as bring the registers'
+# mean arrival to that of the partitions' registers at the slow corner.
+dict for {clock entry} $lines {
+  lassign $entry line x copies
   set count 0
   while { [slow_mean $clock] < $target - 10e-12 && $count < 40 } {
     insert_buffer -buffer_cell $cell -net [$line getName] \
@@ -190,6 +202,18 @@ foreach clock {clk axi_clk} direction {1 -1} {
     incr count
   }
   puts [format "clock_trunk.tcl: %s behind a copy of %d trunk buffers and %d delay buffers, registers at %.1f ps against %.1f ps" \
-    $clock [expr { $::mcr_trunk_count - $start }] $count [expr { [slow_mean $clock] * 1e12 }] [expr { $target * 1e12 }]]
+    $clock $copies $count [expr { [slow_mean $clock] * 1e12 }] [expr { $target * 1e12 }]]
 }
+
+# Double width and spacing on the trunk and its copies, so that the band's other wires couple to neither. Routed
+# without, the trunk's west half, beside the AXI4-Lite wires, reached its pins 38 ps after the east half (mcr_top-09).
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set ruled 0
+foreach net [$block getNets] {
+  if { [string match clktrunk_net_* [$net getName]] || [string match clkdelay_net_* [$net getName]] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr ruled
+  }
+}
+puts "clock_trunk.tcl: $ruled trunk and delay-line nets at double width and spacing"
 detailed_placement

@@ -51,7 +51,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # floorplan
 # A strip of two bump rows. The partitions stand in one row near the top of the core, over a band of wires and
 # repeaters along the south edge, and the die is as wide as that row and a margin at each end. The centre region takes
-# the top's own cells at about 55% of its rows (doc/top_budgets.rst).
+# the top's own cells at about 55% of its rows (Top budgets, Outline).
 # Positions are multiples of 0.432 um, the least common multiple of the site width and the M4 and M5 track pitch, so
 # that the pins of the R0 and MY copies fall on the top's tracks. The partitions stand 8.64 um up, on a row and on the
 # M4 and M6 tracks, which leaves three rows above them for the egress and credit port buffers.
@@ -80,7 +80,7 @@ export MCR_BUMP_PITCH = 50.0
 export MCR_BUMP_ROWS = 25.0 75.0
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(MCR_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/place_post.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

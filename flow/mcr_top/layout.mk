@@ -8,6 +8,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
+# repair after global routing
+# The band's long AXI4-Lite wires came out of extraction up to 0.42 ns against the 0.32 ns limit with no margin
+# (mcr_top-09).
+export SLEW_MARGIN = 20
+
 # final report: M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW)/final_rc.tcl
 
