@@ -24,7 +24,7 @@ TOP_OUT := $(TOP_WORK)/results/asap7/mcr_top/base
 PORT_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_port/config.mk WORK_HOME=$(ROOT)/$(PORT_WORK) NUM_CORES=$(PORT_CORES)
 TOP_FLOW := DESIGN_CONFIG=$(ROOT)/flow/mcr_top/config.mk WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
-.PHONY: ci flow-checks bench bench-port bench-top model port-place port-route port-eco top-abstract top-synth top-place top-route views signoff checks check-flat check-cells check-ir check-scan check-reset early floorplan-check pictures ir-pictures clean FORCE
+.PHONY: ci flow-checks bench bench-port bench-top model port-place port-route port-eco top-eco top-abstract top-synth top-place top-route views signoff checks check-flat check-cells check-ir check-scan check-reset early floorplan-check pictures ir-pictures clean FORCE
 
 # the test command: benches at both levels beside the partition flow and the early checks
 ci:
@@ -95,6 +95,30 @@ $(PORT_ECO)/6_final.gds: build/stamps/port_eco.sha $(PORT_OUT)/6_final.gds
 	done
 	cp $(PORT_ECO)/6_1_fill.sdc $(PORT_ECO)/6_final.sdc
 	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco SKIP_REPORT_METRICS=0 do-6_report do-gds
+
+# the same ECO on the routed top
+# Only the wires of the nets on new, resized or moved cells are taken out; when the router stops on the kept wires,
+# every wire is taken out and routed again from the guides.
+TOP_ECO := $(TOP_WORK)/results/asap7/mcr_top/eco
+STAMP_top_eco := flow/eco.tcl constraints/mcr_top.sdc
+
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: build/stamps/top_eco.sha $(TOP_OUT)/6_final.gds
+	rm -rf $(foreach kind, results logs reports objects, $(TOP_WORK)/$(kind)/asap7/mcr_top/eco)
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_OUT)/6_final.odb $(TOP_ECO)/6_0_base.odb
+	cp $(TOP_OUT)/6_final.spef $(TOP_ECO)/6_0_base.spef
+	for step in slow fast; do \
+	  $(ORFS) $(TOP_FLOW) FLOW_VARIANT=eco MCR_ECO_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
+	done
+	$(ORFS) $(TOP_FLOW) FLOW_VARIANT=eco MCR_ECO_STEP=route MCR_ECO_WIRES=touched run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route || \
+	  $(ORFS) $(TOP_FLOW) FLOW_VARIANT=eco MCR_ECO_STEP=route MCR_ECO_WIRES=all run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_all
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(ORFS) $(TOP_FLOW) FLOW_VARIANT=eco SKIP_REPORT_METRICS=0 do-6_report do-gds
 
 # partition views for the top, one corner a session, from the routed partition and its extracted parasitics
 TOP_ABSTRACT := $(TOP_WORK)/abstract

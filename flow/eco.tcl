@@ -144,6 +144,25 @@ if { $step ne "route" } {
   check_placement -verbose
   puts "eco.tcl: $changed cells new or resized"
 
+  # the nets on the new, resized or moved cells, whose wires the route step takes out
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/6_0_${step}_nets.txt w]
+  puts $stream [join [lsort [dict keys $touched]] \n]
+  close $stream
+  puts "eco.tcl: [dict size $touched] nets touched"
+
   global_route -end_incremental
 
   # the final report times the ECO with this SDC
@@ -157,18 +176,44 @@ if { $step eq "route" } {
   read_db $::env(RESULTS_DIR)/$input
   set block [ord::get_db_block]
 
-  # The wires of every net but the supplies are destroyed, and the nets are routed again from their guides as in the
-  # flow's own detailed routing. Started on the routed wires, the router stopped with DRT-1231 on pins of untouched
-  # flops in its second or third pass, although its pin access equalled the flow's (mcr_port-08, mcr_port-10).
-  # At the top, the routed wires also still hold the violations of its own detailed routing.
+  # MCR_ECO_WIRES picks the wires taken out. With "touched", those of the nets on the cells that the two sessions
+  # added, resized or moved; the rest stay as routed. With "all", the wires of every net but the supplies, and the
+  # nets are routed again from their guides as in the flow's own detailed routing: started on the routed wires, the
+  # router stopped with DRT-1231 on pins of untouched flops in its second or third pass, although its pin access
+  # equalled the flow's (mcr_port-08, mcr_port-10), so the make rule falls back to "all" when "touched" fails.
+  set wires [expr { [info exists ::env(MCR_ECO_WIRES)] ? $::env(MCR_ECO_WIRES) : "all" }]
+  if { $wires eq "touched" } {
+    set names {}
+    foreach session {slow fast} {
+      set stream [open $::env(RESULTS_DIR)/6_0_${session}_nets.txt]
+      foreach name [split [read $stream] \n] {
+        if { $name ne "" } {
+          dict set names $name 1
+        }
+      }
+      close $stream
+    }
+    set selected {}
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "eco.tcl: touched net $name not found"
+      }
+      lappend selected $net
+    }
+  } elseif { $wires eq "all" } {
+    set selected [$block getNets]
+  } else {
+    error "eco.tcl: MCR_ECO_WIRES is '$wires', not touched or all"
+  }
   set count 0
-  foreach net [$block getNets] {
+  foreach net $selected {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  puts "eco.tcl: wires of $count nets destroyed, [llength [$block getNets]] nets in all"
+  puts "eco.tcl: wires of $count nets destroyed ($wires), [llength [$block getNets]] nets in all"
 
   # detailed routing, with the flow's arguments
   set arguments {}

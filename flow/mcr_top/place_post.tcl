@@ -43,4 +43,42 @@ foreach inst [$block getInsts] {
 }
 puts "place_post.tcl: $moved cells of the slave and the reset synchronizers moved into the centre region"
 
+# The repeaters that timing-driven placement left on the moved cells' wires stand where those cells were, so those
+# outside the centre region are taken out, and the repair after placement buffers the wires again. The search goes on
+# through the repeaters inside the region, which stay: taking out the whole reset tree left the repair after placement
+# with 308 ps of setup misses on the reset's fanout (mcr_top-11, first start). Port buffers stay.
+proc repeaters_from { inst found west east } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set buffer [$other getInst]
+      set name [$buffer getName]
+      if { [dict exists $found $name] || ![string match BUF* [[$buffer getMaster] getName]]
+           || [string match input* $name] || [string match output* $name] } {
+        continue
+      }
+      set x [lindex [$buffer getLocation] 0]
+      dict set found $name [expr { $x < $west || $x > $east }]
+      set found [repeaters_from $buffer $found $west $east]
+    }
+  }
+  return $found
+}
+set repeaters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match u_axil/* $name] || [string match u_core_reset/* $name] || [string match u_axi_reset/* $name]
+       || [string match core_reset_delay* $name] } {
+    set repeaters [repeaters_from $inst $repeaters $centre_west $centre_east]
+  }
+}
+set outside [dict keys [dict filter $repeaters value 1]]
+if { [llength $outside] > 0 } {
+  remove_buffers {*}$outside
+}
+puts "place_post.tcl: [llength $outside] of the [dict size $repeaters] repeaters on their wires removed, outside the centre region"
+
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
