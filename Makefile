@@ -248,6 +248,10 @@ pictures: port-route top-route
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_port.txt doc/images/mcr_port_routed.png
 	LAYOUT_ODB=$(TOP_OUT)/6_final.odb LAYOUT_DUMP=build/pictures/mcr_top.txt openroad -no_init -exit scripts/layout_dump.tcl
 	WIDTH=1600 HEIGHT=230 $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/mcr_top.txt doc/images/mcr_top_routed.png
+	CONGESTION_ODB=$(TOP_OUT)/5_1_grt.odb CONGESTION_DUMP=build/pictures/mcr_top_congestion.txt \
+	  openroad -no_init -exit scripts/congestion_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/congestion_picture.py build/pictures/mcr_top_congestion.txt \
+	  doc/images/mcr_top_congestion.png --width 1600 --height 260 --label $(TOP_RUN)
 
 # static IR maps of both levels from their last sign-off runs, on one colour scale for each level
 IR_WORK := build/ir_pictures

@@ -201,14 +201,24 @@ page, under the run's name.
      - every wire destroyed and routed again from guides cures DRT-1231
    * - mcr_top-09
      - RTL, frozen
-     - detailed routing (this record stops at global route)
-     - -79.0 at global route, flow's mode, eg_ready
-     - -777.1 (end of repair)
-     - 2,666 hold misses repaired after global route, 3,896 hold buffers after the tree
+     - GDS, routed clean (0 violations), sign-off without the DRC deck
+     - -81.9 at SS, sign-off (-79.0 at global route, flow's mode)
+     - -777.1 (end of repair after global route)
+     - -18.1 at FF on one endpoint, sign-off; 3,896 hold buffers after the tree
      - 0
-     - see record
+     - not run
      - not recorded
-     - centre region of 90 um, trunk to the partitions, upper grid for the bumps
+     - centre region of 90 um, trunk to the partitions, upper grid for the bumps; three causes of the clock imbalance
+   * - mcr_top-10
+     - RTL, frozen
+     - three starts from the placement of mcr_top-09, each stopped after the repair after the tree
+     - -1,134.4 after the tree (slave moved at the tree)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - delay lines sized after the trunk copies are drawn; the slave is moved after global placement, not at the tree
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

@@ -22,13 +22,50 @@ set reset_spot [list [expr { ([$reset_pin xMin] + [$reset_pin xMax]) / 2 }] \
   [expr { [$core yMin] + [ord::microns_to_dbu 1.08] }]]
 set slave_spot [list [expr { $centre_west + [ord::microns_to_dbu 12.0] }] \
   [expr { ([$core yMin] + [$core yMax]) / 2 }]]
+# The test-mode select of the core reset goes with the synchronizer. Left to the placer, it stood at x = 252 um by
+# the partitions' reset pins, and the reset reached the top's registers 82 ps late at placement (mcr_top-11).
+proc synchronizer_cell { name } {
+  return [expr { [string match u_core_reset/* $name] || [string match u_axi_reset/* $name]
+                 || [string match core_reset_delay* $name] }]
+}
+set reset_select {}
+set visited {}
+set nets [list [$block findNet core_rst_n]]
+while { [llength $nets] > 0 } {
+  set nets [lassign $nets net]
+  if { $net eq "NULL" } {
+    error "place_post.tcl: net core_rst_n not found"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![$iterm isOutputSignal] || [dict exists $visited $name] || [synchronizer_cell $name]
+         || [string match input* $name] || [regexp {^(SDF|DFF|ICG)} $master] } {
+      continue
+    }
+    dict set visited $name 1
+    if { ![string match BUF* $master] } {
+      dict set reset_select $name 1
+    }
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
+if { [dict size $reset_select] == 0 } {
+  error "place_post.tcl: no driver of core_rst_n found"
+}
+puts "place_post.tcl: core reset select [lsort [dict keys $reset_select]]"
+
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match u_axil/* $name] } {
     set spot $slave_spot
-  } elseif { [string match u_core_reset/* $name] || [string match u_axi_reset/* $name]
-             || [string match core_reset_delay* $name] } {
+  } elseif { [synchronizer_cell $name] || [dict exists $reset_select $name] } {
     set spot $reset_spot
   } else {
     continue
@@ -70,8 +107,7 @@ proc repeaters_from { inst found west east } {
 set repeaters {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [string match u_axil/* $name] || [string match u_core_reset/* $name] || [string match u_axi_reset/* $name]
-       || [string match core_reset_delay* $name] } {
+  if { [string match u_axil/* $name] || [synchronizer_cell $name] || [dict exists $reset_select $name] } {
     set repeaters [repeaters_from $inst $repeaters $centre_west $centre_east]
   }
 }
