@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 PORT_CORES ?= 6
 TOP_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
 SIGNOFF_CORES ?= 8
 # the flow's own makefile takes one target at a time
 ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME)
@@ -155,7 +156,7 @@ top-route: $(TOP_OUT)/6_final.gds
 
 $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
-	$(ORFS) $(TOP_FLOW) finish
+	$(ORFS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) finish
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF and SDC a mode
 # The views are taken from the routed layouts as they stand, so this never starts the flow. A stamp holds the hashes

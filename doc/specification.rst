@@ -265,8 +265,8 @@ The centre region, 90.072 um wide between ``u_port3`` and ``u_port4``, holds the
 pipeline, the group table, the credit counters, the register block, the AXI4-Lite slave, the reset synchronizers and
 the lane launch. The band below the partitions holds no logic of the top. It carries the clock trunk, the resets, the
 test controls and the AXI4-Lite wires with their repeaters. Three rows above the partitions, the north strip, hold the
-buffers of the egress and credit ports. Global placement pulls the AXI4-Lite slave and the reset synchronizers towards
-their pins, so these cells are moved into the centre region after it.
+buffers of the egress and credit ports. Global placement pulls the AXI4-Lite slave, the reset synchronizers and the
+core reset's test-mode select towards their pins, so these cells are moved into the centre region after it.
 
 ==========================  =======================================================================================
 Pins                        Edge

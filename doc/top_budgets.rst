@@ -42,10 +42,13 @@ Global placement does not keep every cell out of the soft blockages. In mcr_top-
 AXI4-Lite slave in the band by the AXI4-Lite pins, and the core reset synchronizer and its delay registers under
 ``u_port2``, by the partitions' reset pins. The clock trees then reached those registers late and with slow edges. The
 slave's cells are therefore moved 12 um east of ``u_port3`` at the middle height of the core, and the two
-synchronizers and the core reset's delay registers to the ``rst_n`` pin, 1.08 um above the core's south edge, right
-after global placement. The repair after placement then buffers their long wires. Moved after the clock tree
-instead, they left setup 1.1 ns short on the AXI4-Lite wires, which only the repair after placement buffers
-(mcr_top-10).
+synchronizers, the core reset's delay registers and the gates that select the core reset in ``test_mode`` to the
+``rst_n`` pin, 1.08 um above the core's south edge, right after global placement. The repeaters that timing-driven
+placement had put on their wires outside the centre region are taken out, and the repair after placement then buffers
+the long wires again. Moved after the clock tree instead, they left setup 1.1 ns short on the AXI4-Lite wires, which
+only the repair after placement buffers (mcr_top-10). With the select left behind at x = 252 um, by the partitions'
+reset pins, the reset reached the top's registers 82.5 ps late at placement, and with every repeater of the reset tree
+taken out, 308 ps late (mcr_top-11).
 
 Band and north strip
 --------------------
@@ -56,7 +59,7 @@ row halo, so 29 rows up to 8.37 um are usable. It carries the clock trunk to the
 about 85 wires east and west (79 used AXI4-Lite wires, the trunk, two resets and two test controls). Over 7.83 um the
 band has 163 M4 tracks and 122 M6 tracks, less two VDD and VSS pairs of M6 straps (about 24 tracks), so about 260
 tracks are free for them. The trunk and the copies of its path take more than one track each, because they are routed
-at double width and spacing.
+at double spacing.
 
 The north strip above the partitions holds three rows, from 99.09 um to 99.9 um, above a halo row. Every egress and
 credit port gets a buffer there, 293 a partition. After placement in mcr_top-09 the strip held 2,356 cells of
@@ -148,9 +151,10 @@ Leaf       under each partition's clock pin            none (one span of about 5
 
 Every node, repeater and leaf is a BUFx12f_ASAP7_75t_L, 27 in all, and a path from the root to a pin passes nine of
 them and eight spans of wire. The trunk runs on the band's middle row, and the leaves sit three rows under the
-partitions. Every trunk net has double width and spacing, because the band's other wires otherwise couple to it
-unevenly. Routed without that rule in mcr_top-09, the trunk's west half, which shares the band with the AXI4-Lite
-wires, reached its pins 38 ps after the east half.
+partitions. Every trunk net has double spacing, because the band's other wires otherwise couple to it unevenly.
+Routed without that rule in mcr_top-09, the trunk's west half, which shares the band with the AXI4-Lite wires, reached
+its pins 38 ps after the east half. Double width as well left 63 Rect Only violations on M4 and M5 where the wide wires
+meet the pins, which the detailed router could not remove (first routing of mcr_top-11).
 
 The top's own trees, for ``clk`` and ``axi_clk`` alike, hang from their ports behind a copy of one root-to-pin path of
 the trunk: the same nine cells driving the same eight spans of wire, folded along the band two rows under the trunk,

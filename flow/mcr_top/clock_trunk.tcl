@@ -205,9 +205,11 @@ dict for {clock entry} $lines {
     $clock $copies $count [expr { [slow_mean $clock] * 1e12 }] [expr { $target * 1e12 }]]
 }
 
-# Double width and spacing on the trunk and its copies, so that the band's other wires couple to neither. Routed
-# without, the trunk's west half, beside the AXI4-Lite wires, reached its pins 38 ps after the east half (mcr_top-09).
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on the trunk and its copies, so that the band's other wires couple to neither. Routed without, the
+# trunk's west half, beside the AXI4-Lite wires, reached its pins 38 ps after the east half (mcr_top-09). Double width
+# as well left 63 Rect Only violations on M4 and M5 where the wide wires meet the partitions' and buffers' pins, which
+# the router could not remove (mcr_top-11).
+create_ndr -name clock_trunk -spacing {*2}
 set ruled 0
 foreach net [$block getNets] {
   if { [string match clktrunk_net_* [$net getName]] || [string match clkdelay_net_* [$net getName]] } {
@@ -215,5 +217,5 @@ foreach net [$block getNets] {
     incr ruled
   }
 }
-puts "clock_trunk.tcl: $ruled trunk and delay-line nets at double width and spacing"
+puts "clock_trunk.tcl: $ruled trunk and delay-line nets at double spacing"
 detailed_placement
