@@ -219,6 +219,26 @@ page, under the run's name.
      - not run
      - not recorded
      - delay lines sized after the trunk copies are drawn; the slave is moved after global placement, not at the tree
+   * - mcr_port-11
+     - RTL, frozen
+     - GDS, SIGNOFF PASS (30 checks)
+     - +6.8 at SS, sign-off
+     - 0
+     - +4.3 at FF, +20.1 at SS, 2,283 hold buffers
+     - 0
+     - 0
+     - 3,689.7
+     - ``make`` on a new machine rebuilds mcr_port-09 to the last figure and byte for byte in its views
+   * - mcr_top-11
+     - RTL, frozen
+     - detailed routing (second attempt)
+     - +0.1 at global route, flow's mode (-79.7 before the repair, AXI4-Lite outputs)
+     - 0 (end of repair after global route)
+     - 2,209 hold buffers after the tree, 223 after global route
+     - 0
+     - not run
+     - not recorded
+     - core reset select moved with the synchronizer; trunk at double spacing only (double width left 63 Rect Only violations)
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

@@ -15,36 +15,41 @@ registers under the north edge.
 
 ## Status
 
-The RTL is frozen at commit 97794de, the last change to `rtl/`; a later change needs a reason from a report, a review
-or a failing test. The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS on run
-mcr_port-09, at the outline that RTL freeze fixed (105.192 x 90.18 um). The top is **not signed off**. Its closure
-floorplan, clock trunk and power grid (doc/top_budgets.rst) were reviewed and then run in mcr_top-09, whose global
-route has no overflow, against 569 in the first full pass; that run had not finished routing when this release was
-made, so the top's figures below are still those of the first full pass (mcr_top-08) unless the row names mcr_top-09.
-Every miss stands in `signoff/pending` with its figure. The partition's figures come from mcr_port-09, built from
-commit e82701a; the top's closure figures from mcr_top-09, built from commit 1d8e64c; the first-pass figures from
-mcr_port-07 and mcr_top-08 (commit 148d900).
+Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), the partition signed off, the top routed
+with its own sign-off misses listed, the hand-off views of both levels, the integration notes and the power-integrity
+record. A later change to the RTL needs a reason from a report, a review or a failing test.
+
+The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS (30 checks) on run mcr_port-11,
+which `make` rebuilt from commit 5e1a5bc and which reproduces mcr_port-09 to the last figure. The top is **not signed
+off**. Its closure run mcr_top-11 (commit 5e1a5bc) holds the top's registers within about 11 ps of the partitions' at
+global route, against about 111 ps in mcr_top-09, with no overflow and no setup miss after the repair there; its
+detailed routing was still running when this status was written, so the top's sign-off figures below are those of
+the routed mcr_top-09 unless the row names mcr_top-11. Every miss stands in `signoff/pending` with its figure.
+`make signoff` was not run from a clean checkout for this release: the partition and the top were built by the
+Makefile's rules in one working tree, and `.ci/run` was run on a clean clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload`, sign-off bench |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | mcr_port-09 |
-| Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-09 |
-| Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func), shift met | sign-off, mcr_port-09 |
-| Skew, partition alone | 100 ps | 53.8 ps at SS, 44.3 ps at FF | `scripts/flat_timing.sh`, mcr_port-09 |
-| Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-09 |
-| Static IR drop at 1.25 x virus power, partition, own map | 21 mV stacked over both levels | partition alone 15.4 mV (80.2 mW) | `scripts/ir_map.sh`, mcr_port-09 |
-| Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-09 |
-| SLVT share | 32% of cells a level | partition 16.9% (mcr_port-09), top 21.1% (mcr_top-08) | `scripts/cell_report.sh` |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | floorplan, mcr_top-09 |
-| Global route overflow, top | 0 | 0 | mcr_top-09 |
-| Setup and hold, top, routed | 0 | setup -301.9 ps at SS, hold -33.0 ps at FF (open) | sign-off, mcr_top-08 |
-| Flat timing across the hierarchy | 0 | setup -301.1 ps at SS, hold -72.4 ps at FF (open) | `make check-flat`, mcr_top-08 |
-| Skew across all registers | 100 ps | 243.6 ps at SS (open); the trunk of mcr_top-09 aligns the top's registers with the partitions' within 4 ps at SS with the tree builder's wire estimate | `make check-flat`, mcr_top-08; tree log of mcr_top-09 |
-| Static IR drop, top, sign-off | 1.8% | VDD 12.1%, VSS 17.2% (open) | sign-off ir, mcr_top-08 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `make check-scan`, mcr_port-07 and mcr_top-08 |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `make check-reset`, mcr_port-07 and mcr_top-08 |
+| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | mcr_port-11 |
+| Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-11 |
+| Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
+| Skew, partition alone | 100 ps | 53.8 ps at SS | sign-off clocks, mcr_port-11 |
+| Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
+| Static IR drop at 1.25 x virus power, partition, own map | 21 mV stacked over both levels | partition alone 15.4 mV (80.2 mW) | `scripts/ir_map.sh`, mcr_port-11 |
+| Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
+| SLVT share | 32% of cells a level | partition 16.9% (mcr_port-11), top 21.1% (mcr_top-08) | `scripts/cell_report.sh` |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | floorplan, mcr_top-11 |
+| Global route overflow, top | 0 | 0 (usage 15.2%) | mcr_top-11 |
+| Setup at SS, top, after the repair at global route | 0 | +0.1 ps | flow, mcr_top-11 |
+| Clock arrival at global route, SS | top within the partitions' spread | partitions' registers about 605 ps, the top's `clk` registers 596.9 to 631.2 ps (mean 616.0), `axi_clk` 619.8 to 625.6 ps | separate session on the global route, mcr_top-11 |
+| Setup and hold, top, routed | 0 | setup -81.9 ps at SS, hold -18.1 ps at FF (open) | sign-off, mcr_top-09 |
+| Flat timing across the hierarchy | 0 | setup -24.7 ps at SS, hold -72.1 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-09 |
+| Skew across all registers | 100 ps | `clk` 208.4 ps at SS (open) | `scripts/flat_timing.sh`, mcr_top-09 |
+| Static IR drop, top, sign-off | 1.8% | VDD 11.9%, VSS 2.4% (open) | sign-off ir, mcr_top-09 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits (mcr_port-11); top 36 chains, 38,352 bits (mcr_top-08) | `scripts/scan_shift.sh` |
+| No unknown control output after reset (Icarus) | pass | partition (mcr_port-11) and top (mcr_top-08) pass on their routed netlists | `scripts/reset_xcheck.sh` |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants |
 
@@ -91,12 +96,16 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of both levels, then the own checks (`make checks`). |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
 | `make port-route`, `make top-route` | A level through the clock tree, routing, fill and GDS. |
-| `make port-eco` | The ECO on the routed partition (`flow/eco.tcl`, run mcr_port-10); not yet part of `make signoff`. |
+| `make views-commit` | `make views`, then copies the small views (LEF, Liberty, SDC) and the manifest into `views/`, where sign-off's `rebuilt` check compares them with a fresh build. |
+| `make port-eco`, `make top-eco` | The ECO on a routed level (`flow/eco.tcl`): a session at SS, one at FF, then detailed routing, fill and GDS. Neither is part of `make signoff`, because neither level needs it (see Status). |
+| `make pictures` | The routed pictures of both levels and the top's global-route congestion map. |
 | `make ir-pictures` | IR maps of both levels from their last sign-off runs. |
 | `make model` | Runs both Murphi models (about 5 minutes). |
 
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
-On 8 threads the partition takes about 1.5 hours to GDS and the top about 2.5 hours, half of it in detailed routing.
+Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 6, the
+top at 8 up to placement and at 12 from the clock tree on. The partition takes about 2 hours to GDS (mcr_port-11) and
+the top about 4 hours, most of it in detailed routing (mcr_top-11).
 
 ## Repository
 
@@ -107,7 +116,9 @@ On 8 threads the partition takes about 1.5 hours to GDS and the top about 2.5 ho
 | `model/` | Murphi models of the credit protocol and the credit pipeline |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level: floorplans, power grids and bumps, scan stitch, clock tree hooks and the top's clock trunk, ECOs, the views of both levels |
-| `scripts/` | The project's own checks: floorplan, scan shift, reset four-state simulation, flat timing and skew, cell report (SLVT share, utilization, outline), static IR maps |
+| `scripts/` | The project's own checks: floorplan, scan shift, reset four-state simulation, flat timing and skew, cell report (SLVT share, utilization, outline), static IR maps; the view builder and pictures |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, integration notes, budgets, review table, models, scan |
+| `doc/` | Specification, interface, integration notes, budgets, power integrity, review table, verification, models, scan |
+| `views/` | The committed hand-off views of both levels (LEF, Liberty a corner, SDC a mode) and the manifest of every view, written by `make views-commit` |
+| `tests/cases/` | Bad inputs on which the own checks are seen to fail |
 | `runs/` | The table of runs and a record of each run that decided something |
