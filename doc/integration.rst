@@ -7,9 +7,9 @@ port tiles along its north edge. The block is 970.92 x 100 um. Its eight partiti
 band of wires along the south edge. The block routes signals on M1 to M7 and power on every layer up to M9 over its
 whole area, and the switch routes nothing across it. Signal names are those of the interface document.
 
-Every figure below names the run that made it. The partition's figures come from mcr_port-09, which is signed off.
-The top's come from mcr_top-09 where the routed top has given them, and otherwise from the first full pass,
-mcr_top-08.
+Every figure below names the run that made it. The partition's figures come from mcr_port-09, which is signed off and
+which mcr_port-11 rebuilt with the same figures. The top's come from mcr_top-11 at global route, from the routed
+mcr_top-09, and otherwise from the first full pass, mcr_top-08.
 
 Pins
 ----
@@ -112,14 +112,17 @@ Partition view, minimum clock tree path         SS      216.9 ps rise, 234.9 ps 
 Partition view, maximum clock tree path         SS      281.0 ps rise, 319.1 ps fall  mcr_port-09
 Partition view, minimum clock tree path         FF      136.3 ps rise, 139.4 ps fall  mcr_port-09
 Partition view, maximum clock tree path         FF      187.0 ps rise, 196.5 ps fall  mcr_port-09
-Trunk, ``clk`` pin to the eight partition pins  SS      384.3 to 389.5 ps             mcr_top-09, global route
-Partition registers, mean arrival               SS      635 ps                        mcr_top-09, global route
-**Top registers, mean arrival at SS**           SS      **see runs/mcr_top-09.rst**   **to be entered, routed top**
+Trunk, ``clk`` pin to the eight partition pins  SS      351.5 to 359.8 ps             mcr_top-11, global route
+Partition registers, mean arrival               SS      about 605 ps                  mcr_top-11, global route
+Top ``clk`` registers                           SS      597 to 631 ps, mean 616 ps    mcr_top-11, global route
+Top ``axi_clk`` registers                       SS      620 to 626 ps, mean 623 ps    mcr_top-11, global route
 ==============================================  ======  ============================  ============================
 
-The last row is left open until the routed top's clock figures are read. At global route, the top's own ``clk``
-registers had a mean arrival of 746 ps and its ``axi_clk`` registers 819 ps, 110 to 185 ps behind the partitions'
-registers (mcr_top-09). That balance is among the open items below.
+The arrivals at global route are read in a separate session on the global route's parasitics. The partitions'
+registers are their pin arrival and the view's mean internal latency of 248.9 ps. In mcr_top-09 the top's own
+``clk`` registers read a mean of 746 ps and its ``axi_clk`` registers 819 ps there, 110 to 185 ps behind the
+partitions' registers, because the delay lines had been sized while the root of the top's own tree still loaded the
+``clk`` port (the record of run mcr_top-09, Detailed routing and sign-off).
 
 Every port budget of the top counts from the mean clock arrival at the top's registers. The switch's registers that
 face the block must therefore see ``clk`` at that same arrival, or the difference must come out of the switch's share
@@ -309,36 +312,26 @@ Open items
 The block is not signed off at the top. The table lists every item of the sign-off's pending list, with the figure of
 the last run that measured it. It is the state at the commit that the README names in its status.
 
-==================  ==============================================  ===========  =====================================
-Item                Figure                                          Run          Reason
-==================  ==============================================  ===========  =====================================
-Top, slack          setup -301.9 ps at SS (173 endpoints), hold     mcr_top-08   the top's own clock tree against the
-                    -33.0 ps at FF (282), output hold -7.2 ps on                 partitions, and the congested band
-                    ``scan_out`` at FF (45)
-Top, clocks         port-register skew 79.0 ps against 47.1 ps      mcr_top-08   ``axi_clk`` delayed by 18 BUFx24 at
-                    (``clk``) and 108.2 ps against 94.1 ps                       its root, and the top's own tree
-                    (``axi_clk``) at SS, clock pin slew 129 ps                   spread over the strip
-                    against 60 ps at TT on 46 ``axi_clk`` pins
-Top, electrical     slew up to 0.90 ns against 0.32 ns on 146 pins  mcr_top-08   long wires in the congested band left
-                    at SS                                                        unrepaired after global routing
-Top, routing        425 router violations after four passes         mcr_top-08   global route overflow of 569 in the
-                                                                                 band east of the centre region
-Top, LVS            53 shorts                                       mcr_top-08   the router violations that were left
-Top, DRC            10 rule items                                   mcr_top-08   the router's leftovers by the centre
-                                                                                 region, and M9 wider than 2 um in the
-                                                                                 bump pads
-Top, IR drop        VDD 12.1%, VSS 17.2% against 1.8%               mcr_top-08   the north strip's output buffers on
-                                                                                 rails with too few M5 straps
-Skew, both levels   ``clk`` 243.6 ps at SS and 183.6 ps at FF,      mcr_top-08   the top's own tree over the strip
-                    ``axi_clk`` 129.0 ps at SS, against 100 ps
-Flat timing         setup -301.1 ps at SS (587 endpoints), hold     mcr_top-08   the same clock imbalance across the
-                    -38.0 ps at SS and -72.4 ps at FF                            hierarchy
-IR drop, stacked    67.3 mV against 21 mV at 1.25 times the virus   mcr_top-08,  the top's stacked figure waits for
-                    power, partition alone 15.4 mV (80.2 mW)        mcr_port-09  the routed top of mcr_top-09
-Clock gate mutants  enables stuck open change no output that the    sign-off     an open clock gate costs only power,
-                    specification defines                           mutants      which no functional output shows
-==================  ==============================================  ===========  =====================================
+==================  ==============================================  ================  =====================================
+Item                Figure                                          Run               Reason
+==================  ==============================================  ================  =====================================
+Top, slack          setup -81.9 ps at SS on 13 endpoints            mcr_top-09        the top's registers clocked about 85
+                    (``eg_ready[6]`` to ``u_port6``), hold -18.1                      ps after the partitions'
+                    ps at FF on ``scan_in[32]``
+Top, electrical     slew up to 0.4215 ns against 0.32 ns on 6 pins  mcr_top-09        long AXI4-Lite wires in the band
+                    at SS
+Top, clocks         port-register skew 76.7 ps against 47.1 ps,     mcr_top-09        the slave's registers and the core
+                    clock-pin slew 112.9 ps against 60 ps at TT on                    synchronizer spread along the band
+                    51 ``axi_clk`` pins
+Top, IR drop        VDD 11.9%, VSS 2.4% against 1.8%                mcr_top-09        no VDD strap over the north strip
+                                                                                      above the partitions
+Top, DRC            10 rule items                                   mcr_top-08        not run on mcr_top-09
+Skew, both levels   ``clk`` 208.4 ps at SS against 100 ps           mcr_top-09        the same clock imbalance
+Flat timing         setup -24.7 ps at SS, hold -43.2 ps at SS and   mcr_top-09        the same clock imbalance
+                    -72.1 ps at FF
+IR drop, stacked    partition alone 15.4 mV at 1.25 times the       mcr_port-09       the top's stacked figure not measured
+                    virus power (80.2 mW), against 21 mV                              since mcr_top-08 (67.3 mV)
+Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
+                    specification defines                                             which no functional output shows
+==================  ==============================================  ================  =====================================
 
-mcr_top-09 was built on the closure floorplan, trunk and power grid to remove the causes of the top's misses. Its
-global route has no overflow and its trunk holds the eight partition clock pins within 5 ps, but its own sign-off run
-has not been recorded, and every figure of the top above is still that of mcr_top-08.
