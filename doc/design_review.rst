@@ -99,15 +99,16 @@ Findings
      - serious
      - Centre region of 90.072 um at about 55% of its rows, die 970.92 x 100 um. Soft blockages keep global placement
        out of the band beside the centre and out of the margins, so the band holds only wires and repeaters.
-     - Global route of the top without overflow (mcr_top-09: 0, against 569), sign-off ``routing`` and ``lvs`` of the
-       top (not yet run on mcr_top-09)
+     - Global route of the top without overflow (mcr_top-09 and mcr_top-11: 0, against 569), sign-off ``routing`` and
+       ``lvs`` of the top (mcr_top-09 and mcr_top-11: pass)
    * - 13
      - The north strip is unfed. The 2,344 port buffers above the partitions sit on rails whose M5 straps were all
        left out for the pin wires across whole partitions, so sign-off read 85 mV on VDD and 120 mV on VSS there.
      - serious
      - M5 straps at 1.8 um, many of which fit between the pin wires, and a VDD and VSS pair of M6 over the strip that
        meets the M7 straps.
-     - Sign-off ``ir`` of the top, own IR map
+     - Sign-off ``ir`` of the top (mcr_top-11: VDD 3.26% and VSS 2.12% against 1.8%, open; the strip's worst point
+       went from 83.1 to 22.8 mV once its VDD strap was drawn after pdngen), own IR map (mcr_top-11: 16.8 mV stacked)
    * - 14
      - The clock is unbalanced along the strip. Skew across the hierarchy is 243.6 ps at SS, the top's registers sit at
        705 ps, and ``axi_clk`` is delayed by 18 BUFx24 at its root (129 ps of clock-pin slew at TT).
@@ -115,8 +116,8 @@ Findings
      - A one-dimensional H-tree drawn by script to the eight partition clock pins, the top's own trees for ``clk`` and
        ``axi_clk`` behind a folded copy of one trunk path and a few buffers of the same cell for the partitions' own
        latency.
-     - Own skew script at SS and FF, sign-off ``clocks`` (mcr_top-09's tree log: the top's registers within 4 ps of the
-       partitions' at SS with the builder's wire estimate, about 130 ps late with the global route's, open)
+     - Own skew script at SS and FF (mcr_top-11: 71.5 ps at SS and 57.4 ps at FF over both clocks, pass), sign-off
+       ``clocks`` (mcr_top-11: pass, port-register skew 17.8 ps)
    * - 15
      - Both power grids are light for about 7 W/mm2. The partition read VDD 1.07% and VSS 1.82% against 0.6%, the
        top 12.1% and 17.2% against 1.8%. The partition's worst points are rails with no via to a strap: the row above
@@ -124,13 +125,13 @@ Findings
      - serious
      - Partition: SRAM grid halo of 1 um, M5 at 3.6 um. Top: M7 at 2.7 um, M8 and M9 of 0.48 um at 1.04 um, both nets
        on every layer, bump pads drawn as strap pieces under 2 um wide.
-     - Sign-off ``ir`` at both levels (partition, mcr_port-09: 0.49% against 0.6%, pass; top not yet run on
-       mcr_top-09), own IR map stacked at 1.25 times the virus power (partition alone 15.4 mV)
+     - Sign-off ``ir`` at both levels (partition, mcr_port-09 and mcr_port-11: 0.49% against 0.6%, pass; top,
+       mcr_top-11: 3.26% and 2.12%, open), own IR map stacked at 1.25 times the virus power (mcr_top-11: 16.8 mV, pass)
    * - 16
      - The partition's ECO stage stops in detailed routing on DRT-1231 in every round (mcr_port-08).
      - serious
      - A working ECO stage on the routed database at both levels.
-     - ``make signoff``
+     - ``make port-eco`` (mcr_port-10: routed clean) and ``make top-eco``; neither is part of ``make signoff`` yet
    * - 17
      - Without port buffers the top fails sign-off's port buffer rule, since a port net that meets a partition pin
        counts as unbuffered. The 2,344 egress and credit ports would need buffers where no row was left above the
@@ -138,14 +139,14 @@ Findings
      - serious
      - Port buffers kept. The partitions stand at y = 8.64 um with the core up to 99.9 um and a row halo of 0.27 um,
        which leaves three rows above them for the buffers, under a pair of M6 straps.
-     - Sign-off ``electrical`` of the top (not yet run on mcr_top-09)
+     - Sign-off ``electrical`` of the top (mcr_top-11: port buffers pass, one slew of 0.3261 ns open)
    * - 18
      - Partition origins off the routing grid. At y = 9.18 um the lane pins of all eight partitions miss the top's M4
        tracks by 12 nm, and a partition pitch of 109.192 um puts six of the eight copies off the M5 tracks.
      - serious
      - Origins on a 0.432 um grid: channels of 4.104 um, a centre region of 90.072 um, margins of 7.344 um, and
        y = 8.64 um, which is on a row and on the M4 and M6 tracks.
-     - Floorplan check of the top (mcr_top-09: pass), sign-off ``routing``
+     - Floorplan check of the top (mcr_top-09 and mcr_top-11: pass), sign-off ``routing`` (mcr_top-11: pass)
    * - 19
      - The IR shares hold at the workload's power, while the limit of 21 mV holds at 1.25 times the virus power. At
        99.1 mW a partition, a grid that meets 1.8% at the top reads 13 to 15 mV there, and a partition at 0.6% reads
@@ -153,7 +154,7 @@ Findings
      - serious
      - The grids are designed against the stacked figure at 1.25 times the virus power, and the own map of both levels
        is the judge of the 21 mV limit.
-     - Own IR map stacked at 1.25 times the virus power
+     - Own IR map stacked at 1.25 times the virus power (mcr_top-11: 16.8 mV, pass)
    * - 20
      - The delay line of the top's own trees does not track the trunk at FF. A line of BUFx12f sized at SS arrives 15
        to 25 ps early at FF against a trunk that is partly wire, and a partition view that counted a driving cell
@@ -161,7 +162,7 @@ Findings
      - serious
      - The line is a folded copy of one trunk path (the same cells driving the same spans of wire), and the partition's
        views are written without a driving cell on the clock, one corner a session.
-     - Own skew script at SS and FF
+     - Own skew script at SS and FF (mcr_top-11: 71.5 ps at SS, 57.4 ps at FF, pass)
    * - 21
      - M8 and M9 straps of 1.6 um at 0.4 um spacing break the LEF's spacing of 1.0 um for wires of 1 um and more.
      - minor

@@ -310,27 +310,23 @@ Open items
 ----------
 
 The block is not signed off at the top. The table lists every item of the sign-off's pending list, with the figure of
-the last run that measured it. It is the state at the commit that the README names in its status.
+the last run that measured it. It is the state at the commit that the README names in its status. The skew across
+the hierarchy and the stacked drop at 1.25 times the virus power are met (mcr_top-11: 71.5 ps at SS, 16.8 mV).
 
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Top, slack          setup -81.9 ps at SS on 13 endpoints            mcr_top-09        the top's registers clocked about 85
-                    (``eg_ready[6]`` to ``u_port6``), hold -18.1                      ps after the partitions'
-                    ps at FF on ``scan_in[32]``
-Top, electrical     slew up to 0.4215 ns against 0.32 ns on 6 pins  mcr_top-09        long AXI4-Lite wires in the band
-                    at SS
-Top, clocks         port-register skew 76.7 ps against 47.1 ps,     mcr_top-09        the slave's registers and the core
-                    clock-pin slew 112.9 ps against 60 ps at TT on                    synchronizer spread along the band
-                    51 ``axi_clk`` pins
-Top, IR drop        VDD 11.9%, VSS 2.4% against 1.8%                mcr_top-09        no VDD strap over the north strip
-                                                                                      above the partitions
-Top, DRC            10 rule items                                   mcr_top-08        not run on mcr_top-09
-Skew, both levels   ``clk`` 208.4 ps at SS against 100 ps           mcr_top-09        the same clock imbalance
-Flat timing         setup -24.7 ps at SS, hold -43.2 ps at SS and   mcr_top-09        the same clock imbalance
-                    -72.1 ps at FF
-IR drop, stacked    partition alone 15.4 mV at 1.25 times the       mcr_port-09       the top's stacked figure not measured
-                    virus power (80.2 mW), against 21 mV                              since mcr_top-08 (67.3 mV)
+Top, slack          setup at SS -87.5 ps on ``s_axi_rdata[24]``     mcr_top-11        the output's 480 um wire to the west
+                    and -10.6 ps on one clock-gate enable, output                     pin has no repeater
+                    setup at TT -13.9 ps on the same pin
+Top, electrical     slew 0.3261 ns against 0.32 ns on one pin at    mcr_top-11        one gate of the lane launch
+                    SS
+Top, IR drop        VDD 3.26% (22.8 mV), VSS 2.12% (14.8 mV)        mcr_top-11        VDD at a port buffer of the north
+                    against 1.8%                                                      strip over ``u_port2``, VSS at
+                                                                                      ``u_port3``'s supply pins
+Top, DRC            being judged                                    mcr_top-11
+Flat timing         setup -87.5 ps at SS, hold -2.6 ps at FF on     mcr_top-11        the same output, and inputs into the
+                    four partition inputs                                             partitions
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
                     specification defines                                             which no functional output shows
 ==================  ==============================================  ================  =====================================

@@ -205,5 +205,36 @@ hot spot is now the CRC and FEC logic north-west of the SRAMs, where the densest
 
 .. image:: images/ir_mcr_port_after_VSS.png
 
-The top's closure run (mcr_top-09) had not reached a routed layout when this page was last written, so the top has no
-map after the fixes yet, and the stacked figure of both levels is open.
+The top of run mcr_top-11 has M7 straps at 2.7 um, M8 and M9 straps of 0.48 um at 1.04 um on both nets, the bump pads
+drawn as strap pieces under 2 um wide, M5 straps at 1.8 um between the north strip's pin wires, and over the strip a
+VDD strap on M6 that ``flow/mcr_top/strip_supply.tcl`` draws after pdngen, with 91 vias to the strip's M5 straps and
+327 to M7, and 65 VSS straps carried up on M5 to the strip's top rail. pdngen itself drew the VDD strap over the
+channels alone, which left the port buffers above the partitions on rails fed from their ends (83.1 mV in mcr_top-09).
+Global routing still had no overflow (usage 15.22%), so the straps took no tracks that the band's wires needed.
+
+Sign-off's static drop on the workload's 489.1 mW reads VDD 3.26% (22.8 mV) at the port buffer ``output2460`` of the
+north strip over ``u_port2``, and VSS 2.12% (14.8 mV) at ``u_port3``'s supply pins, against the top's share of 1.8%
+(12.6 mV). Both rails still miss their share. On VDD the partitions' pin points read up to 15.3 mV (``u_port4``), and
+the north strip, the worst part of the map, up to 22.8 mV, so the strip's rails remain the top's weak spot even with
+its own M6 strap.
+
+.. image:: images/ir_mcr_top_after_VDD.png
+
+.. image:: images/ir_mcr_top_after_VSS.png
+
+The own map of the same layout at the virus power (664.0 mW, eight partitions at their own run's power and 22.2 mW of
+the top's cells) reads 11.1 mV VDD and 11.4 mV VSS at the top's worst cells, and 1.1 mV at the partition pins with
+their M6 ideal (19.1 and 18.5 mV with the point sinks). Stacked on the partition's own 10.9 and 12.3 mV and scaled to
+1.25 times the virus power, that is 15.0 mV on VDD and 16.8 mV on VSS, within 21 mV on both rails.
+
+==============================================  ===========  ===============================================
+Timing on the same layouts                      Figure       Run
+==============================================  ===========  ===============================================
+Partition, setup at SS                          +6.8 ps      sign-off, mcr_port-11
+Partition, hold at SS and FF                    +20.1, +4.3  sign-off, mcr_port-11
+Top, setup at SS                                -87.5 ps     sign-off, mcr_top-11 (one output, open)
+Top, hold at SS and FF                          +21.7, +4.8  sign-off, mcr_top-11
+Flat, setup at SS                               -87.5 ps     ``scripts/flat_timing.sh``, mcr_top-11 (open)
+Flat, hold at SS and FF                         +21.4, -2.6  ``scripts/flat_timing.sh``, mcr_top-11 (open)
+Skew over every register, both clocks, SS, FF   71.5, 57.4   ``scripts/flat_timing.sh``, mcr_top-11
+==============================================  ===========  ===============================================

@@ -231,13 +231,13 @@ page, under the run's name.
      - ``make`` on a new machine rebuilds mcr_port-09 to the last figure and byte for byte in its views
    * - mcr_top-11
      - RTL, frozen
-     - detailed routing (second attempt)
-     - +0.1 at global route, flow's mode (-79.7 before the repair, AXI4-Lite outputs)
-     - 0 (end of repair after global route)
-     - 2,209 hold buffers after the tree, 223 after global route
+     - GDS, routed clean (second attempt), sign-off: 24 checks pass
+     - -87.5 at SS, sign-off, ``s_axi_rdata[24]`` (+0.1 at global route, flow's mode)
+     - -98.2 at SS, sign-off (two endpoints)
+     - +4.8 at FF, sign-off; 2,209 hold buffers after the tree, 223 after global route
      - 0
-     - not run
-     - not recorded
+     - being judged
+     - 4,486.0
      - core reset select moved with the synchronizer; trunk at double spacing only (double width left 63 Rect Only violations)
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and

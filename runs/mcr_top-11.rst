@@ -88,3 +88,67 @@ nets, three at each of 21 spots where the wide trunk wire met a partition's cloc
 The double width of the trunk's rule makes the joint at each pin a step in the wire, which the layer's Rect Only rule
 forbids and the router could not remove. The run was stopped in its 7th pass. The rule now doubles the spacing alone,
 and the top was run again from the clock tree, with the routing stages at 12 threads.
+
+Second attempt
+--------------
+
+From the tree on, the routing stages ran at 12 threads with the trunk at double spacing alone. The trunk and the delay
+lines came out as before. The repair after the tree needed 2,209 hold buffers (before repair -49.29 ps setup and
+-81.59 ps hold, after it +11.61 and +9.72 ps), and the one after global routing 223, ending at +0.116 ps of setup on
+``s_axi_rdata[10]`` from -79.677 ps. Global routing again had no overflow (usage 15.22%). On its parasitics the trunk
+reached the partition pins at 351.5 to 359.8 ps, the top's ``clk`` registers at 596.9 to 631.2 ps (mean 616.0) and
+its ``axi_clk`` registers at 619.8 to 625.6 ps (mean 623.1), against about 605 ps for the partitions' registers. The
+single-width trunk is 31 ps slower than the double-width one, and the copies in front of the top's trees follow it.
+
+Detailed routing went from 12,869 violations after its first pass to 2,306, 1,631, 33, 2, 1, 1 and none, in 1 h 15 min
+at 12 threads (22.8 GB), with 245,492 um of wire and 368,280 vias.
+
+Sign-off
+--------
+
+Sign-off ran on the routed database in two parts beside each other, every check but ``drc`` and ``rebuilt`` at 8
+threads (22 min) and ``drc`` alone at 5, after ``make views-commit`` had written the top's views. 24 checks passed;
+``clocks`` failed only on its stale pending row, and these stayed open:
+
+==================  ======================================================  ===================================
+Check               mcr_top-11                                              mcr_top-09
+==================  ======================================================  ===================================
+slack               setup at SS -87.5 ps on ``s_axi_rdata[24]`` and         setup -81.9 ps (13 endpoints), hold
+                    -10.6 ps on a clock-gate enable, TT -13.9 ps on the     -18.1 ps at FF
+                    same output; hold met (+4.8 ps at FF)
+electrical          slew 0.3261 ns against 0.32 on one pin                  0.4215 ns on 6 pins
+clocks              pass: port-register skew 17.8 ps (47.1), clock-pin      76.7 ps, 112.9 ps on 51 pins
+                    slew 21.8 ps
+ir                  VDD 3.26% (22.8 mV), VSS 2.12% (14.8 mV), against 1.8%  VDD 11.9%, VSS 2.4%
+routing, lvs        pass                                                    pass
+==================  ======================================================  ===================================
+
+The output miss is one wire. ``place6604``, a BUFx4 in the centre region, drives the 106 fF wire to the west pin
+``s_axi_rdata[24]`` with no repeater, so the pin sees 2.54 ns of slew and 0.85 ns of wire delay, while the other 31
+data outputs kept theirs. The port has no slew limit in the SDC, so neither the repair after placement nor sign-off's
+``electrical`` flags the slew, and the repair after global routing sized gates only. The partitions' reset pins are
+fed the same way: their timing views carry no transition limit, and ``rst_n`` reaches ``u_port7`` with 0.95 ns of
+slew, within its ``set_max_delay`` of one cycle.
+
+The VDD drop moved from 83.1 mV to 22.8 mV, and its worst point is still in the north strip, at the port buffer
+``output2460`` over ``u_port2`` (x = 269 um, y = 99.09 um). The VSS drop sits at ``u_port3``'s supply pins, which the
+solver feeds as the middle of each M6 pin shape (Power integrity, Stacked drop of the two levels).
+
+Own checks
+----------
+
+==============================================  ==================================================================
+Check                                           mcr_top-11
+==============================================  ==================================================================
+Flat timing, SS                                 setup -87.5 ps (308 endpoints, ``s_axi_rdata[24]``, then -18.0 ps
+                                                on ``eg_ready`` into ``u_port0`` and ``u_port1``), hold +21.4 ps
+Flat timing, FF                                 hold -2.6 ps (4 endpoints, ``scan_in`` and ``cr_valid`` inputs
+                                                into ``u_port1`` to ``u_port3``)
+Skew, ``clk`` and ``axi_clk`` together          71.5 ps at SS (488.8 to 560.3 ps), 57.4 ps at FF, against 100 ps
+SLVT share, top                                 22.5% of cells
+Stacked IR drop at 1.25 times the virus power   16.8 mV (VSS; VDD 15.0 mV), against 21 mV
+==============================================  ==================================================================
+
+The skew across the hierarchy is now within its limit at both corners: the top's own ``clk`` registers arrive at 489.3
+to 516.6 ps and its ``axi_clk`` registers at 518.1 to 522.6 ps, inside the partitions' 488.8 to 560.3 ps (mcr_top-09:
+208.4 ps).
