@@ -7,26 +7,28 @@ destination port in one cycle, and copies the TLP to eight x4 egress ports. Each
 The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eight copies of one hardened partition,
 `mcr_port`, each with four 128 x 64 two-port SRAMs.
 
-![routed partition](doc/images/mcr_port_routed.png)
+![routed top](doc/images/mcr_top_routed.png)
 
-The routed partition of run mcr_port-09, the signed-off layout, cells coloured by unit over the grey filler: the four
-SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
-registers under the north edge.
+The routed top of mcr_top-11: the eight partitions in grey, the top's own cells in the 90 um centre region between
+`u_port3` and `u_port4`, coloured by unit, and the band along the south edge with only repeaters, port buffers and the
+clock trunk. Its global-route congestion map, drawn from the router's own gcell usage (the partitions count as full):
+
+![top congestion](doc/images/mcr_top_congestion.png)
 
 ## Status
 
-Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), the partition signed off, the top routed
-with its own sign-off misses listed, the hand-off views of both levels, the integration notes and the power-integrity
+Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), the partition signed off, the routed top
+with its remaining misses listed, the hand-off views of both levels, the integration notes and the power-integrity
 record. A later change to the RTL needs a reason from a report, a review or a failing test.
 
 The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS (30 checks) on run mcr_port-11,
 which `make` rebuilt from commit 5e1a5bc and which reproduces mcr_port-09 to the last figure. The top is **not signed
-off**. Its closure run mcr_top-11 (commit 5e1a5bc) holds the top's registers within about 11 ps of the partitions' at
-global route, against about 111 ps in mcr_top-09, with no overflow and no setup miss after the repair there; its
-detailed routing was still running when this status was written, so the top's sign-off figures below are those of
-the routed mcr_top-09 unless the row names mcr_top-11. Every miss stands in `signoff/pending` with its figure.
-`make signoff` was not run from a clean checkout for this release: the partition and the top were built by the
-Makefile's rules in one working tree, and `.ci/run` was run on a clean clone.
+off**. Its run mcr_top-11 (commit 5e1a5bc) routed clean and passes 24 of sign-off's checks, clocks, routing and LVS
+among them. Open at the top are two setup endpoints (one output wire without a repeater and one clock-gate enable),
+one slew 6 ps over its limit, and the static drop of both rails over the top's share; the DRC deck is being run.
+Every miss stands in `signoff/pending` with its figure. `make signoff` was not run from a clean checkout for this
+release: both levels were built by the Makefile's rules in one working tree, and `.ci/run` passed on a clean clone of
+commit 5e1a5bc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,21 +37,23 @@ Makefile's rules in one working tree, and `.ci/run` was run on a clean clone.
 | Partition sign-off | SIGNOFF PASS | PASS, 30 checks | mcr_port-11 |
 | Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-11 |
 | Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
-| Skew, partition alone | 100 ps | 53.8 ps at SS | sign-off clocks, mcr_port-11 |
 | Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
-| Static IR drop at 1.25 x virus power, partition, own map | 21 mV stacked over both levels | partition alone 15.4 mV (80.2 mW) | `scripts/ir_map.sh`, mcr_port-11 |
 | Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
-| SLVT share | 32% of cells a level | partition 16.9% (mcr_port-11), top 21.1% (mcr_top-08) | `scripts/cell_report.sh` |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | floorplan, mcr_top-11 |
+| Top sign-off | SIGNOFF PASS | 24 checks pass; slack, electrical and ir open, drc being judged | mcr_top-11 |
+| Setup at SS, top | 0 | -87.5 ps on `s_axi_rdata[24]`, -10.6 ps on one clock-gate enable (open) | sign-off, mcr_top-11 |
+| Hold at SS and FF, top | 0 | +21.7 and +4.8 ps | sign-off, mcr_top-11 |
+| Slew, top | 0.32 ns | 0.3261 ns on one pin (open) | sign-off electrical, mcr_top-11 |
+| Port-register skew and clock-pin slew, top | 47.1 ps, 60 ps | 17.8 ps, 21.8 ps | sign-off clocks, mcr_top-11 |
+| Static IR drop, top, sign-off | 1.8% | VDD 3.26%, VSS 2.12% (open) | sign-off ir, mcr_top-11 |
+| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 16.8 mV (VSS), 15.0 mV (VDD); partition alone 15.4 mV | `scripts/ir_map.sh`, mcr_port-11 and mcr_top-11 |
+| Skew across all registers, `clk` and `axi_clk` together | 100 ps | 71.5 ps at SS, 57.4 ps at FF | `scripts/flat_timing.sh`, mcr_top-11 |
+| Flat timing across the hierarchy | 0 | setup -87.5 ps at SS, hold -2.6 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-11 |
+| SLVT share | 32% of cells a level | partition 16.9%, top 22.5% | `scripts/cell_report.sh`, mcr_port-11 and mcr_top-11 |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-11 |
 | Global route overflow, top | 0 | 0 (usage 15.2%) | mcr_top-11 |
-| Setup at SS, top, after the repair at global route | 0 | +0.1 ps | flow, mcr_top-11 |
-| Clock arrival at global route, SS | top within the partitions' spread | partitions' registers about 605 ps, the top's `clk` registers 596.9 to 631.2 ps (mean 616.0), `axi_clk` 619.8 to 625.6 ps | separate session on the global route, mcr_top-11 |
-| Setup and hold, top, routed | 0 | setup -81.9 ps at SS, hold -18.1 ps at FF (open) | sign-off, mcr_top-09 |
-| Flat timing across the hierarchy | 0 | setup -24.7 ps at SS, hold -72.1 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-09 |
-| Skew across all registers | 100 ps | `clk` 208.4 ps at SS (open) | `scripts/flat_timing.sh`, mcr_top-09 |
-| Static IR drop, top, sign-off | 1.8% | VDD 11.9%, VSS 2.4% (open) | sign-off ir, mcr_top-09 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits (mcr_port-11); top 36 chains, 38,352 bits (mcr_top-08) | `scripts/scan_shift.sh` |
-| No unknown control output after reset (Icarus) | pass | partition (mcr_port-11) and top (mcr_top-08) pass on their routed netlists | `scripts/reset_xcheck.sh` |
+| Router violations, top | 0 | 0 | sign-off routing, mcr_top-11 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-11 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-11 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants |
 
@@ -63,24 +67,22 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-09). The top's last full sign-off run is that of the
-first full pass (mcr_top-08, SIGNOFF FAIL); its misses are slack, electrical, clocks, routing, lvs, drc and ir, each
-with its figure in `signoff/pending`. The closure floorplan of mcr_top-09 removes their main causes: the top's logic
-now fits its centre region and global routing has no overflow, the north strip's port buffers sit under their own M6
-pair, the clock reaches the partitions over a trunk balanced by construction, and the bump pads are drawn as strap
-pieces within M9's width limit.
+`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11). The top's sign-off of mcr_top-11 was run in
+two parts on the same database: every check but drc and rebuilt, then drc alone, with rebuilt judged after
+`make views-commit`. Its misses are slack, electrical and ir, each with its figure in `signoff/pending`, and the runs
+record (runs/, mcr_top-11) gives their causes.
 
-![top at global route](doc/images/mcr_top_09_global_route.png)
+![routed partition](doc/images/mcr_port_routed.png)
 
-The top of mcr_top-09 at global route: the top's own cells held in the 90 um centre region between the grey partitions,
-and only repeaters and port buffers in the band below them. The routed top of the first full pass (mcr_top-08) is
-`doc/images/mcr_top_routed.png`.
+The routed partition of run mcr_port-11, the signed-off layout, cells coloured by unit over the grey filler: the four
+SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
+registers under the north edge.
 
 The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
 the hierarchy (`flat_timing.sh`), the SLVT share, utilization and outline (`cell_report.sh`), static IR maps of the
 virus run scaled to 1.25 times its power and stacked over both levels (`ir_map.sh`), the scan shift (`scan_shift.sh`)
 and the four-state reset simulation (`reset_xcheck.sh`). Each fails on a bad input (tests/cases) and when it cannot
-run. `doc/power_integrity.rst` holds the IR maps before and after the hot-spot fixes.
+run. `make checks` runs them all. `doc/power_integrity.rst` holds the IR maps before and after the hot-spot fixes.
 
 ## Tools
 
