@@ -110,6 +110,33 @@ if { $step ne "route" } {
   # length bound, with every other net held. 15 um cut that net into five.
   set nets [limit_nets $::env(REPORTS_DIR)/6_eco_${step}_limits.rpt]
   puts "eco.tcl: [dict size $nets] nets over a slew or capacitance limit: [dict keys $nets]"
+
+  # A long wire on a failing setup path is split as well, at its own bound. A port has no slew limit in the SDC, so the
+  # flow's repairs left the 480 um wire to s_axi_rdata[24] without a repeater, and sizing alone cannot mend it
+  # (mcr_top-11).
+  set long_wire 120
+  set long_nets {}
+  if { $step eq "slow" } {
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if { $net eq "NULL" } {
+          continue
+        }
+        set box [$net getTermBBox]
+        set length [ord::dbu_to_microns [expr { [$box dx] + [$box dy] }]]
+        if { $length > $long_wire } {
+          dict set long_nets [$net getName] $net
+          puts "eco.tcl: [$net getName] on a failing path spans [format %.1f $length] um"
+        }
+      }
+    }
+  }
+
   if { [dict size $nets] > 0 } {
     estimate_parasitics -placement
     set held {}
@@ -120,6 +147,20 @@ if { $step ne "route" } {
       }
     }
     repair_design -max_wire_length 15 -verbose
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+  if { [dict size $long_nets] > 0 } {
+    estimate_parasitics -placement
+    set held {}
+    foreach net [$block getNets] {
+      if { ![$net isDoNotTouch] && ![dict exists $long_nets [$net getName]] } {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -max_wire_length $long_wire -verbose
     foreach net $held {
       $net setDoNotTouch 0
     }
