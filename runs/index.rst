@@ -239,6 +239,16 @@ page, under the run's name.
      - being judged
      - 4,486.0
      - core reset select moved with the synchronizer; trunk at double spacing only (double width left 63 Rect Only violations)
+   * - mcr_top-12
+     - ECO on mcr_top-11
+     - ECO sessions done, detailed routing stopped in its second pass
+     - +2.5 at SS, the ECO's estimate (-87.5 as routed)
+     - 0 (estimate)
+     - +10.0 at FF (estimate), 51 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - the ECO's sizing mends the top's setup and slew misses; its route needs a window of its own
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:
