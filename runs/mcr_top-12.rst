@@ -16,7 +16,7 @@ buffers::
     [INFO RSZ-0038] Inserted 5 buffers in 1 nets.
 
 The session at FF found 51 endpoints under the 10 ps hold margin (the worst at +4.82 ps) and buffered each, which left
-the worst hold at +10.03 ps and setup at +61.18 ps on its estimate. 117 nets were touched in all.
+the worst hold at +10.03 ps and setup at +61.18 ps on its estimate. The two sessions touched 15 and 102 nets.
 
 The route step kept every other wire (``wires of 0 nets destroyed``: none of the 117 touched nets had a wire left when the step
 read them, which was not looked into further). Its first pass still worked through the whole die, took 37

@@ -26,7 +26,9 @@ which `make` rebuilt from commit 5e1a5bc and which reproduces mcr_port-09 to the
 off**. Its run mcr_top-11 (commit 5e1a5bc) routed clean and passes 24 of sign-off's checks, clocks, routing and LVS
 among them. Open at the top are two setup endpoints (one output wire without a repeater and one clock-gate enable),
 one slew 6 ps over its limit, and the static drop of both rails over the top's share; the DRC deck is being run.
-Every miss stands in `signoff/pending` with its figure. `make signoff` was not run from a clean checkout for this
+The ECO on the routed top (mcr_top-12) mended the setup and slew misses on its own estimate, but its detailed routing
+did not finish in this release's time, so the release keeps the layout of mcr_top-11. Every miss stands in
+`signoff/pending` with its figure. `make signoff` was not run from a clean checkout for this
 release: both levels were built by the Makefile's rules in one working tree, and `.ci/run` passed on a clean clone of
 commit 5e1a5bc.
 
@@ -99,7 +101,7 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
 | `make port-route`, `make top-route` | A level through the clock tree, routing, fill and GDS. |
 | `make views-commit` | `make views`, then copies the small views (LEF, Liberty, SDC) and the manifest into `views/`, where sign-off's `rebuilt` check compares them with a fresh build. |
-| `make port-eco`, `make top-eco` | The ECO on a routed level (`flow/eco.tcl`): a session at SS, one at FF, then detailed routing, fill and GDS. Neither is part of `make signoff`, because neither level needs it (see Status). |
+| `make port-eco`, `make top-eco` | The ECO on a routed level (`flow/eco.tcl`): a session at SS, one at FF, then detailed routing, fill and GDS. Neither is part of `make signoff`: the partition needs none, and the top's route did not finish in this release (mcr_top-12). |
 | `make pictures` | The routed pictures of both levels and the top's global-route congestion map. |
 | `make ir-pictures` | IR maps of both levels from their last sign-off runs. |
 | `make model` | Runs both Murphi models (about 5 minutes). |
