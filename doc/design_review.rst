@@ -167,7 +167,7 @@ Findings
      - M8 and M9 straps of 1.6 um at 0.4 um spacing break the LEF's spacing of 1.0 um for wires of 1 um and more.
      - minor
      - Straps of 0.48 um, under the 0.5 um width at which the spacing stays 0.04 um.
-     - Sign-off ``drc`` of the top
+     - Sign-off ``drc`` of the top (mcr_top-11: pass, on the 196 windows of 980 that the deck draws)
    * - 22
      - The partition's utilization is misstated: 3,631.6 + 43.0 + 1,123.6 um2 is 50.6% of 9,486.2 um2.
      - minor
@@ -178,4 +178,4 @@ Findings
      - The via cut pitches of the upper grid are not stated.
      - minor
      - M6 to M7 and M7 to M8 at 0.078 um, M8 to M9 at 0.114 um (flow/mcr_top/pdn.tcl).
-     - Sign-off ``drc`` of the top
+     - Sign-off ``drc`` of the top (mcr_top-11: pass, on the 196 windows of 980 that the deck draws)

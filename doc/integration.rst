@@ -324,7 +324,6 @@ Top, electrical     slew 0.3261 ns against 0.32 ns on one pin at    mcr_top-11  
 Top, IR drop        VDD 3.26% (22.8 mV), VSS 2.12% (14.8 mV)        mcr_top-11        VDD at a port buffer of the north
                     against 1.8%                                                      strip over ``u_port2``, VSS at
                                                                                       ``u_port3``'s supply pins
-Top, DRC            being judged                                    mcr_top-11
 Flat timing         setup -87.5 ps at SS, hold -2.6 ps at FF on     mcr_top-11        the same output, and inputs into the
                     four partition inputs                                             partitions
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,

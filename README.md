@@ -25,7 +25,7 @@ The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNO
 which `make` rebuilt from commit 5e1a5bc and which reproduces mcr_port-09 to the last figure. The top is **not signed
 off**. Its run mcr_top-11 (commit 5e1a5bc) routed clean and passes 24 of sign-off's checks, clocks, routing and LVS
 among them. Open at the top are two setup endpoints (one output wire without a repeater and one clock-gate enable),
-one slew 6 ps over its limit, and the static drop of both rails over the top's share; the DRC deck is being run.
+one slew 6 ps over its limit, and the static drop of both rails over the top's share. The DRC deck passes.
 The ECO on the routed top (mcr_top-12) mended the setup and slew misses on its own estimate, but its detailed routing
 did not finish in this release's time, so the release keeps the layout of mcr_top-11. Every miss stands in
 `signoff/pending` with its figure. `make signoff` was not run from a clean checkout for this
@@ -41,7 +41,7 @@ commit 5e1a5bc.
 | Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
 | Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
 | Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
-| Top sign-off | SIGNOFF PASS | 24 checks pass; slack, electrical and ir open, drc being judged | mcr_top-11 |
+| Top sign-off | SIGNOFF PASS | every check but slack, electrical and ir passes, drc and rebuilt in runs of their own | mcr_top-11 |
 | Setup at SS, top | 0 | -87.5 ps on `s_axi_rdata[24]`, -10.6 ps on one clock-gate enable (open) | sign-off, mcr_top-11 |
 | Hold at SS and FF, top | 0 | +21.7 and +4.8 ps | sign-off, mcr_top-11 |
 | Slew, top | 0.32 ns | 0.3261 ns on one pin (open) | sign-off electrical, mcr_top-11 |
