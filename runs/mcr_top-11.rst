@@ -106,9 +106,10 @@ at 12 threads (22.8 GB), with 245,492 um of wire and 368,280 vias.
 Sign-off
 --------
 
-Sign-off ran on the routed database in two parts beside each other, every check but ``drc`` and ``rebuilt`` at 8
-threads (22 min) and ``drc`` alone at 5, after ``make views-commit`` had written the top's views. 24 checks passed;
-``clocks`` failed only on its stale pending row, and these stayed open:
+Sign-off ran on the routed database in parts: every check but ``drc`` and ``rebuilt`` at 8 threads (22 min),
+``drc`` alone at 5 beside it (89 min, on 196 of the die's 980 windows), and ``rebuilt`` once ``make views-commit``
+had written the top's views. 24 checks passed in the first part, and ``drc`` and ``rebuilt`` in theirs; ``clocks`` and
+``drc`` failed only on their stale pending rows, which are gone. These stayed open:
 
 ==================  ======================================================  ===================================
 Check               mcr_top-11                                              mcr_top-09
