@@ -14,16 +14,16 @@ mcr_port,synth_cells,22563
 mcr_port,timed_endpoints,14624
 mcr_port,wire_length_um,244493
 mcr_top,bench_flit_cycles,8
-mcr_top,cell_area_um2,4641.3
-mcr_top,core_area_um2,85946.1
-mcr_top,die_area_um2,87081.6
+mcr_top,cell_area_um2,4485.97
+mcr_top,core_area_um2,96363.3
+mcr_top,die_area_um2,97092
 mcr_top,excepted_endpoints,32
 mcr_top,exceptions,6
-mcr_top,hold_slack_ns,-0.032983
+mcr_top,hold_slack_ns,0.004819
 mcr_top,max_delays_ns,0.941
 mcr_top,period_ns,0.941
-mcr_top,power_mw,486.54
-mcr_top,setup_slack_ns,-0.301901
+mcr_top,power_mw,489.119
+mcr_top,setup_slack_ns,-0.087542
 mcr_top,synth_cells,29830
 mcr_top,timed_endpoints,25189
-mcr_top,wire_length_um,261725
+mcr_top,wire_length_um,243622

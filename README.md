@@ -70,9 +70,10 @@ partitions' pins stay on the top's tracks.
 ## Sign-off and own checks
 
 `signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11). The top's sign-off of mcr_top-11 was run in
-two parts on the same database: every check but drc and rebuilt, then drc alone, with rebuilt judged after
-`make views-commit`. Its misses are slack, electrical and ir, each with its figure in `signoff/pending`, and the runs
-record (runs/, mcr_top-11) gives their causes.
+parts on the same database. The last, every check but drc with `--record` (12 threads, 19 min), ends in SIGNOFF
+PARTIAL with 26 checks passed and slack, electrical and ir open, and wrote the top's rows of `runs/signoff.csv`. drc
+passed in a run of its own (89 min). The misses are in `signoff/pending` with their figures, and the record of
+mcr_top-11 in `runs/` gives their causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
