@@ -29,6 +29,25 @@ proc limit_nets { report } {
   return $nets
 }
 
+# repair_design on the given nets alone, split at a wire length bound, with every other net held
+proc repair_nets { block nets bound } {
+  if { [dict size $nets] == 0 } {
+    return
+  }
+  estimate_parasitics -placement
+  set held {}
+  foreach net [$block getNets] {
+    if { ![$net isDoNotTouch] && ![dict exists $nets [$net getName]] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -max_wire_length $bound -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 if { $step ne "route" } {
   # one corner a session, as sign-off times them
   foreach file $::env([string toupper $step]_LIB_FILES) {
@@ -137,34 +156,8 @@ if { $step ne "route" } {
     }
   }
 
-  if { [dict size $nets] > 0 } {
-    estimate_parasitics -placement
-    set held {}
-    foreach net [$block getNets] {
-      if { ![$net isDoNotTouch] && ![dict exists $nets [$net getName]] } {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-    repair_design -max_wire_length 15 -verbose
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
-  }
-  if { [dict size $long_nets] > 0 } {
-    estimate_parasitics -placement
-    set held {}
-    foreach net [$block getNets] {
-      if { ![$net isDoNotTouch] && ![dict exists $long_nets [$net getName]] } {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-    repair_design -max_wire_length $long_wire -verbose
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
-  }
+  repair_nets $block $nets 15
+  repair_nets $block $long_nets $long_wire
 
   # legalization of the new and resized cells alone
   set kept {}

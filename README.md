@@ -109,8 +109,9 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
 Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 6, the
-top at 8 up to placement and at 12 from the clock tree on. The partition takes about 2 hours to GDS (mcr_port-11) and
-the top about 4 hours, most of it in detailed routing (mcr_top-11).
+top at 8 up to placement and at 12 from the clock tree on. The partition took 2 h 40 min to GDS beside the top's runs
+(mcr_port-11), and the top about 2.5 hours without its stopped first routing, half of it in detailed routing
+(mcr_top-11).
 
 ## Repository
 
