@@ -23,14 +23,18 @@ record. A later change to the RTL needs a reason from a report, a review or a fa
 
 The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS (30 checks) on run mcr_port-11,
 which `make` rebuilt from commit 5e1a5bc and which reproduces mcr_port-09 to the last figure. The top is **not signed
-off**. Its run mcr_top-11 (commit 5e1a5bc) routed clean and passes 24 of sign-off's checks, clocks, routing and LVS
-among them. Open at the top are two setup endpoints (one output wire without a repeater and one clock-gate enable),
+off**. Its run mcr_top-11 (commit 5e1a5bc) routed clean and passes every sign-off check but slack, electrical and
+ir (26 in its last run, and drc in a run of its own), clocks, routing and LVS among them. Open at the top are two setup endpoints (one output wire without a repeater and one clock-gate enable),
 one slew 6 ps over its limit, and the static drop of both rails over the top's share. The DRC deck passes.
 The ECO on the routed top (mcr_top-12) mended the setup and slew misses on its own estimate, but its detailed routing
 did not finish in this release's time, so the release keeps the layout of mcr_top-11. Every miss stands in
-`signoff/pending` with its figure. `make signoff` was not run from a clean checkout for this
-release: both levels were built by the Makefile's rules in one working tree, and `.ci/run` passed on a clean clone of
-commit 5e1a5bc.
+`signoff/pending` with its figure. No check judges two weaknesses seen in mcr_top-11: the partition's timing views
+and the SDC's output ports carry no slew limit, so `rst_n` reaches `u_port7` with 0.95 ns of slew and
+`s_axi_rdata[24]` with 2.54 ns, and scan chain 35 still runs from `clk` flops into `axi_clk` flops without a lockup
+(shift hold passes in sign-off). `make signoff` was not run from a clean checkout for this
+release, and neither was `signoff run --release`, which the top's open items would fail. Both levels were built by the
+Makefile's rules in one working tree, and `.ci/run` ran to its end without an error on a clean clone of commit
+5e1a5bc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,8 +60,8 @@ commit 5e1a5bc.
 | Router violations, top | 0 | 0 | sign-off routing, mcr_top-11 |
 | Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-11 |
 | No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-11 |
-| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants |
+| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage, mcr_top-11 and mcr_port-11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants, mcr_top-11 and mcr_port-11 |
 
 ## Outline at RTL freeze
 
