@@ -210,7 +210,7 @@ drawn as strap pieces under 2 um wide, M5 straps at 1.8 um between the north str
 VDD strap on M6 that ``flow/mcr_top/strip_supply.tcl`` draws after pdngen, with 91 vias to the strip's M5 straps and
 327 to M7, and 65 VSS straps carried up on M5 to the strip's top rail. pdngen itself drew the VDD strap over the
 channels alone, which left the port buffers above the partitions on rails fed from their ends (83.1 mV in mcr_top-09).
-Global routing still had no overflow (usage 15.22%), so the straps took no tracks that the band's wires needed.
+Global routing still had no overflow with the added straps (usage 15.22%).
 
 Sign-off's static drop on the workload's 489.1 mW reads VDD 3.26% (22.8 mV) at the port buffer ``output2460`` of the
 north strip over ``u_port2``, and VSS 2.12% (14.8 mV) at ``u_port3``'s supply pins, against the top's share of 1.8%
