@@ -56,6 +56,11 @@ if {$mode eq "func"} {
 # drivers, loads and derates
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# The cells' own 320 ps limit covers neither the ports nor the partitions' pins, whose views carry no limit. Without
+# this the flow left a 480 um wire to s_axi_rdata[24] unbuffered (2.54 ns) and rst_n reached u_port7 at 0.95 ns
+# (mcr_top-11).
+set_max_transition 320 [current_design]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 

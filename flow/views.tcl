@@ -69,6 +69,89 @@ if { [llength [get_cells -quiet clkbuf_*]] == 0 } {
   puts -nonewline $stream $text
   close $stream
 }
+# The top's IR solver sinks a block's whole current at the middle of each supply pin shape, which put up to 14.8 mV on
+# the partitions' pins in the top's sign-off (mcr_top-11) where 6.2 mV was solved with the current spread along them.
+# The partition's current enters each M6 strap at its crossings with the M5 straps, so each strap is written as
+# pieces that part halfway between two crossings.
+proc split_supply_pins { lef_file } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set crossings {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          continue
+        }
+        set via [$box getBlockVia]
+        if { $via eq "NULL" } {
+          set via [$box getTechVia]
+        }
+        if { [[$via getBottomLayer] getName] == "M5" && [[$via getTopLayer] getName] == "M6" } {
+          dict lappend crossings $net_name [list [expr { ([$box xMin] + [$box xMax]) / 2 - [$die xMin] }] \
+            [expr { ([$box yMin] + [$box yMax]) / 2 - [$die yMin] }]]
+        }
+      }
+    }
+  }
+
+  set stream [open $lef_file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set text {}
+  set pin ""
+  set layer ""
+  set pieces 0
+  foreach line $lines {
+    if { [regexp {^\s*PIN (\S+)} $line -> name] } {
+      set pin $name
+    } elseif { [regexp {^\s*END (\S+)} $line -> name] && $name eq $pin } {
+      set pin ""
+    } elseif { [regexp {^\s*LAYER (\S+)} $line -> name] } {
+      set layer $name
+    }
+    set numbers {\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;}
+    if { ![dict exists $crossings $pin] || $layer ne "M6" || ![regexp "^(\\s*)RECT$numbers" $line -> indent \
+           x1 y1 x2 y2] } {
+      lappend text $line
+      continue
+    }
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }] x1 y1 x2 y2
+    set xs {}
+    foreach crossing [dict get $crossings $pin] {
+      lassign $crossing x y
+      if { $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 } {
+        lappend xs $x
+      }
+    }
+    set xs [lsort -integer -unique $xs]
+    if { [llength $xs] == 0 } {
+      error "views.tcl: the $pin strap at y = [ord::dbu_to_microns $y1] um meets no M5 strap"
+    }
+    set start $x1
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+      set end [expr { ($left + $right) / 2 }]
+      lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [ord::dbu_to_microns $start] \
+        [ord::dbu_to_microns $y1] [ord::dbu_to_microns $end] [ord::dbu_to_microns $y2]]
+      set start $end
+      incr pieces
+    }
+    lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [ord::dbu_to_microns $start] \
+      [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2]]
+    incr pieces
+  }
+  if { $pieces == 0 } {
+    error "views.tcl: no supply pin on M6 in $lef_file"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream [join $text \n]
+  close $stream
+  puts "views.tcl: supply pins written as $pieces pieces"
+}
+
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $output/$level.lef
+  if { $level == "mcr_port" } {
+    split_supply_pins $output/$level.lef
+  }
 }

@@ -10,8 +10,10 @@ export SKIP_REPORT_METRICS = 1
 
 # repair after global routing
 # The band's long AXI4-Lite wires came out of extraction up to 0.42 ns against the 0.32 ns limit with no margin
-# (mcr_top-09).
-export SLEW_MARGIN = 20
+# (mcr_top-09), and a partition input net at 0.326 ns with a margin of 20% (mcr_top-11). Detailed routing took up to
+# 10.6 ps of setup from paths that met at global route (mcr_top-11), so repair aims 15 ps above the bar.
+export SLEW_MARGIN = 30
+export SETUP_SLACK_MARGIN = 15
 
 # final report: M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW)/final_rc.tcl

@@ -138,3 +138,138 @@ foreach box $stubs {
 }
 puts [format "strip_supply.tcl: %d VSS straps on M5 carried to the top rail with %d vias each" [llength $stubs] \
   [llength $stack]]
+
+# M5 straps between the pin wires over the partitions
+# pdngen keeps an M5 strap only where its 1.8 um pitch falls clear of the pin wires, 0.336 um apart, which left one
+# to nine straps a net over each partition, and the port buffers' rails between them were fed along M1 and M2 for up
+# to 47 um (mcr_top-11: 22.8 mV at output2460). A copy of a strap of the strip, with its via stacks to the rails and
+# its via to the net's M6 strap, goes into every sixth gap between two pin wires, VDD and VSS in turn.
+set die [$block getDieArea]
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "mcr_port" } {
+    lappend partitions [$inst getBBox]
+  }
+}
+
+# a strap of each net that meets both of its rails in the strip, and the shapes in its column
+set columns {}
+set taken {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == "M1" && [$box yMin] > $partition_top } {
+        lappend rails [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+  }
+  set reference ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] != $m5 || [$box yMax] <= $partition_top } {
+        continue
+      }
+      lappend taken [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set spans 1
+      foreach rail $rails {
+        if { $rail < [$box yMin] || $rail > [$box yMax] } {
+          set spans 0
+        }
+      }
+      if { $spans && $reference == "" } {
+        set reference $box
+      }
+    }
+  }
+  if { $reference == "" || [llength $rails] == 0 } {
+    utl::error FLW 925 "no $net_name strap on M5 meets the strip's rails"
+  }
+  set x [expr { ([$reference xMin] + [$reference xMax]) / 2 }]
+  set lowest [$reference yMax]
+  foreach rail $rails {
+    set lowest [expr { min($lowest, $rail) }]
+  }
+  set shapes {}
+  set wires {}
+  set bottom [$reference yMax]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box yMax] <= $partition_top || ([$box xMin] + [$box xMax]) / 2 != $x } {
+        continue
+      }
+      if { [$box isVia] } {
+        set via [$box getBlockVia]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        if { $via ne "NULL" && [[$via getTopLayer] getRoutingLevel] <= 6 && $y >= $lowest } {
+          lappend shapes [list via $via $y]
+          set bottom [expr { min($bottom, [$box yMin]) }]
+        }
+      } elseif { [[$box getTechLayer] getRoutingLevel] in {3 4 5} } {
+        lappend wires $box
+      }
+    }
+  }
+  foreach box $wires {
+    if { [$box yMax] > $bottom } {
+      lappend shapes [list wire [$box getTechLayer] [expr { [$box xMin] - $x }] [expr { max([$box yMin], $bottom) }] \
+        [expr { [$box xMax] - $x }] [$box yMax]]
+    }
+  }
+  dict set columns $net_name [list $net $shapes]
+}
+
+# gaps between neighbouring pin wires over each partition
+set clearance [ord::microns_to_dbu 0.25]
+set added [dict create VDD 0 VSS 0]
+foreach partition $partitions {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set pin [lindex [$bterm getBPins] 0]
+    if { $pin == "" || [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$pin getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    if { [$box yMax] == [$die yMax] && $x > [$partition xMin] && $x < [$partition xMax] } {
+      lappend pins $x
+    }
+  }
+  set pins [lsort -integer $pins]
+  set gap 0
+  foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+    if { $right - $left > [ord::microns_to_dbu 0.5] } {
+      continue
+    }
+    incr gap
+    if { $gap % 6 != 3 } {
+      continue
+    }
+    set x [expr { ($left + $right) / 2 }]
+    set clear 1
+    foreach other $taken {
+      if { abs($other - $x) < $clearance } {
+        set clear 0
+      }
+    }
+    if { !$clear } {
+      continue
+    }
+    set net_name [expr { ($gap / 6) % 2 ? "VSS" : "VDD" }]
+    lassign [dict get $columns $net_name] net shapes
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if { [lindex $shape 0] == "via" } {
+        odb::dbSBox_create $swire [lindex $shape 1] $x [lindex $shape 2] STRIPE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr { $x + $x1 }] $y1 [expr { $x + $x2 }] $y2 STRIPE
+      }
+    }
+    lappend taken $x
+    dict incr added $net_name
+  }
+}
+puts [format "strip_supply.tcl: straps added between the pin wires, %d VDD and %d VSS" [dict get $added VDD] \
+  [dict get $added VSS]]
