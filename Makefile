@@ -198,10 +198,13 @@ views-commit: views
 # sign-off of both levels, then the project's own checks on the final layouts
 CHECKS := build/checks
 
+# SIGNOFF_FLAGS=--release runs the release bars
+SIGNOFF_FLAGS ?=
+
 signoff: port-route top-route views
 	status=0; \
-	signoff run signoff/mcr_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mcr_port || status=1; \
-	signoff run signoff/mcr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/mcr_top || status=1; \
+	signoff run signoff/mcr_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcr_port || status=1; \
+	signoff run signoff/mcr_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcr_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

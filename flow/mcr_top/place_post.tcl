@@ -117,4 +117,57 @@ if { [llength $outside] > 0 } {
 }
 puts "place_post.tcl: [llength $outside] of the [dict size $repeaters] repeaters on their wires removed, outside the centre region"
 
+# Timing-driven placement had already rebuffered the slave's read outputs in the centre region and taken out their
+# port buffers, so the 460 um wires to the west pins had a buffer at neither end, and no repair judges a port's slew
+# (mcr_top-13 at global route: s_axi_rdata up to 2.4 ns, 41 ps of setup short). Each output port that no cell drives
+# from near its pin gets a buffer there again, whose input the repair after placement holds to the cells' limit. A
+# constant output gets a tie cell of its own at the pin instead, since no repair buffers a tie cell's wire (1.66 ns on
+# s_axi_bresp[0]).
+set port_buffers 0
+set port_ties 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if { abs($driver_x - $x) + abs($driver_y - $y) < [ord::microns_to_dbu 20.0] } {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if { [string match TIE* [$master getName]] } {
+    set tie [odb::dbInst_create $block $master tie_pin_$port_ties]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block tie_pin_net_$port_ties]
+    $bterm disconnect
+    $bterm connect $tie_net
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+    incr port_ties
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name output_pin_$port_buffers \
+    -net_name output_pin_net_$port_buffers
+  incr port_buffers
+}
+global_connect
+puts "place_post.tcl: $port_buffers output ports buffered at their pins again, $port_ties tied at their pins"
+
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
