@@ -198,14 +198,22 @@ views-commit: views
 # sign-off of both levels, then the project's own checks on the final layouts
 CHECKS := build/checks
 
-# SIGNOFF_FLAGS=--release runs the release bars
+# The partition's sign-off and the own checks run beside the top's, whose drc takes longest. SIGNOFF_FLAGS=--release
+# runs the release bars.
 SIGNOFF_FLAGS ?=
+PORT_SIGNOFF_CORES ?= 3
 
 signoff: port-route top-route views
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/mcr_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcr_port || status=1; \
+	signoff run signoff/mcr_port.toml $(SIGNOFF_FLAGS) -j $(PORT_SIGNOFF_CORES) --out build/signoff/mcr_port \
+	  > build/signoff/mcr_port.log 2>&1 & port=$$!; \
+	$(MAKE) -k checks > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/mcr_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcr_top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	wait $$port || status=1; \
+	cat build/signoff/mcr_port.log; \
+	wait $$checks || status=1; \
+	cat build/signoff/checks.log; \
 	exit $$status
 
 checks: check-flat check-cells check-ir check-scan check-reset
