@@ -341,7 +341,10 @@ The SRAM straps cross the SRAM's M4 supply pins and meet the partition's M6 stra
 the centre region, the margins and the north strip. M6 leaves two VDD and VSS pairs in the band and one over the north
 strip. The VDD strap of that pair is drawn whole along the core, with vias to every M5 strap of the strip and to every
 M7 strap, and the M7 straps that stop short of it are extended to it. The top's M5 straps are left out wherever they
-would cross the straight wire between a partition pin and the die pin that faces it.
+would cross the straight wire between a partition pin and the die pin that faces it. Over the partitions, where those
+wires run every 0.336 um, an M5 strap with its via stacks stands in the middle of every sixth gap between two of them,
+VDD and VSS in turn. The partition's LEF gives each M6 supply strap as pieces that part halfway between its crossings
+with the partition's M5 straps, so that the top's drop analysis takes the partition's current where it enters.
 
 The block has 40 bumps on a 50 um grid in two rows, at y = 25 um and y = 75 um, VDD and VSS in a checkerboard. Each bump
 is a 16 um square window of M9 that holds only its own net's straps. The other net's M9 straps and their vias to M8 are

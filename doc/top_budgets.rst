@@ -195,11 +195,16 @@ read 34 mV at the partitions' pins with M7 at 5.4 um and 26 mV with M7 at 2.7 um
 partitions M7 is free of signals, so the closer pitch costs no routing.
 
 The north strip's port buffers are fed from its own M5 and M6 straps. The M5 straps are left out where they would cross
-the straight wire between a partition pin and the die pin that faces it, and with a pitch of 1.8 um most of them still
-fit between those wires. The M6 offset places one VDD and VSS pair over the strip's three rows, because the grid
-generator keeps core straps only over rows. It still drops that pair's VDD strap over every partition and keeps it only
-between the partitions, so ``flow/mcr_top/strip_supply.tcl`` draws it again along the whole core after the grid is
-built. In mcr_top-09, without that strap, the strip's VDD rails were fed along M1 and M2 from the channels.
+the straight wire between a partition pin and the die pin that faces it. Those wires run every 0.336 um (seven M5
+tracks) over a partition, so the grid's 1.8 um pitch falls clear of them only now and then, and it kept one to nine
+straps a net over each partition (mcr_top-11). ``flow/mcr_top/strip_supply.tcl`` therefore adds a copy of a strip strap,
+0.12 um wide with its via stacks, in the middle of every sixth gap between two pin wires, VDD and VSS in turn (189 VDD
+and 181 VSS straps in mcr_top-13). Each takes three to five of the six free M5 tracks of its gap and one M3 and M4 via
+landing at each rail of its net, in one gap in six, which leaves the strip's buffers five gaps in six untouched. The M6
+offset places one VDD and VSS pair over the strip's three rows, because the grid generator keeps core straps only over
+rows. It still drops that pair's VDD strap over every partition and keeps it only between the partitions, so the same
+script draws it again along the whole core after the grid is built. In mcr_top-09, without that strap, the strip's VDD
+rails were fed along M1 and M2 from the channels.
 
 The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um, and those from M8 to M9 0.114 um, because the
 default pitch breaks the V6 and V8 spacing rules of the layout checks.
