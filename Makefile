@@ -44,7 +44,8 @@ STAMP_top_place := flow/tracks.tcl flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.t
   flow/mcr_top/place_post.tcl flow/mcr_top/strip_supply.tcl \
   flow/scan_stitch.tcl
 STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/cts_pre.tcl \
-  flow/mcr_top/cts_post.tcl flow/mcr_top/clock_trunk.tcl flow/cts_pre.tcl flow/cts_post.tcl
+  flow/mcr_top/cts_post.tcl flow/mcr_top/clock_trunk.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/hold_swap.tcl \
+  scripts/liberty_set.sh
 
 build/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -154,9 +155,16 @@ $(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_
 # top clock tree, routing, fill and GDS
 top-route: $(TOP_OUT)/6_final.gds
 
+# The routed database's last hold misses at FF are mended by moving cells on their paths to a slower flavour, which
+# changes no wire (flow/hold_swap.tcl), and the GDS is written again.
 $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
 	$(ORFS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) finish
+	for step in fast slow apply; do \
+	  $(ORFS) $(TOP_FLOW) MCR_SWAP_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=6_hold_$$step \
+	    || exit 1; \
+	done
+	$(ORFS) $(TOP_FLOW) do-gds
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF and SDC a mode
 # The views are taken from the routed layouts as they stand, so this never starts the flow. A stamp holds the hashes

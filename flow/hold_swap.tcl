@@ -1,0 +1,163 @@
+# MCR_SWAP_STEP picks the session: fast chooses the swaps, slow takes back those that setup cannot afford, apply writes
+# the routed database with them.
+# The flow repairs hold at both corners in one session, where the generated axi_clk and the input budgets take the
+# slow corner's clock latency at the fast one too, so sign-off, one corner at a time, found 19 hold misses at FF of up
+# to 3.8 ps (mcr_top-13). A cell on each failing path is moved to the next slower threshold voltage. The three
+# flavours share one layout and pin shapes, so no wire changes.
+set step $::env(MCR_SWAP_STEP)
+if { $step ni {fast slow apply} } {
+  error "hold_swap.tcl: MCR_SWAP_STEP is '$step', not fast, slow or apply"
+}
+set results $::env(RESULTS_DIR)
+set swaps_file $results/6_hold_swaps.tsv
+set block ""
+
+proc read_swaps { path } {
+  set swaps {}
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if { $line ne "" } {
+      lassign [split $line \t] inst master
+      dict set swaps $inst $master
+    }
+  }
+  close $stream
+  return $swaps
+}
+
+proc write_swaps { path swaps } {
+  set stream [open $path w]
+  dict for {inst master} $swaps {
+    puts $stream "$inst\t$master"
+  }
+  close $stream
+}
+
+proc swap_cell { block inst_name master_name } {
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    error "hold_swap.tcl: no instance $inst_name or master $master_name"
+  }
+  $inst swapMaster $master
+}
+
+# the next slower flavour of a cell, or nothing
+proc slower { master_name } {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match *$from $master_name] } {
+      set name [string range $master_name 0 end-[string length $from]]$to
+      if { [[ord::get_db] findMaster $name] ne "NULL" } {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+if { $step ne "apply" } {
+  set corner [dict get {fast fast slow slow} $step]
+  foreach file [exec [file dirname [info script]]/../scripts/liberty_set.sh --no-sram $corner] {
+    read_liberty $file
+  }
+  read_liberty $::env(MCR_ABSTRACT)/mcr_port_$corner.lib
+  read_db $results/6_final.odb
+  set block [ord::get_db_block]
+  read_spef $results/6_final.spef
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(MCR_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# hold at FF, a swap on each failing path a round, nearest the endpoint first
+# The target lies 3 ps above sign-off's bar for the difference between this session's parasitics and sign-off's.
+if { $step eq "fast" } {
+  set target 3.0
+  set swaps {}
+  for { set round 0 } { $round < 8 } { incr round } {
+    set paths [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1]
+    puts "hold_swap.tcl: round $round, [llength $paths] endpoints under $target ps, worst [format %.2f \
+      [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 0 }]] ps"
+    set changed 0
+    foreach path $paths {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if { [get_full_name $inst] in $cells } {
+          continue
+        }
+        lappend cells [get_full_name $inst]
+      }
+      foreach name [lreverse $cells] {
+        set master [slower [get_property [get_cells $name] ref_name]]
+        if { $master ne "" } {
+          replace_cell [get_cells $name] $master
+          dict set swaps $name $master
+          incr changed
+          break
+        }
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    puts [format "hold_swap.tcl: left at %.2f ps, %s to %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  write_swaps $swaps_file $swaps
+  puts "hold_swap.tcl: [dict size $swaps] cells moved to a slower flavour"
+}
+
+# setup at SS through each swapped cell
+if { $step eq "slow" } {
+  set margin 10.0
+  set swaps [read_swaps $swaps_file]
+  dict for {name master} $swaps {
+    replace_cell [get_cells $name] $master
+  }
+  set kept {}
+  dict for {name master} $swaps {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+        set worst $slack
+      }
+    }
+    if { $worst ne "" && $worst < $margin } {
+      puts "hold_swap.tcl: $name kept at its flavour, setup [format %.2f $worst] ps through it"
+      continue
+    }
+    dict set kept $name $master
+  }
+  report_worst_slack -max -digits 2
+  write_swaps $swaps_file $kept
+  puts "hold_swap.tcl: [dict size $kept] of [dict size $swaps] swaps kept"
+}
+
+# the routed database and its netlist and DEF, as the flow's final report writes them
+if { $step eq "apply" } {
+  read_db $results/6_final.odb
+  set block [ord::get_db_block]
+  set swaps [read_swaps $swaps_file]
+  dict for {name master} $swaps {
+    swap_cell $block $name $master
+  }
+  write_db $results/6_final.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $results/6_final.def
+  source $::env(SCRIPTS_DIR)/util.tcl
+  write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+  puts "hold_swap.tcl: [dict size $swaps] swaps written to the routed database"
+}
