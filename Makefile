@@ -206,20 +206,17 @@ views-commit: views
 # sign-off of both levels, then the project's own checks on the final layouts
 CHECKS := build/checks
 
-# The partition's sign-off and the own checks run beside the top's, whose drc takes longest. SIGNOFF_FLAGS=--release
-# runs the release bars.
+# The top's power takes each partition's from the partition's own sign-off report, which a run of the partition
+# empties first, so the partition goes first: run beside it, the top read 0 mW for every partition. The own checks
+# run beside the top's sign-off, whose drc takes longest. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
-PORT_SIGNOFF_CORES ?= 3
 
 signoff: port-route top-route views
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/mcr_port.toml $(SIGNOFF_FLAGS) -j $(PORT_SIGNOFF_CORES) --out build/signoff/mcr_port \
-	  > build/signoff/mcr_port.log 2>&1 & port=$$!; \
+	signoff run signoff/mcr_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcr_port || status=1; \
 	$(MAKE) -k checks > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/mcr_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcr_top || status=1; \
-	wait $$port || status=1; \
-	cat build/signoff/mcr_port.log; \
 	wait $$checks || status=1; \
 	cat build/signoff/checks.log; \
 	exit $$status
