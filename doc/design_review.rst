@@ -99,16 +99,17 @@ Findings
      - serious
      - Centre region of 90.072 um at about 55% of its rows, die 970.92 x 100 um. Soft blockages keep global placement
        out of the band beside the centre and out of the margins, so the band holds only wires and repeaters.
-     - Global route of the top without overflow (mcr_top-09 and mcr_top-11: 0, against 569), sign-off ``routing`` and
-       ``lvs`` of the top (mcr_top-09 and mcr_top-11: pass)
+     - Global route of the top without overflow (mcr_top-09, mcr_top-11 and mcr_top-13: 0, against 569), sign-off
+       ``routing`` and ``lvs`` of the top (mcr_top-09, mcr_top-11 and mcr_top-13: pass)
    * - 13
      - The north strip is unfed. The 2,344 port buffers above the partitions sit on rails whose M5 straps were all
        left out for the pin wires across whole partitions, so sign-off read 85 mV on VDD and 120 mV on VSS there.
      - serious
      - M5 straps at 1.8 um, many of which fit between the pin wires, and a VDD and VSS pair of M6 over the strip that
        meets the M7 straps.
-     - Sign-off ``ir`` of the top (mcr_top-11: VDD 3.26% and VSS 2.12% against 1.8%, open; the strip's worst point
-       went from 83.1 to 22.8 mV once its VDD strap was drawn after pdngen), own IR map (mcr_top-11: 16.8 mV stacked)
+     - Sign-off ``ir`` of the top (mcr_top-13: VDD 0.50% and VSS 0.51% against 1.8%, pass; the strip's worst point went
+       from 83.1 to 22.8 mV once its VDD strap was drawn after pdngen, mcr_top-11, and below the centre region's 3.5 mV
+       with M5 straps between the pin wires), own IR map (mcr_top-13: 16.8 mV stacked)
    * - 14
      - The clock is unbalanced along the strip. Skew across the hierarchy is 243.6 ps at SS, the top's registers sit at
        705 ps, and ``axi_clk`` is delayed by 18 BUFx24 at its root (129 ps of clock-pin slew at TT).
@@ -116,8 +117,8 @@ Findings
      - A one-dimensional H-tree drawn by script to the eight partition clock pins, the top's own trees for ``clk`` and
        ``axi_clk`` behind a folded copy of one trunk path and a few buffers of the same cell for the partitions' own
        latency.
-     - Own skew script at SS and FF (mcr_top-11: 71.5 ps at SS and 57.4 ps at FF over both clocks, pass), sign-off
-       ``clocks`` (mcr_top-11: pass, port-register skew 17.8 ps)
+     - Own skew script at SS and FF (mcr_top-13: ``clk`` 78.5 ps at SS and 62.2 ps at FF, ``axi_clk`` 5.1 ps, pass),
+       sign-off ``clocks`` (mcr_top-13: pass)
    * - 15
      - Both power grids are light for about 7 W/mm2. The partition read VDD 1.07% and VSS 1.82% against 0.6%, the
        top 12.1% and 17.2% against 1.8%. The partition's worst points are rails with no via to a strap: the row above
@@ -126,7 +127,7 @@ Findings
      - Partition: SRAM grid halo of 1 um, M5 at 3.6 um. Top: M7 at 2.7 um, M8 and M9 of 0.48 um at 1.04 um, both nets
        on every layer, bump pads drawn as strap pieces under 2 um wide.
      - Sign-off ``ir`` at both levels (partition, mcr_port-09 and mcr_port-11: 0.49% against 0.6%, pass; top,
-       mcr_top-11: 3.26% and 2.12%, open), own IR map stacked at 1.25 times the virus power (mcr_top-11: 16.8 mV, pass)
+       mcr_top-13: 0.50% and 0.51%, pass), own IR map stacked at 1.25 times the virus power (mcr_top-13: 16.8 mV, pass)
    * - 16
      - The partition's ECO stage stops in detailed routing on DRT-1231 in every round (mcr_port-08).
      - serious
@@ -139,7 +140,7 @@ Findings
      - serious
      - Port buffers kept. The partitions stand at y = 8.64 um with the core up to 99.9 um and a row halo of 0.27 um,
        which leaves three rows above them for the buffers, under a pair of M6 straps.
-     - Sign-off ``electrical`` of the top (mcr_top-11: port buffers pass, one slew of 0.3261 ns open)
+     - Sign-off ``electrical`` of the top (mcr_top-13: pass, with the SDC's 320 ps limit on ports and partition pins)
    * - 18
      - Partition origins off the routing grid. At y = 9.18 um the lane pins of all eight partitions miss the top's M4
        tracks by 12 nm, and a partition pitch of 109.192 um puts six of the eight copies off the M5 tracks.
@@ -154,7 +155,7 @@ Findings
      - serious
      - The grids are designed against the stacked figure at 1.25 times the virus power, and the own map of both levels
        is the judge of the 21 mV limit.
-     - Own IR map stacked at 1.25 times the virus power (mcr_top-11: 16.8 mV, pass)
+     - Own IR map stacked at 1.25 times the virus power (mcr_top-13: 16.8 mV, pass)
    * - 20
      - The delay line of the top's own trees does not track the trunk at FF. A line of BUFx12f sized at SS arrives 15
        to 25 ps early at FF against a trunk that is partly wire, and a partition view that counted a driving cell
@@ -162,12 +163,12 @@ Findings
      - serious
      - The line is a folded copy of one trunk path (the same cells driving the same spans of wire), and the partition's
        views are written without a driving cell on the clock, one corner a session.
-     - Own skew script at SS and FF (mcr_top-11: 71.5 ps at SS, 57.4 ps at FF, pass)
+     - Own skew script at SS and FF (mcr_top-13: ``clk`` 78.5 ps at SS, 62.2 ps at FF, pass)
    * - 21
      - M8 and M9 straps of 1.6 um at 0.4 um spacing break the LEF's spacing of 1.0 um for wires of 1 um and more.
      - minor
      - Straps of 0.48 um, under the 0.5 um width at which the spacing stays 0.04 um.
-     - Sign-off ``drc`` of the top (mcr_top-11: pass, on the 196 windows of 980 that the deck draws)
+     - Sign-off ``drc`` of the top (mcr_top-11 and mcr_top-13: pass, on the 196 windows of 980 that the deck draws)
    * - 22
      - The partition's utilization is misstated: 3,631.6 + 43.0 + 1,123.6 um2 is 50.6% of 9,486.2 um2.
      - minor
@@ -178,4 +179,4 @@ Findings
      - The via cut pitches of the upper grid are not stated.
      - minor
      - M6 to M7 and M7 to M8 at 0.078 um, M8 to M9 at 0.114 um (flow/mcr_top/pdn.tcl).
-     - Sign-off ``drc`` of the top (mcr_top-11: pass, on the 196 windows of 980 that the deck draws)
+     - Sign-off ``drc`` of the top (mcr_top-11 and mcr_top-13: pass, on the 196 windows of 980 that the deck draws)

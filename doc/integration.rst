@@ -309,24 +309,22 @@ the block's GDS, which has no layout for it, and the switch must merge the real 
 Open items
 ----------
 
-The block is not signed off at the top. The table lists every item of the sign-off's pending list, with the figure of
-the last run that measured it. It is the state at the commit that the README names in its status. The skew across
-the hierarchy and the stacked drop at 1.25 times the virus power are met (mcr_top-11: 71.5 ps at SS, 16.8 mV).
+The block is not signed off at the top, by one hold miss. The table lists every item of the sign-off's pending list
+and the project's own open items, with the figure of the last run that measured it. It is the state at the commit
+that the README names in its status. The skew across the hierarchy and the stacked drop at 1.25 times the virus power
+are met (mcr_top-13: ``clk`` 78.5 ps at SS, 16.8 mV), and so is the top's static drop in sign-off (0.50% and 0.51%
+against 1.8%).
 
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Top, slack          setup at SS -87.5 ps on ``s_axi_rdata[24]``     mcr_top-11        the output's 480 um wire to the west
-                    and -10.6 ps on one clock-gate enable, output                     pin has no repeater
-                    setup at TT -13.9 ps on the same pin
-Top, electrical     slew 0.3261 ns against 0.32 ns on one pin at    mcr_top-11        one gate of the lane launch
-                    SS
-Top, IR drop        VDD 3.26% (22.8 mV), VSS 2.12% (14.8 mV)        mcr_top-11        VDD at a port buffer of the north
-                    against 1.8%                                                      strip over ``u_port2``, VSS at
-                                                                                      ``u_port3``'s supply pins
-Flat timing         setup -87.5 ps at SS, hold -2.6 ps at FF on     mcr_top-11        the same output, and inputs into the
-                    four partition inputs                                             partitions
+Top, slack          hold at FF -0.64 ps in func and shift on        mcr_top-13        the input buffer of the path is already
+                    ``scan_in[3]`` into ``u_port0``                                   the slowest flavour, and a hold buffer
+                                                                                      needs a new route of the whole top
+Flat timing         setup -8.3 ps at SS and hold -7.8 ps at FF on   mcr_top-13        not established; sign-off, which times
+                    inputs into the partitions                                        the partitions through their views,
+                                                                                      passes setup and the hold of all but
+                                                                                      one of those inputs
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
                     specification defines                                             which no functional output shows
 ==================  ==============================================  ================  =====================================
-

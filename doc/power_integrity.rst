@@ -39,10 +39,11 @@ its own net, or the map stops. At the top each partition is a current sink at th
 The limit in the top budgets (Power grid and IR drop) holds for the two levels stacked, so the top's figure adds the
 partition's own worst drop to the drop of the top's grid at the partitions' pins.
 
-The solver joins a partition's whole current to the middle of each of its M6 supply pins, and most of the drop that it
-reports at a partition lies along the pin (see Causes below). Inside the partition the current enters the same straps
-over their whole length, and the partition's own run already counts them from ideal pins. The top is therefore solved
-twice. The first analysis, at the platform's resistances, gives the drop at the top's own cells and the maps. The
+The solver joins a partition's whole current to the middle of each of its supply pin shapes. With one shape for each M6
+strap, most of the drop that it reported at a partition lay along the pin (see Causes below). Inside the partition the
+current enters the same straps over their whole length, and the partition's own run already counts them from ideal
+pins. Since mcr_top-13 the partition's LEF writes each strap as pieces between its M5 crossings, which spreads the
+sink along the strap (After the hot-spot fixes), and the top is still solved twice. The first analysis, at the platform's resistances, gives the drop at the top's own cells and the maps. The
 second sets the M6 resistance to 1.0e-6 per micron, about a ten-thousandth of the platform's 1.186e-2 in the same
 units, and only the partitions' nodes are read from it. The figure of each rail is the larger of two drops:
 
@@ -212,29 +213,65 @@ VDD strap on M6 that ``flow/mcr_top/strip_supply.tcl`` draws after pdngen, with 
 channels alone, which left the port buffers above the partitions on rails fed from their ends (83.1 mV in mcr_top-09).
 Global routing still had no overflow with the added straps (usage 15.22%).
 
-Sign-off's static drop on the workload's 489.1 mW reads VDD 3.26% (22.8 mV) at the port buffer ``output2460`` of the
+Sign-off's static drop on the workload's 489.1 mW read VDD 3.26% (22.8 mV) at the port buffer ``output2460`` of the
 north strip over ``u_port2``, and VSS 2.12% (14.8 mV) at ``u_port3``'s supply pins, against the top's share of 1.8%
-(12.6 mV). Both rails still miss their share. On VDD the partitions' pin points read up to 15.3 mV (``u_port4``), and
-the north strip, the worst part of the map, up to 22.8 mV, so the strip's rails remain the top's weak spot even with
-its own M6 strap.
+(12.6 mV). On VDD the partitions' pin points read up to 15.3 mV (``u_port4``), and the north strip up to 22.8 mV, so
+the strip's rails remained the top's weak spot even with their own M6 strap.
+
+The top of run mcr_top-13 keeps that grid and adds two fixes, one for each rail's worst point in mcr_top-11. Both were
+first judged by running sign-off's own solver scripts on the layout of mcr_top-11, rebuilt from its DEF with the
+change (signal wiring as it was):
+
+========================================================  ==============  ==============
+Layout of mcr_top-11, sign-off's solver                   VDD             VSS
+========================================================  ==============  ==============
+As routed                                                 22.8 mV, 3.26%  14.8 mV, 2.12%
+Partition supply pins as pieces                           18.9 mV, 2.70%  6.2 mV, 0.88%
+Pieces and the strip's added M5 straps                    3.7 mV, 0.52%   3.5 mV, 0.50%
+========================================================  ==============  ==============
+
+**Partitions' supply pins.** The solver joins a block's whole current to the middle of each of its supply pin shapes.
+With one shape for each of the partition's 17 M6 straps a net, it sank 4.7 mA at a single point of each strap, all
+on the partition's centre line, and the worst VSS pin of ``u_port3`` read 14.8 mV, of which 3.3 mV lay in the
+0.8 um of M6 between that point and the nearest V6 via. Inside the partition the current enters each M6 strap from
+the M5 straps that cross it every 3.6 um. The partition's LEF (``flow/views.tcl``) therefore writes each strap as
+pieces that part halfway between two crossings, 1,042 shapes in all, so that the solver sinks the current where the
+partition's own grid delivers it. The geometry of the pins is unchanged. pdngen lands one V6 via array on each M7
+crossing as before (646 a net over each partition), with a smaller array where an M7 strap straddles the joint of
+two pieces.
+
+**North strip.** pdngen keeps an M5 strap only where its 1.8 um pitch falls clear of the pin wires, which run every
+0.336 um over the partitions, and left one to nine straps a net over each partition. The port buffers' M1 and M2
+rails were fed along the rail for up to 47 um (``output2460``: 12.9 mV of its 22.8 mV in the M1 rail).
+``flow/mcr_top/strip_supply.tcl`` now copies a strap of the strip, with its via stacks to both rails of its net and
+its via to the net's M6 strap, into every sixth gap between two pin wires, VDD and VSS in turn: 189 VDD and 181 VSS
+straps. Each takes three to five of the six free M5 tracks of its gap and a via landing on M3 and M4 at each rail of its net,
+in one gap in six. Global routing of mcr_top-13 had no overflow with them (usage 15.13%, against 15.22% in
+mcr_top-11), and detailed routing ended clean.
+
+Sign-off's static drop of mcr_top-13 on the workload's 489.2 mW reads VDD 0.50% (3.52 mV) and VSS 0.51% (3.54 mV),
+against the top's share of 1.8%. The worst points of both rails are now the ingress clock buffers in the centre region
+(``clkbuf_1_0__f_u_ingress/slot_clk[1]`` and ``clkload165``), the partitions' pins read at most 1.4 mV, and the north
+strip no longer stands out on the map.
 
 .. image:: images/ir_mcr_top_after_VDD.png
 
 .. image:: images/ir_mcr_top_after_VSS.png
 
-The own map of the same layout at the virus power (664.0 mW, eight partitions at their own run's power and 22.2 mW of
-the top's cells) reads 11.1 mV VDD and 11.4 mV VSS at the top's worst cells, and 1.1 mV at the partition pins with
-their M6 ideal (19.1 and 18.5 mV with the point sinks). Stacked on the partition's own 10.9 and 12.3 mV and scaled to
-1.25 times the virus power, that is 15.0 mV on VDD and 16.8 mV on VSS, within 21 mV on both rails.
+The own map of mcr_top-13 at the virus power (664.1 mW, eight partitions at their own run's power and 22.3 mW of the
+top's cells) reads 4.0 mV VDD and 3.9 mV VSS at the top's worst cells, and 1.1 mV at the partition pins with their
+M6 ideal (1.9 and 1.8 mV as solved, against 19.1 and 18.5 mV with one point sink a strap in mcr_top-11). Stacked on
+the partition's own 10.9 and 12.3 mV and scaled to 1.25 times the virus power, that is 15.0 mV on VDD and 16.8 mV on
+VSS, within 21 mV on both rails. The stacked figure hardly moves, because the partition's own drop dominates it.
 
 ==============================================  ===========  ===============================================
 Timing on the same layouts                      Figure       Run
 ==============================================  ===========  ===============================================
 Partition, setup at SS                          +6.8 ps      sign-off, mcr_port-11
 Partition, hold at SS and FF                    +20.1, +4.3  sign-off, mcr_port-11
-Top, setup at SS                                -87.5 ps     sign-off, mcr_top-11 (one output, open)
-Top, hold at SS and FF                          +21.7, +4.8  sign-off, mcr_top-11
-Flat, setup at SS                               -87.5 ps     ``scripts/flat_timing.sh``, mcr_top-11 (open)
-Flat, hold at SS and FF                         +21.4, -2.6  ``scripts/flat_timing.sh``, mcr_top-11 (open)
-Skew over every register, both clocks, SS, FF   71.5, 57.4   ``scripts/flat_timing.sh``, mcr_top-11
+Top, setup at SS                                +25.0 ps     sign-off, mcr_top-13
+Top, hold at SS and FF                          +26.4, -0.6  sign-off, mcr_top-13 (one input at FF, open)
+Flat, setup at SS                               -8.3 ps      ``scripts/flat_timing.sh``, mcr_top-13 (open)
+Flat, hold at SS and FF                         +15.2, -7.8  ``scripts/flat_timing.sh``, mcr_top-13 (open)
+Skew over every register, both clocks, SS, FF   78.5, 62.2   ``scripts/flat_timing.sh``, mcr_top-13
 ==============================================  ===========  ===============================================

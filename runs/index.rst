@@ -231,12 +231,12 @@ page, under the run's name.
      - ``make`` on a new machine rebuilds mcr_port-09 to the last figure and byte for byte in its views
    * - mcr_top-11
      - RTL, frozen
-     - GDS, routed clean (second attempt), sign-off: 24 checks pass
+     - GDS, routed clean (second attempt), sign-off: 26 checks pass, and drc in a run of its own
      - -87.5 at SS, sign-off, ``s_axi_rdata[24]`` (+0.1 at global route, flow's mode)
      - -98.2 at SS, sign-off (two endpoints)
      - +4.8 at FF, sign-off; 2,209 hold buffers after the tree, 223 after global route
      - 0
-     - being judged
+     - pass
      - 4,486.0
      - core reset select moved with the synchronizer; trunk at double spacing only (double width left 63 Rect Only violations)
    * - mcr_top-12
@@ -249,6 +249,17 @@ page, under the run's name.
      - not run
      - not recorded
      - the ECO's sizing mends the top's setup and slew misses; its route needs a window of its own
+   * - mcr_top-13
+     - RTL, frozen
+     - GDS, routed clean, hold mended by threshold-voltage swaps, sign-off: every check but slack passes
+     - +25.0 at SS, sign-off
+     - 0
+     - -0.64 at FF on one input, sign-off (-3.76 before 51 swaps); 2,218 hold buffers after the tree, 169 after
+       global route
+     - 0
+     - pass
+     - 4,544.4
+     - supply pins as pieces and strip straps close the top's IR (0.50%, 0.51%); output ports buffered at their pins
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

@@ -1,0 +1,145 @@
+mcr_top-13: the top's IR closed at its causes, and its output ports buffered at their pins
+=========================================================================================
+
+The top was built again from synthesis at 8 threads (12 from the clock tree) on the partition of mcr_port-11, with
+the fixes that mcr_top-11's open items called for: the partition's supply pins written as pieces in its LEF, M5 straps
+between the north strip's pin wires, a 320 ps transition limit on the whole design in the SDC, and the repair after
+global routing aimed 15 ps above setup with a slew margin of 30%. The abstract that ``make`` built from the routed
+partition differs from mcr_top-11's only in the supply pins' shapes.
+
+Placement, three starts
+-----------------------
+
+The first start went through the tree to global routing, where the repair could not close setup on the AXI4-Lite read
+outputs::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -106.701 |   -42583.4 |     -445.2 |     10 | s_axi_rdata[2]
+    final |       0 |      30 |        6 |      0 |     0 |    +0.0% |  -52.738 |   -42231.6 |      -93.4 |      2 | s_axi_rdata[16]
+
+On the global route's parasitics 34 output ports were over the new 320 ps limit, the 32 read-data bits at up to
+2.40 ns (``s_axi_rdata[3]``). Timing-driven placement had buffered those wires afresh in the centre region and taken
+out their port buffers, so each 460 um wire to the west pins had a buffer at neither end. None of the repairs buffered the
+wires again, although the SDC now states the limit on the ports. ``flow/mcr_top/place_post.tcl`` now puts a buffer at the pin of each output port that no cell
+drives from within 20 um. The second start showed the two constant outputs (``s_axi_bresp[0]`` and
+``s_axi_rresp[0]``, 1.66 ns) left over, since no repair buffers a tie cell's wire, and such a port now gets a tie cell
+of its own at its pin. The third start, kept::
+
+    place_post.tcl: 247 cells of the slave and the reset synchronizers moved into the centre region
+    place_post.tcl: 183 of the 443 repeaters on their wires removed, outside the centre region
+    place_post.tcl: 34 output ports buffered at their pins again, 2 tied at their pins
+    [INFO RSZ-0034] Found 87 slew violations.
+    [INFO RSZ-0038] Inserted 405 buffers in 87 nets.
+
+At placement no pin was over a slew or capacitance limit and setup was +95.8 ps with ideal clocks.
+
+Clock tree and global routing
+-----------------------------
+
+::
+
+    clock_trunk.tcl: partition registers at 560.8 ps (view latency 248.9 ps)
+    cts_post.tcl: after the tree, before repair
+    worst slack max -18.38
+    worst slack min -76.53
+    [INFO RSZ-0032] Inserted 2218 hold buffers.
+    cts_post.tcl: after repair
+    worst slack max 16.74
+    worst slack min 9.95
+
+Global routing ended without overflow (usage 15.13%), and its repair closed setup from six misses with a margin of
+15 ps, ending at +23.1 ps on the clock-gate enable ``u_ingress/slot[1].u_gate/u_icg/ENA``, with 169 hold buffers and
+13 buffers on 10 nets for slew. Read again in a session of its own on the global route's parasitics, the worst setup
+was +17.3 ps (``u_ingress/u_skid_gate/u_icg/ENA``), the AXI4-Lite outputs passed with 72 ps or more, and no pin was
+over a slew or capacitance limit.
+
+Detailed routing
+----------------
+
+Detailed routing went from 12,634 violations after its first pass to 2,229, 1,658, 56 and none, in 1 h 16 min at 12
+threads (22.3 GB), with 242,154 um of wire and 367,381 vias (mcr_top-11: 245,492 um and 368,280 vias).
+
+Hold at FF on the routed database
+---------------------------------
+
+Sign-off's slack on the routed database passed setup (+25.0 ps at SS) but found 19 hold misses at FF, in both modes::
+
+    fail hold/func/FF: -0.003755 ns (at least 0), u_regs/read_data[28]$_DFFE_PP_/QN to u_axil/rdata[28]$_SDFFCE_PP0P_/D;
+      19 of 10450 endpoints miss, by 0.03241 ns in all
+
+They were paths from the register file's read data into the AXI4-Lite slave (``clk`` to ``axi_clk``) and the inputs
+``scan_in[3]``, ``scan_in[7]``, ``scan_in[11]``, ``scan_in[15]`` and ``eg_ready[0]`` into the partitions. The flow's
+repair had left every one of them above its 10 ps margin, in a session that holds both corners, where the generated
+``axi_clk`` and the input budgets take the slow corner's clock latency at the fast one too. ``flow/hold_swap.tcl``,
+now the last step of ``make top-route``, times FF alone on the routed database and its SPEF, and moves one cell a
+round on each path under 3 ps to the next slower threshold voltage, nearest the endpoint first. The three flavours
+share one layout, so no wire changes, and the GDS is streamed again from the new DEF::
+
+    hold_swap.tcl: round 0, 41 endpoints under 3.0 ps, worst -3.76 ps
+    hold_swap.tcl: round 1, 30 endpoints under 3.0 ps, worst -2.44 ps
+    hold_swap.tcl: round 2, 20 endpoints under 3.0 ps, worst -0.34 ps
+    hold_swap.tcl: round 3, 10 endpoints under 3.0 ps, worst -0.64 ps
+    hold_swap.tcl: left at -0.64 ps, scan_in[3] to u_port0/scan_in[3]
+    hold_swap.tcl: 51 cells moved to a slower flavour
+    worst slack max 24.99
+    hold_swap.tcl: 51 of 51 swaps kept
+
+The session's worst hold before the swaps, -3.76 ps, matches sign-off's -3.755 ps. Sign-off then left one endpoint::
+
+    fail hold/func/FF: -0.000644 ns (at least 0), scan_in[3] to u_port0/scan_in[3]; 1 of 10450 endpoints miss
+
+The path is the port, its input buffer ``input806`` (now RVT, the slowest flavour) and its wire to the
+partition's pin. A hold buffer there needs a new net, and a trial of ``detailed_route`` on the routed database with
+that one buffer added started over on every net from the guides (track assignment of all 346,882 guides), which
+takes as long as the first routing. It was stopped, and the miss stays open.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 8de2347, with ``build/`` linked to the folder
+that holds the routed layouts, so that ``make`` rebuilt nothing (every stamp matched) and went straight to the views
+and sign-off, in 52 min. That recipe ran the partition's sign-off beside the top's. The top's ``power`` then took
+0 mW for every partition, because a partition's power comes from the partition's own sign-off report, which its run
+empties first, and the top's ``levels`` failed because no run of the partition had yet judged its GDS. The top's
+``power``, ``ir`` and ``levels`` were therefore run again on their own after the partition's run had ended, with
+``--record``, and the recipe now runs the partition first. Every other check of the top is from the ``make signoff``
+run, whose own checks ran beside it.
+
+==================  ====================================================  ====================================
+Check               mcr_top-13                                            mcr_top-11
+==================  ====================================================  ====================================
+slack               setup +25.0 ps at SS; hold +26.4 ps at SS and         setup -87.5 ps at SS, hold +4.8 ps
+                    -0.64 ps at FF on ``scan_in[3]`` (open)               at FF
+electrical          pass, 0.244 ns at worst against 0.32 ns, ports        0.3261 ns on one pin, ports and
+                    and partition pins judged                             partition pins not judged
+clocks              pass, port-register skew 17.7 ps, clock-pin           pass, port-register skew 17.8 ps
+                    slew 24.2 ps
+ir                  VDD 0.50% (3.52 mV), VSS 0.51% (3.54 mV) at           VDD 3.26%, VSS 2.12%
+                    489.2 mW (run of its own)
+levels              pass (run of its own)                                 pass
+routing, lvs        pass                                                  pass
+drc                 pass, 196 of 980 windows (52 min)                     pass (run of its own)
+==================  ====================================================  ====================================
+
+The IR fixes were judged before the run on mcr_top-11's layout (Power integrity, After the hot-spot fixes), and the
+routed layout of mcr_top-13 confirms them: the worst point of both rails is now the ingress clock buffers of the
+centre region, and the partitions' pins read at most 1.4 mV.
+
+Own checks
+----------
+
+==============================================  ==================================================================
+Check                                           mcr_top-13
+==============================================  ==================================================================
+Flat timing, SS                                 setup -8.3 ps (141 endpoints, ``eg_ready[6..7]`` into ``u_port6``
+                                                and ``u_port7``), hold +15.2 ps
+Flat timing, FF                                 hold -7.8 ps (59 endpoints, ``scan_in``, ``cr_valid[0]`` and
+                                                ``eg_ready[0]`` into the partitions)
+Skew, ``clk`` and ``axi_clk``                   ``clk`` 78.5 ps at SS (487.8 to 566.2 ps), 62.2 ps at FF;
+                                                ``axi_clk`` 5.1 ps; against 100 ps
+SLVT share, top                                 22.3% of cells
+Stacked IR drop at 1.25 times the virus power   16.8 mV (VSS; VDD 15.0 mV), against 21 mV
+Scan shift, reset four-state simulation         36 chains, 38,352 bits, pass; reset pass
+==============================================  ==================================================================
+
+Flat timing still reads the inputs into the partitions short where sign-off, which times the partitions through their
+views, passes setup and finds 0.64 ps of hold on one of them. The cause of the difference was not established.

@@ -9,7 +9,7 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed top](doc/images/mcr_top_routed.png)
 
-The routed top of mcr_top-11: the eight partitions in grey, the top's own cells in the 90 um centre region between
+The routed top of mcr_top-13: the eight partitions in grey, the top's own cells in the 90 um centre region between
 `u_port3` and `u_port4`, coloured by unit, and the band along the south edge with only repeaters, port buffers and the
 clock trunk. Its global-route congestion map, drawn from the router's own gcell usage (the partitions count as full):
 
@@ -18,50 +18,59 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 ## Status
 
 Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), the partition signed off, the routed top
-with its remaining misses listed, the hand-off views of both levels, the integration notes and the power-integrity
+with its one remaining miss listed, the hand-off views of both levels, the integration notes and the power-integrity
 record. A later change to the RTL needs a reason from a report, a review or a failing test.
 
-The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS (30 checks) on run mcr_port-11,
-which `make` rebuilt from commit 5e1a5bc and which reproduces mcr_port-09 to the last figure. The top is **not signed
-off**. Its run mcr_top-11 (commit 5e1a5bc) routed clean and passes every sign-off check but slack, electrical and
-ir (26 in its last run, and drc in a run of its own), clocks, routing and LVS among them. Open at the top are two setup endpoints (one output wire without a repeater and one clock-gate enable),
-one slew 6 ps over its limit, and the static drop of both rails over the top's share. The DRC deck passes.
-The ECO on the routed top (mcr_top-12) mended the setup and slew misses on its own estimate, but its detailed routing
-did not finish in this release's time, so the release keeps the layout of mcr_top-11. Every miss stands in
-`signoff/pending` with its figure. No check judges two weaknesses seen in mcr_top-11: the partition's timing views
-and the SDC's output ports carry no slew limit, so `rst_n` reaches `u_port7` with 0.95 ns of slew and
-`s_axi_rdata[24]` with 2.54 ns, and scan chain 35 still runs from `clk` flops into `axi_clk` flops without a lockup
-(shift hold passes in sign-off). `make signoff` was not run from a clean checkout for this
-release, and neither was `signoff run --release`, which the top's open items would fail. Both levels were built by the
-Makefile's rules in one working tree, and `.ci/run` ran to its end without an error on a clean clone of commit
-5e1a5bc.
+The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS on run mcr_port-11, and its
+release bars (`--release`) passed at commit d8c68ad. The top is **not signed off** by one hold miss. Its run
+mcr_top-13 routed clean and passes every sign-off check but slack, among them IR drop (0.50% and 0.51% against 1.8%),
+slew, clocks, DRC and LVS. Open is hold at FF on one input, `scan_in[3]` into `u_port0`, by 0.64 ps. Of the routed
+database's 19 hold misses at FF, 18 were mended by moving 51 cells to a slower threshold voltage, which changes no
+wire, and the path left has no cell that can be slowed further. A hold buffer there needs a new detailed route of the
+whole top. The miss
+stands in `signoff/pending` with its figure, so `signoff run --release` was not run at the top, where it would fail.
+
+`make signoff SIGNOFF_FLAGS=--record` ran once from a clean clone of commit 8de2347 in 52 min, with `build/` linked to
+the folder that holds the routed layouts, so it rebuilt nothing but the views' manifest and ran both levels' sign-off
+and the own checks. In that recipe the partition's sign-off ran beside the top's. The top's `power` then took 0 mW for
+each partition, because a partition's power comes from the partition's report, which its own run empties first, and
+the top's `levels` failed because no run of the partition had yet judged its GDS. Both, with `ir`, were run again on
+their own once the partition's run had ended (the figures below), and the recipe now runs the partition first; it was
+not run end to end again in that order. Neither level was rebuilt from an empty `build/` for this release. `.ci/run` ran to its end without an error on a clean clone of commit 4c4317a (20 min).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload`, sign-off bench |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | mcr_port-11 |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks and the record; release bars pass | mcr_port-11 |
 | Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-11 |
 | Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
 | Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
 | Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
-| Top sign-off | SIGNOFF PASS | every check but slack, electrical and ir passes, drc and rebuilt in runs of their own | mcr_top-11 |
-| Setup at SS, top | 0 | -87.5 ps on `s_axi_rdata[24]`, -10.6 ps on one clock-gate enable (open) | sign-off, mcr_top-11 |
-| Hold at SS and FF, top | 0 | +21.7 and +4.8 ps | sign-off, mcr_top-11 |
-| Slew, top | 0.32 ns | 0.3261 ns on one pin (open) | sign-off electrical, mcr_top-11 |
-| Port-register skew and clock-pin slew, top | 47.1 ps, 60 ps | 17.8 ps, 21.8 ps | sign-off clocks, mcr_top-11 |
-| Static IR drop, top, sign-off | 1.8% | VDD 3.26%, VSS 2.12% (open) | sign-off ir, mcr_top-11 |
-| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 16.8 mV (VSS), 15.0 mV (VDD); partition alone 15.4 mV | `scripts/ir_map.sh`, mcr_port-11 and mcr_top-11 |
-| Skew across all registers, `clk` and `axi_clk` together | 100 ps | 71.5 ps at SS, 57.4 ps at FF | `scripts/flat_timing.sh`, mcr_top-11 |
-| Flat timing across the hierarchy | 0 | setup -87.5 ps at SS, hold -2.6 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-11 |
-| SLVT share | 32% of cells a level | partition 16.9%, top 22.5% | `scripts/cell_report.sh`, mcr_port-11 and mcr_top-11 |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-11 |
-| Global route overflow, top | 0 | 0 (usage 15.2%) | mcr_top-11 |
-| Router violations, top | 0 | 0 | sign-off routing, mcr_top-11 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-11 |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-11 |
-| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage, mcr_top-11 and mcr_port-11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants, mcr_top-11 and mcr_port-11 |
+| Top sign-off | SIGNOFF PASS | every check but slack passes | mcr_top-13 |
+| Setup at SS, top | 0 | +25.0 ps | sign-off, mcr_top-13 |
+| Hold at SS and FF, top | 0 | +26.4 ps at SS, -0.64 ps at FF on `scan_in[3]` (open) | sign-off, mcr_top-13 |
+| Slew, top, ports and partition pins included | 0.32 ns | 0.244 ns at worst (`input768/A`, SS) | sign-off electrical, mcr_top-13 |
+| Port-register skew and clock-pin slew, top | 47.1 ps, 60 ps | 17.7 ps (SS), 24.2 ps (TT) | sign-off clocks, mcr_top-13 |
+| Static IR drop, top, sign-off | 1.8% | VDD 0.50% (3.52 mV), VSS 0.51% (3.54 mV) at 489.2 mW | sign-off ir, mcr_top-13 |
+| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 16.8 mV (VSS), 15.0 mV (VDD); partition alone 15.4 mV | `scripts/ir_map.sh`, mcr_port-11 and mcr_top-13 |
+| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 78.5 ps at SS and 62.2 ps at FF, `axi_clk` 5.1 ps | `scripts/flat_timing.sh`, mcr_top-13 |
+| Flat timing across the hierarchy | 0 | setup -8.3 ps at SS, hold -7.8 ps at FF, on inputs into the partitions (open) | `scripts/flat_timing.sh`, mcr_top-13 |
+| SLVT share | 32% of cells a level | partition 16.9%, top 22.3% | `scripts/cell_report.sh`, mcr_port-11 and mcr_top-13 |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-13 |
+| Global route overflow, top | 0 | 0 (usage 15.1%) | mcr_top-13 |
+| Router violations, top | 0 | 0 | sign-off routing, mcr_top-13 |
+| DRC, top | no class beyond a stock block's | pass, on 196 of the die's 980 windows the deck draws (52 min) | sign-off drc, mcr_top-13 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-13 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-13 |
+| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage, mcr_top-13 and mcr_port-11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants, mcr_top-13 and mcr_port-11 |
+
+The flat timing of the own check still reads inputs into the partitions short where sign-off, which times the
+partitions through their views, passes setup and finds the one hold miss above; the cause of the difference was not
+established. One clock-gate mutant survives, because an open clock gate changes no output that the specification
+defines. Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in
+sign-off except for the one input above, which is not on that chain.
 
 ## Outline at RTL freeze
 
@@ -73,11 +82,10 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11). The top's sign-off of mcr_top-11 was run in
-parts on the same database. The last, every check but drc with `--record` (12 threads, 19 min), ends in SIGNOFF
-PARTIAL with 26 checks passed and slack, electrical and ir open, and wrote the top's rows of `runs/signoff.csv`. drc
-passed in a run of its own (89 min). The misses are in `signoff/pending` with their figures, and the record of
-mcr_top-11 in `runs/` gives their causes.
+`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11). The top's sign-off of mcr_top-13 ends in
+SIGNOFF OPEN with every check but slack passed, its one miss on the pending list (`make signoff` run above, with
+`power` and `ir` from their own run). The misses are in `signoff/pending` with their figures, and the record of
+mcr_top-13 in `runs/` gives their causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
@@ -102,11 +110,12 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement, `signoff --early` at both levels, and the floorplan check. `.ci/run` installs what is missing and calls it. |
-| `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of both levels, then the own checks (`make checks`). |
+| `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of the partition and then of the top, with the own checks (`make checks`) beside the top's. `SIGNOFF_FLAGS=--release` runs the release bars, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. |
+| `make top-route` | The top through the clock tree, routing, fill, the hold swaps at FF on the routed database (`flow/hold_swap.tcl`) and GDS. |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
-| `make port-route`, `make top-route` | A level through the clock tree, routing, fill and GDS. |
+| `make port-route` | The partition through the clock tree, routing, fill and GDS. |
 | `make views-commit` | `make views`, then copies the small views (LEF, Liberty, SDC) and the manifest into `views/`, where sign-off's `rebuilt` check compares them with a fresh build. |
-| `make port-eco`, `make top-eco` | The ECO on a routed level (`flow/eco.tcl`): a session at SS, one at FF, then detailed routing, fill and GDS. Neither is part of `make signoff`: the partition needs none, and the top's route did not finish in this release (mcr_top-12). |
+| `make port-eco`, `make top-eco` | The ECO on a routed level (`flow/eco.tcl`): a session at SS, one at FF, then detailed routing, fill and GDS. Neither is part of `make signoff`: the partition needs none, and at the top a new detailed route restarts every net from its guides, which the hold swaps avoid (mcr_top-12, mcr_top-13). |
 | `make pictures` | The routed pictures of both levels and the top's global-route congestion map. |
 | `make ir-pictures` | IR maps of both levels from their last sign-off runs. |
 | `make model` | Runs both Murphi models (about 5 minutes). |
@@ -114,8 +123,8 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
 Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 6, the
 top at 8 up to placement and at 12 from the clock tree on. The partition took 2 h 40 min to GDS beside the top's runs
-(mcr_port-11), and the top about 2.5 hours without its stopped first routing, half of it in detailed routing
-(mcr_top-11).
+(mcr_port-11), and the top 1 h 47 min from the floorplan to GDS, 1 h 16 min of it in detailed routing (mcr_top-13, third
+start).
 
 ## Repository
 
