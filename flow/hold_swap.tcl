@@ -58,6 +58,33 @@ proc slower { master_name } {
   return ""
 }
 
+# the next faster flavour of a cell, or nothing
+proc faster { master_name } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match *$from $master_name] } {
+      set name [string range $master_name 0 end-[string length $from]]$to
+      if { [[ord::get_db] findMaster $name] ne "NULL" } {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+# the buffer that drives a partition's clock pin alone
+proc partition_clock_buffer { partition } {
+  set pin [get_pins -quiet $partition/clk]
+  if { $pin eq "" } {
+    return ""
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 || [llength [get_pins -of_objects $net]] != 2 } {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
 if { $step ne "apply" } {
   set corner [dict get {fast fast slow slow} $step]
   foreach file [exec [file dirname [info script]]/../scripts/liberty_set.sh --no-sram $corner] {
@@ -110,12 +137,37 @@ if { $step eq "fast" } {
       break
     }
   }
+  # A path into a partition with nothing left to slow is mended at the capture instead: the trunk buffer that drives
+  # that partition's clock pin alone moves to the next faster flavour, which clocks the partition about 2 ps earlier
+  # at FF (scan_in[3] into u_port0 in mcr_top-13). The slow session checks the setup that this takes from the
+  # partition's inputs.
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if { [get_property $endpoint is_port] } {
+      continue
+    }
+    set partition [get_cells -of_objects $endpoint]
+    if { [get_property $partition ref_name] ne "mcr_port" } {
+      continue
+    }
+    set buffer [partition_clock_buffer [get_full_name $partition]]
+    if { $buffer eq "" || [dict exists $swaps [get_full_name $buffer]] } {
+      continue
+    }
+    set master [faster [get_property $buffer ref_name]]
+    if { $master ne "" } {
+      replace_cell $buffer $master
+      dict set swaps [get_full_name $buffer] $master
+      puts "hold_swap.tcl: [get_full_name $buffer] to $master, the clock of [get_full_name $partition]"
+    }
+  }
+  report_worst_slack -min -digits 2
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     puts [format "hold_swap.tcl: left at %.2f ps, %s to %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   write_swaps $swaps_file $swaps
-  puts "hold_swap.tcl: [dict size $swaps] cells moved to a slower flavour"
+  puts "hold_swap.tcl: [dict size $swaps] cells moved to another flavour"
 }
 
 # setup at SS through each swapped cell
@@ -128,9 +180,18 @@ if { $step eq "slow" } {
   set kept {}
   dict for {name master} $swaps {
     set worst ""
+    set partition [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects \
+      [get_pins -of_objects [get_cells $name] -filter "direction == output"]] -filter "direction == input"]]
+    if { [llength $partition] == 1 && [get_property $partition ref_name] eq "mcr_port" } {
+      set paths [find_timing_paths -path_delay max -to [get_pins -of_objects $partition -filter "direction == input"] \
+        -group_path_count 1]
+      if { [llength $paths] > 0 } {
+        set worst [get_property [lindex $paths 0] slack]
+      }
+    }
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
       set slack [get_property $pin slack_max]
-      if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      if { [string is double -strict $slack] && ($worst eq "" || $slack < $worst) } {
         set worst $slack
       }
     }
