@@ -117,7 +117,7 @@ Findings
      - A one-dimensional H-tree drawn by script to the eight partition clock pins, the top's own trees for ``clk`` and
        ``axi_clk`` behind a folded copy of one trunk path and a few buffers of the same cell for the partitions' own
        latency.
-     - Own skew script at SS and FF (mcr_top-13: ``clk`` 78.5 ps at SS and 62.2 ps at FF, ``axi_clk`` 5.1 ps, pass),
+     - Own skew script at SS and FF (mcr_top-13: ``clk`` 77.4 ps at SS and 61.0 ps at FF, ``axi_clk`` 5.1 ps, pass),
        sign-off ``clocks`` (mcr_top-13: pass)
    * - 15
      - Both power grids are light for about 7 W/mm2. The partition read VDD 1.07% and VSS 1.82% against 0.6%, the
@@ -163,7 +163,7 @@ Findings
      - serious
      - The line is a folded copy of one trunk path (the same cells driving the same spans of wire), and the partition's
        views are written without a driving cell on the clock, one corner a session.
-     - Own skew script at SS and FF (mcr_top-13: ``clk`` 78.5 ps at SS, 62.2 ps at FF, pass)
+     - Own skew script at SS and FF (mcr_top-13: ``clk`` 77.4 ps at SS, 61.0 ps at FF, pass)
    * - 21
      - M8 and M9 straps of 1.6 um at 0.4 um spacing break the LEF's spacing of 1.0 um for wires of 1 um and more.
      - minor

@@ -270,8 +270,8 @@ Timing on the same layouts                      Figure       Run
 Partition, setup at SS                          +6.8 ps      sign-off, mcr_port-11
 Partition, hold at SS and FF                    +20.1, +4.3  sign-off, mcr_port-11
 Top, setup at SS                                +25.0 ps     sign-off, mcr_top-13
-Top, hold at SS and FF                          +26.4, -0.6  sign-off, mcr_top-13 (one input at FF, open)
-Flat, setup at SS                               -8.3 ps      ``scripts/flat_timing.sh``, mcr_top-13 (open)
-Flat, hold at SS and FF                         +15.2, -7.8  ``scripts/flat_timing.sh``, mcr_top-13 (open)
-Skew over every register, both clocks, SS, FF   78.5, 62.2   ``scripts/flat_timing.sh``, mcr_top-13
+Top, hold at SS and FF                          +26.4, +0.6  sign-off, mcr_top-13
+Flat, setup at SS                               -8.4 ps      ``scripts/flat_timing.sh``, mcr_top-13 (open)
+Flat, hold at SS and FF                         +15.4, -8.3  ``scripts/flat_timing.sh``, mcr_top-13 (open)
+Skew over every register, both clocks, SS, FF   77.4, 61.0   ``scripts/flat_timing.sh``, mcr_top-13
 ==============================================  ===========  ===============================================

@@ -251,11 +251,10 @@ page, under the run's name.
      - the ECO's sizing mends the top's setup and slew misses; its route needs a window of its own
    * - mcr_top-13
      - RTL, frozen
-     - GDS, routed clean, hold mended by threshold-voltage swaps, sign-off: every check but slack passes
+     - GDS, routed clean, hold mended by threshold-voltage swaps, sign-off: SIGNOFF PASS (31 checks)
      - +25.0 at SS, sign-off
      - 0
-     - -0.64 at FF on one input, sign-off (-3.76 before 51 swaps); 2,218 hold buffers after the tree, 169 after
-       global route
+     - +0.57 at FF, sign-off (-3.76 before 52 swaps); 2,218 hold buffers after the tree, 169 after global route
      - 0
      - pass
      - 4,544.4

@@ -90,10 +90,10 @@ The session's worst hold before the swaps, -3.76 ps, matches sign-off's -3.755 p
 The path is the port, its input buffer ``input806`` (now RVT, the slowest flavour) and its wire to the
 partition's pin. A hold buffer there needs a new net, and a trial of ``detailed_route`` on the routed database with
 that one buffer added started over on every net from the guides (track assignment of all 346,882 guides), which
-takes as long as the first routing. It was stopped, and the miss stays open.
+takes as long as the first routing. It was stopped.
 
-Sign-off
---------
+Sign-off by make signoff
+------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 8de2347, with ``build/`` linked to the folder
 that holds the routed layouts, so that ``make`` rebuilt nothing (every stamp matched) and went straight to the views
@@ -124,22 +124,64 @@ The IR fixes were judged before the run on mcr_top-11's layout (Power integrity,
 routed layout of mcr_top-13 confirms them: the worst point of both rails is now the ingress clock buffers of the
 centre region, and the partitions' pins read at most 1.4 mV.
 
+The last miss, at the capture
+-----------------------------
+
+``flow/hold_swap.tcl`` now mends a path into a partition that has nothing left to slow at its capture: the trunk
+buffer that drives that partition's clock pin alone moves to the next faster flavour, and the slow session checks the
+setup that this takes from the partition's inputs. Run again on the routed database as it came from the flow::
+
+    hold_swap.tcl: round 3, 10 endpoints under 3.0 ps, worst -0.64 ps
+    hold_swap.tcl: clktrunk_8 to BUFx12f_ASAP7_75t_SL, the clock of u_port0
+    worst slack min 0.57
+    hold_swap.tcl: 52 cells moved to another flavour
+    worst slack max 24.99
+    hold_swap.tcl: 52 of 52 swaps kept
+
+``u_port0`` is clocked 2.0 ps earlier at FF (192.9 ps at its pin, against 194.8 ps), ``scan_in[3]`` reads +1.3 ps of
+hold, and the partition's outputs keep 76 ps or more of hold at the top's capture.
+
+``signoff run signoff/mcr_top.toml`` on that database (commit dcabe2e, 12 threads) ends in SIGNOFF PASS (31 checks)::
+
+    SIGNOFF PASS mcr_top: 31 passed; not applicable: frozen, antenna, faults
+
+==================  ====================================================
+Check               mcr_top-13, after the swap of ``clktrunk_8``
+==================  ====================================================
+slack               setup +25.0 ps at SS, hold +26.4 ps at SS and
+                    +0.57 ps at FF (``scan_in[7]`` into ``u_port1``)
+electrical          pass, 0.244 ns at worst (``input768/A``) against
+                    0.32 ns
+clocks              pass, port-register skew 17.7 ps, clock-pin slew
+                    24.2 ps
+ir                  VDD 0.50% (3.52 mV), VSS 0.51% (3.54 mV) at
+                    489.2 mW
+drc                 pass, 196 of 980 windows (40 min)
+record              pass, within 2% of ``runs/signoff.csv``
+==================  ====================================================
+
+
 Own checks
 ----------
 
 ==============================================  ==================================================================
 Check                                           mcr_top-13
 ==============================================  ==================================================================
-Flat timing, SS                                 setup -8.3 ps (141 endpoints, ``eg_ready[6..7]`` into ``u_port6``
-                                                and ``u_port7``), hold +15.2 ps
-Flat timing, FF                                 hold -7.8 ps (59 endpoints, ``scan_in``, ``cr_valid[0]`` and
-                                                ``eg_ready[0]`` into the partitions)
-Skew, ``clk`` and ``axi_clk``                   ``clk`` 78.5 ps at SS (487.8 to 566.2 ps), 62.2 ps at FF;
-                                                ``axi_clk`` 5.1 ps; against 100 ps
+Flat timing, SS                                 setup -8.4 ps (142 endpoints, ``eg_ready[6..7]`` into ``u_port6``
+                                                and ``u_port7``), hold +15.4 ps
+Flat timing, FF                                 hold -8.3 ps (64 endpoints, ``scan_in`` and ``cr_valid`` into the
+                                                partitions)
+Skew, ``clk`` and ``axi_clk``                   ``clk`` 77.4 ps at SS, 61.0 ps at FF; ``axi_clk`` 5.1 ps; against
+                                                100 ps
 SLVT share, top                                 22.3% of cells
-Stacked IR drop at 1.25 times the virus power   16.8 mV (VSS; VDD 15.0 mV), against 21 mV
-Scan shift, reset four-state simulation         36 chains, 38,352 bits, pass; reset pass
+Stacked IR drop at 1.25 times the virus power   16.8 mV (VSS; VDD 15.0 mV), against 21 mV (before the trunk swap)
+Scan shift, reset four-state simulation         36 chains, 38,352 bits, pass; reset pass (before the trunk swap)
 ==============================================  ==================================================================
 
+Flat timing, skew and the cell report were run again on the final database. The IR map, the scan shift and the reset
+simulation were not, and stand from the ``make signoff`` run on the database before ``clktrunk_8`` changed flavour,
+which changed no connection and no wire.
+
 Flat timing still reads the inputs into the partitions short where sign-off, which times the partitions through their
-views, passes setup and finds 0.64 ps of hold on one of them. The cause of the difference was not established.
+views, passes both setup and hold. The cause of the difference was not established, so the hold margin of those
+inputs rests on the views.

@@ -17,26 +17,34 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), the partition signed off, the routed top
-with its one remaining miss listed, the hand-off views of both levels, the integration notes and the power-integrity
-record. A later change to the RTL needs a reason from a report, a review or a failing test.
+Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), both levels signed off, the hand-off views
+of both levels, the integration notes and the power-integrity record. A later change to the RTL needs a reason from a
+report, a review or a failing test.
 
 The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS on run mcr_port-11, and its
-release bars (`--release`) passed at commit d8c68ad. The top is **not signed off** by one hold miss. Its run
-mcr_top-13 routed clean and passes every sign-off check but slack, among them IR drop (0.50% and 0.51% against 1.8%),
-slew, clocks, DRC and LVS. Open is hold at FF on one input, `scan_in[3]` into `u_port0`, by 0.64 ps. Of the routed
-database's 19 hold misses at FF, 18 were mended by moving 51 cells to a slower threshold voltage, which changes no
-wire, and the path left has no cell that can be slowed further. A hold buffer there needs a new detailed route of the
-whole top. The miss
-stands in `signoff/pending` with its figure, so `signoff run --release` was not run at the top, where it would fail.
+release bars (`--release`) passed at commit d8c68ad. The top is **signed off**: `signoff run signoff/mcr_top.toml`
+gives SIGNOFF PASS (31 checks) on run mcr_top-13 at commit dcabe2e, IR drop (0.50% and 0.51% against 1.8%), slew, clocks, DRC and
+LVS among its checks. Its hold at FF is met by 0.57 ps at worst. The routed database's 19 hold misses at FF were
+mended by moving 51 cells on their paths to a slower threshold voltage and the trunk buffer in front of `u_port0` to a
+faster one, which changes no wire (`flow/hold_swap.tcl`, the last step of `make top-route`). `signoff run --release`
+was not run at the top.
 
-`make signoff SIGNOFF_FLAGS=--record` ran once from a clean clone of commit 8de2347 in 52 min, with `build/` linked to
-the folder that holds the routed layouts, so it rebuilt nothing but the views' manifest and ran both levels' sign-off
-and the own checks. In that recipe the partition's sign-off ran beside the top's. The top's `power` then took 0 mW for
-each partition, because a partition's power comes from the partition's report, which its own run empties first, and
-the top's `levels` failed because no run of the partition had yet judged its GDS. Both, with `ir`, were run again on
-their own once the partition's run had ended (the figures below), and the recipe now runs the partition first; it was
-not run end to end again in that order. Neither level was rebuilt from an empty `build/` for this release. `.ci/run` ran to its end without an error on a clean clone of commit 4c4317a (20 min).
+`make signoff SIGNOFF_FLAGS=--record` ran once from a clean clone of commit 8de2347 in 52 min, before the trunk
+buffer's swap, with `build/` linked to the folder that holds the routed layouts, so it rebuilt nothing but the views'
+manifest and ran both levels' sign-off and the own checks. In that recipe the partition's sign-off ran beside the
+top's. The top's `power` then took 0 mW for each partition, because a partition's power comes from the partition's
+report, which its own run empties first, and the top's `levels` failed because no run of the partition had yet judged
+its GDS. Both, with `ir`, were run again on their own, and the recipe now runs the partition first; it was not run end
+to end again in that order. The top's final sign-off above is a `signoff run` of its own on the database after the
+swap. Neither level was rebuilt from an empty `build/` for this release. `.ci/run` ran to its end with exit code 0 on
+a clean clone of commit b04f3e0 in 16 min, with an empty HOME.
+
+The project's own flat timing, which times the partitions through their netlists, still reads the inputs into the
+partitions short: hold by up to 8.3 ps at FF and setup by 8.4 ps at SS, where sign-off, which times the partitions
+through their views, passes both. The cause of the difference was not established, so those inputs' hold margin
+rests on the views. One clock-gate mutant survives, because an open clock gate changes no output that the
+specification defines. Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup, and shift hold
+across it passes in sign-off. The first two stand in `signoff/pending` as the project's own rows.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,30 +55,24 @@ not run end to end again in that order. Neither level was rebuilt from an empty 
 | Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
 | Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
 | Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
-| Top sign-off | SIGNOFF PASS | every check but slack passes | mcr_top-13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks) | mcr_top-13 |
 | Setup at SS, top | 0 | +25.0 ps | sign-off, mcr_top-13 |
-| Hold at SS and FF, top | 0 | +26.4 ps at SS, -0.64 ps at FF on `scan_in[3]` (open) | sign-off, mcr_top-13 |
+| Hold at SS and FF, top | 0 | +26.4 ps and +0.57 ps (func and shift) | sign-off, mcr_top-13 |
 | Slew, top, ports and partition pins included | 0.32 ns | 0.244 ns at worst (`input768/A`, SS) | sign-off electrical, mcr_top-13 |
 | Port-register skew and clock-pin slew, top | 47.1 ps, 60 ps | 17.7 ps (SS), 24.2 ps (TT) | sign-off clocks, mcr_top-13 |
 | Static IR drop, top, sign-off | 1.8% | VDD 0.50% (3.52 mV), VSS 0.51% (3.54 mV) at 489.2 mW | sign-off ir, mcr_top-13 |
 | Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 16.8 mV (VSS), 15.0 mV (VDD); partition alone 15.4 mV | `scripts/ir_map.sh`, mcr_port-11 and mcr_top-13 |
-| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 78.5 ps at SS and 62.2 ps at FF, `axi_clk` 5.1 ps | `scripts/flat_timing.sh`, mcr_top-13 |
-| Flat timing across the hierarchy | 0 | setup -8.3 ps at SS, hold -7.8 ps at FF, on inputs into the partitions (open) | `scripts/flat_timing.sh`, mcr_top-13 |
+| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 77.4 ps at SS and 61.0 ps at FF, `axi_clk` 5.1 ps | `scripts/flat_timing.sh`, mcr_top-13 |
+| Flat timing across the hierarchy | 0 | setup -8.4 ps at SS, hold -8.3 ps at FF, on inputs into the partitions (open) | `scripts/flat_timing.sh`, mcr_top-13 |
 | SLVT share | 32% of cells a level | partition 16.9%, top 22.3% | `scripts/cell_report.sh`, mcr_port-11 and mcr_top-13 |
 | Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-13 |
 | Global route overflow, top | 0 | 0 (usage 15.1%) | mcr_top-13 |
 | Router violations, top | 0 | 0 | sign-off routing, mcr_top-13 |
-| DRC, top | no class beyond a stock block's | pass, on 196 of the die's 980 windows the deck draws (52 min) | sign-off drc, mcr_top-13 |
+| DRC, top | no class beyond a stock block's | pass, on 196 of the die's 980 windows the deck draws (40 min) | sign-off drc, mcr_top-13 |
 | Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-13 |
 | No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-13 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage, mcr_top-13 and mcr_port-11 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants, mcr_top-13 and mcr_port-11 |
-
-The flat timing of the own check still reads inputs into the partitions short where sign-off, which times the
-partitions through their views, passes setup and finds the one hold miss above; the cause of the difference was not
-established. One clock-gate mutant survives, because an open clock gate changes no output that the specification
-defines. Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in
-sign-off except for the one input above, which is not on that chain.
 
 ## Outline at RTL freeze
 
@@ -82,10 +84,9 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11). The top's sign-off of mcr_top-13 ends in
-SIGNOFF OPEN with every check but slack passed, its one miss on the pending list (`make signoff` run above, with
-`power` and `ir` from their own run). The misses are in `signoff/pending` with their figures, and the record of
-mcr_top-13 in `runs/` gives their causes.
+`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11), and `signoff run signoff/mcr_top.toml` in
+SIGNOFF PASS (31 checks) (mcr_top-13). The project's own open items are in `signoff/pending` with their figures, and the record of
+mcr_top-13 in `runs/` gives the causes and fixes of the top's last misses.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
