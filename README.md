@@ -85,7 +85,7 @@ partitions' pins stay on the top's tracks.
 ## Sign-off and own checks
 
 `signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11), and `signoff run signoff/mcr_top.toml` in
-SIGNOFF PASS (31 checks) (mcr_top-13). The project's own open items are in `signoff/pending` with their figures, and the record of
+SIGNOFF PASS with 31 checks (mcr_top-13). The project's own open items are in `signoff/pending` with their figures, and the record of
 mcr_top-13 in `runs/` gives the causes and fixes of the top's last misses.
 
 ![routed partition](doc/images/mcr_port_routed.png)
