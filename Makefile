@@ -162,9 +162,9 @@ $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	$(ORFS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) finish
 	for step in fast slow apply; do \
 	  $(ORFS) $(TOP_FLOW) MCR_SWAP_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=6_hold_$$step \
-	    || exit 1; \
+	    || { rm -f $@; exit 1; }; \
 	done
-	$(ORFS) $(TOP_FLOW) do-gds
+	$(ORFS) $(TOP_FLOW) do-gds || { rm -f $@; exit 1; }
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF and SDC a mode
 # The views are taken from the routed layouts as they stand, so this never starts the flow. A stamp holds the hashes

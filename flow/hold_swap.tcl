@@ -10,7 +10,6 @@ if { $step ni {fast slow apply} } {
 }
 set results $::env(RESULTS_DIR)
 set swaps_file $results/6_hold_swaps.tsv
-set block ""
 
 proc read_swaps { path } {
   set swaps {}
@@ -45,30 +44,21 @@ proc swap_cell { block inst_name master_name } {
   $inst swapMaster $master
 }
 
-# the next slower flavour of a cell, or nothing
-proc slower { master_name } {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if { [string match *$from $master_name] } {
-      set name [string range $master_name 0 end-[string length $from]]$to
-      if { [[ord::get_db] findMaster $name] ne "NULL" } {
-        return $name
-      }
-    }
+# the flavour of a cell one step slower (1) or faster (-1), or nothing
+proc flavour { master_name step } {
+  set order {SL L R}
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem threshold] } {
+    return ""
   }
-  return ""
-}
-
-# the next faster flavour of a cell, or nothing
-proc faster { master_name } {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if { [string match *$from $master_name] } {
-      set name [string range $master_name 0 end-[string length $from]]$to
-      if { [[ord::get_db] findMaster $name] ne "NULL" } {
-        return $name
-      }
-    }
+  set index [expr { [lsearch $order $threshold] + $step }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
   }
-  return ""
+  set name $stem[lindex $order $index]
+  if { [[ord::get_db] findMaster $name] eq "NULL" } {
+    return ""
+  }
+  return $name
 }
 
 # the buffer that drives a partition's clock pin alone
@@ -92,7 +82,6 @@ if { $step ne "apply" } {
   }
   read_liberty $::env(MCR_ABSTRACT)/mcr_port_$corner.lib
   read_db $results/6_final.odb
-  set block [ord::get_db_block]
   read_spef $results/6_final.spef
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE func
@@ -124,7 +113,7 @@ if { $step eq "fast" } {
         lappend cells [get_full_name $inst]
       }
       foreach name [lreverse $cells] {
-        set master [slower [get_property [get_cells $name] ref_name]]
+        set master [flavour [get_property [get_cells $name] ref_name] 1]
         if { $master ne "" } {
           replace_cell [get_cells $name] $master
           dict set swaps $name $master
@@ -154,7 +143,7 @@ if { $step eq "fast" } {
     if { $buffer eq "" || [dict exists $swaps [get_full_name $buffer]] } {
       continue
     }
-    set master [faster [get_property $buffer ref_name]]
+    set master [flavour [get_property $buffer ref_name] -1]
     if { $master ne "" } {
       replace_cell $buffer $master
       dict set swaps [get_full_name $buffer] $master
