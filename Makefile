@@ -175,6 +175,7 @@ VIEWS_SCRIPTS := flow/views.tcl scripts/views_build.sh scripts/views_netlist.tcl
   scripts/liberty_set.sh
 VIEWS_mcr_port := $(addprefix $(PORT_OUT)/6_final., odb gds spef) constraints/mcr_port.sdc
 VIEWS_mcr_top := $(addprefix $(TOP_OUT)/6_final., odb gds spef) constraints/mcr_top.sdc flow/mcr_top/final_rc.tcl
+VIEWS_manifest := scripts/views_manifest.py
 VIEWS_COMMITTED := $(foreach level, mcr_port mcr_top, \
   $(addprefix $(level)/$(level), .lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc))
 
@@ -192,7 +193,7 @@ $(VIEWS)/mcr_port/mcr_port.gds: $(VIEWS_WORK)/mcr_port.sha
 $(VIEWS)/mcr_top/mcr_top.gds: $(VIEWS_WORK)/mcr_top.sha $(VIEWS)/mcr_port/mcr_port.gds
 	scripts/views_build.sh mcr_top
 
-$(VIEWS)/manifest.tsv: $(VIEWS)/mcr_port/mcr_port.gds $(VIEWS)/mcr_top/mcr_top.gds scripts/views_manifest.py
+$(VIEWS)/manifest.tsv: $(VIEWS)/mcr_port/mcr_port.gds $(VIEWS)/mcr_top/mcr_top.gds $(VIEWS_WORK)/manifest.sha
 	scripts/views_manifest.py mcr_port mcr_top
 
 # the small views and the manifest go into the repository, where sign-off compares them with a fresh build
