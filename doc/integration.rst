@@ -298,6 +298,22 @@ crossing is timed and repaired like any other scan path.
 logic directly. Both must be 0 in functional use. Capture is not a mode of its own in the constraints. Mode ``func``
 times the data paths at 941 ps with ``test_mode`` at 0, and mode ``shift`` times the chains at 10 ns.
 
+Timing views
+------------
+
+The Liberty views of both levels are written by OpenSTA's ``write_timing_model`` from the extracted layout, one corner a
+session. They carry no on-chip-variation derate, because the writer does not apply the constraints'
+``set_timing_derate``: the FF view of each level, written again with every derate set to 1.0, is byte-identical to the
+committed one. A timer that reads a view derates only what lies outside it.
+
+Sign-off of the top reads the partitions through their views. On mcr_top-13 this is the whole difference between
+sign-off and the project's flat timing. With the partitions' own cells and nets underated, flat timing gives sign-off's
+setup (+25.0 ps) and hold (+26.4 ps) at SS. With them derated by the constraints' 5%, the inputs into the partitions
+miss by 8.4 ps (setup at SS, ``eg_ready[6..7]``) and 8.3 ps (hold at FF, ``scan_in`` and ``cr_valid``). The top's own
+views leave out the derate of the top's paths in the same way. The switch should therefore either time the block flat,
+from its netlists and SPEF with the constraints' derate, or add its own margin for the variation inside the block on
+every boundary arc of these views.
+
 SRAM macro
 ----------
 
@@ -318,10 +334,11 @@ top's static drop in sign-off (0.50% and 0.51% against 1.8%). The top's hold at 
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Flat timing         setup -8.4 ps at SS and hold -8.3 ps at FF on   mcr_top-13        not established; sign-off, which times
-                    inputs into the partitions                                        the partitions through their views,
-                                                                                      passes both, so the hold margin of
-                                                                                      those inputs rests on the views
+Flat timing         setup -8.4 ps at SS and hold -8.3 ps at FF on   mcr_top-13        the views carry no derate, so sign-off
+                    inputs into the partitions, with the                              leaves out the variation inside the
+                    constraints' derate on every cell and net                         partitions (Timing views above); the
+                                                                                      misses are real under the constraints'
+                                                                                      model and were not mended
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
                     specification defines                                             which no functional output shows
 ==================  ==============================================  ================  =====================================

@@ -183,5 +183,23 @@ simulation were not, and stand from the ``make signoff`` run on the database bef
 which changed no connection and no wire.
 
 Flat timing still reads the inputs into the partitions short where sign-off, which times the partitions through their
-views, passes both setup and hold. The cause of the difference was not established, so the hold margin of those
-inputs rests on the views.
+views, passes both setup and hold.
+
+Cause of the difference (found after the run, on the same final database):
+
+* The partition's Liberty views carry no derate. ``flow/views.tcl`` reads the partition's constraints, with their 5%
+  on cells and nets and 10% on the SRAM, before ``write_timing_model``. The partition's FF view written again with
+  every derate set to 1.0 after the constraints was byte-identical to the committed one, and so was the top's FF view,
+  so OpenSTA's model writer does not apply ``set_timing_derate``. Sign-off at the top therefore derates only the top's own cells and nets.
+* ``FLAT_PARTITION_DERATE=none scripts/flat_timing.sh`` times the same flat netlists with the partitions' own cells
+  and nets underated (217,928 cells and 221,656 nets). It gives setup +25.0 ps and hold +26.4 ps at SS, the figures of
+  sign-off to the tenth, and hold +3.1 ps at FF on a path of the top (``u_regs`` into ``u_axil``), with no miss.
+* Path by path: ``eg_ready[6]`` into ``u_flit_out.eg_data[27]`` of ``u_port6`` has -7.8 ps derated, +33.7 ps
+  underated and +35.5 ps in sign-off. About 17 ps of the 41.5 ps come from the 366 ps of logic inside the partition,
+  and most of the rest from the capture clock's 250 ps inside it. ``scan_in[7]`` into ``u_port1`` has -8.3 ps
+  derated, +8.7 ps underated and +0.57 ps in sign-off. The last 8 ps come from the port budget's reference register.
+  The flat design's register nearest the mean arrival lies in a partition (``u_port4``). Sign-off, which sees no
+  register inside a view, takes one of the top's (``u_regs``), 5.8 ps earlier at FF.
+
+So the misses are real under the constraints' variation model. Sign-off passes them because the views lose the
+partitions' share of that model. Nothing was changed on the layout for them.

@@ -10,10 +10,13 @@ fail() {
 }
 
 usage="usage: FLAT_TOP_NETLIST=top.v FLAT_PORT_NETLIST=port.v FLAT_TOP_SPEF=top.spef FLAT_PORT_SPEF=port.spef \
-[FLAT_CORNER=slow|fast|both] [FLAT_LEVEL=flat|port] [FLAT_OUT=dir] $0"
+[FLAT_CORNER=slow|fast|both] [FLAT_LEVEL=flat|port] [FLAT_PARTITION_DERATE=full|none] [FLAT_OUT=dir] $0"
 
 # inputs
 export FLAT_LEVEL=${FLAT_LEVEL:-flat}
+# none times the partitions' own cells and nets without the constraints' derate, as their Liberty views do; a
+# diagnosis that compares the flat result with sign-off's, never a verdict of its own
+export FLAT_PARTITION_DERATE=${FLAT_PARTITION_DERATE:-full}
 export FLAT_OUT=${FLAT_OUT:-$root/build/flat_timing/$FLAT_LEVEL}
 export FLAT_PATHS=${FLAT_PATHS:-5}
 export FLAT_MAX_UNANNOTATED=${FLAT_MAX_UNANNOTATED:-5}
@@ -29,6 +32,11 @@ case $corner in
     both) corners="slow fast" ;;
     slow | fast) corners=$corner ;;
     *) fail "FLAT_CORNER is $corner, not slow, fast or both" ;;
+esac
+case $FLAT_PARTITION_DERATE in
+    full) ;;
+    none) [[ $FLAT_LEVEL == flat ]] || fail "FLAT_PARTITION_DERATE=none needs FLAT_LEVEL=flat" ;;
+    *) fail "FLAT_PARTITION_DERATE is $FLAT_PARTITION_DERATE, not full or none" ;;
 esac
 for name in $inputs; do
     [[ -n ${!name:-} ]] || fail "$name is not set; $usage"
@@ -96,6 +104,7 @@ done
 summary=$FLAT_OUT/summary.txt
 {
     echo "level $FLAT_LEVEL"
+    echo "partition_derate $FLAT_PARTITION_DERATE"
     echo "corners ${corners// /,}"
     echo "skew_limit_ps $skew_limit_ps"
     for count in "$FLAT_OUT"/netlist/*.v.count; do
@@ -135,10 +144,13 @@ for name in $corners; do
     done
 done
 [[ $corner == both ]] || verdicts+=("NOTE only the $corner corner was run")
+[[ $FLAT_PARTITION_DERATE == full ]] || verdicts+=("NOTE the partitions' own cells and nets were timed without derate, a diagnosis and not a verdict")
 
+label=
+[[ $FLAT_PARTITION_DERATE == full ]] || label=" DIAGNOSIS (partitions underated)"
 printf '%s\n' "${verdicts[@]}" | tee -a "$summary"
 if printf '%s\n' "${verdicts[@]}" | grep -q '^FAIL'; then
-    echo "FLAT TIMING FAIL" | tee -a "$summary"
+    echo "FLAT TIMING${label} FAIL" | tee -a "$summary"
     exit 1
 fi
-echo "FLAT TIMING PASS" | tee -a "$summary"
+echo "FLAT TIMING${label} PASS" | tee -a "$summary"

@@ -129,6 +129,21 @@ if {$level eq "flat"} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 }
+# diagnosis only: the partitions' Liberty views are written without the derate, so this times the flat design as
+# sign-off sees it. Each partition's netlist is flat, so its cells and nets are one level below the instance.
+if {$::env(FLAT_PARTITION_DERATE) eq "none"} {
+    set inner_cells [get_cells u_port*/*]
+    set inner_nets [get_nets u_port*/*]
+    if {![llength $inner_cells] || ![llength $inner_nets]} {
+        error "no cell or net inside the partitions to take the derate off"
+    }
+    foreach side {early late} {
+        set_timing_derate -$side -cell_delay 1.0 $inner_cells
+        set_timing_derate -$side -net_delay 1.0 $inner_nets
+    }
+    record partition_cells_underated [llength $inner_cells]
+    record partition_nets_underated [llength $inner_nets]
+}
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
         error "clock [get_name $clock] is still ideal after the SDC"
