@@ -17,7 +17,7 @@ Pins
 Signal pins are rectangles of 0.024 x 0.24 um at the die edge, on the routing tracks. Each egress, credit and
 partition scan port lies straight above or below the partition pin that it serves, and its wire inside the block only
 crosses the strip between the partition and the die edge. The counts and places are those of the routed top of
-mcr_top-09.
+mcr_top-13, the signed-off layout; they are the same in mcr_top-09.
 
 ==================  =================================================  =====  =====  ==========================
 Edge                Ports                                              Pins   Layer  Place (um)
@@ -65,7 +65,7 @@ Partition    Orientation  ``eg_*`` x (um)     ``cr_*`` x (um)     ``scan_in`` x 
 ``u_port7``  MY           872.556 to 961.548  860.412 to 872.172  936.732 to 940.716  877.260 to 885.228
 ===========  ===========  ==================  ==================  ==================  ==================
 
-The pin map of mcr_top-09, with the partitions in grey, the bumps as squares and each pin as a tick outside the die
+The pin map of mcr_top-13, with the partitions in grey, the bumps as squares and each pin as a tick outside the die
 edge. The two details below it show the west edge up to the corner of ``u_port0`` and the middle of the south edge
 between ``u_port3`` and ``u_port4``:
 
@@ -77,7 +77,7 @@ prints the pin counts of the first table by group, edge and layer::
 
     PIN_MAP_ODB=build/flow/mcr_top/results/asap7/mcr_top/base/6_final.odb PIN_MAP_DUMP=build/pinmap/mcr_top.txt \
       openroad -no_init -exit scripts/pin_map_dump.tcl
-    ${PYTHON_EXE:-python3} scripts/pin_map_picture.py build/pinmap/mcr_top.txt doc/images/pin_map.png --label mcr_top-09
+    ${PYTHON_EXE:-python3} scripts/pin_map_picture.py build/pinmap/mcr_top.txt doc/images/pin_map.png --label mcr_top-13
 
 The script needs only numpy. It stops on a port that belongs to no group, on a pin that is not on one die edge, and on
 a dump without partitions or bumps.
@@ -100,29 +100,42 @@ directly to those paths, which have no margin for it beyond the clock uncertaint
 8 ps of hold uncertainty at both levels, and cells and nets take a derate of 5% early and late.
 
 Inside the block, ``clk`` runs from its pin to the eight partitions' clock pins over a trunk of 27 BUFx12f buffers,
-balanced by construction, about 425.6 um to each pin. Each partition then has its own tree, which its timing view
-states as a minimum and a maximum clock tree path on ``clk``. The top's own registers of both clocks hang behind a
-copy of one trunk path and a few delay buffers, sized so that their mean arrival at SS matches that of the
-partitions' registers.
+about 425.6 um to each pin, one of them (``clktrunk_8``, in front of ``u_port0``) of the SLVT flavour since the hold
+swaps of mcr_top-13. Each partition then has its own tree, which its timing view states as a minimum and a maximum
+clock tree path on ``clk``. The top's own registers of both clocks hang behind a copy of one trunk path and a few
+delay buffers, sized so that their mean arrival at SS matches that of the partitions' registers.
 
-==============================================  ======  ============================  ============================
-Quantity                                        Corner  Value                         Run
-==============================================  ======  ============================  ============================
-Partition view, minimum clock tree path         SS      216.9 ps rise, 234.9 ps fall  mcr_port-09
-Partition view, maximum clock tree path         SS      281.0 ps rise, 319.1 ps fall  mcr_port-09
-Partition view, minimum clock tree path         FF      136.3 ps rise, 139.4 ps fall  mcr_port-09
-Partition view, maximum clock tree path         FF      187.0 ps rise, 196.5 ps fall  mcr_port-09
-Trunk, ``clk`` pin to the eight partition pins  SS      351.5 to 359.8 ps             mcr_top-11, global route
-Partition registers, mean arrival               SS      about 605 ps                  mcr_top-11, global route
-Top ``clk`` registers                           SS      597 to 631 ps, mean 616 ps    mcr_top-11, global route
-Top ``axi_clk`` registers                       SS      620 to 626 ps, mean 623 ps    mcr_top-11, global route
-==============================================  ======  ============================  ============================
+The arrivals below were read on the routed and signed-off layout of mcr_top-13, timed flat through the partitions'
+netlists with the constraints' derate. Each is the mean of the early and the late arrival at a pin, as the port budgets
+take it. The trunk is read at the nearest cell input behind each partition's clock pin (``delaybuf_8_clk``).
 
-The arrivals at global route are read in a separate session on the global route's parasitics. The partitions'
-registers are their pin arrival and the view's mean internal latency of 248.9 ps. In mcr_top-09 the top's own
-``clk`` registers read a mean of 746 ps and its ``axi_clk`` registers 819 ps there, 110 to 185 ps behind the
-partitions' registers, because the delay lines had been sized while the root of the top's own tree still loaded the
-``clk`` port (the record of run mcr_top-09, Detailed routing and sign-off).
+===============================================  ======  =============================  ===========
+Quantity                                         Corner  Value                          Run
+===============================================  ======  =============================  ===========
+Partition view, minimum clock tree path          SS      216.9 ps rise, 234.9 ps fall   mcr_port-11
+Partition view, maximum clock tree path          SS      281.0 ps rise, 319.1 ps fall   mcr_port-11
+Partition view, minimum clock tree path          FF      136.3 ps rise, 139.4 ps fall   mcr_port-11
+Partition view, maximum clock tree path          FF      187.0 ps rise, 196.5 ps fall   mcr_port-11
+Trunk, ``u_port0`` to ``u_port3``                SS      283.6 to 285.1 ps              mcr_top-13
+Trunk, ``u_port4`` to ``u_port7``                SS      260.4 to 263.4 ps              mcr_top-13
+Partition registers, ``u_port0`` to ``u_port3``  SS      mean 531.4 to 535.3 ps         mcr_top-13
+Partition registers, ``u_port4`` to ``u_port7``  SS      mean 510.5 to 513.7 ps         mcr_top-13
+Top ``clk`` registers                            SS      487.8 to 519.4 ps, mean 505.4  mcr_top-13
+Top ``axi_clk`` registers                        SS      530.8 to 535.9 ps, mean 533.3  mcr_top-13
+Trunk, ``u_port0`` to ``u_port3``                FF      180.2 to 181.6 ps              mcr_top-13
+Trunk, ``u_port4`` to ``u_port7``                FF      164.1 to 166.8 ps              mcr_top-13
+Partition registers, ``u_port0`` to ``u_port3``  FF      mean 337.6 to 338.8 ps         mcr_top-13
+Partition registers, ``u_port4`` to ``u_port7``  FF      mean 321.3 to 324.1 ps         mcr_top-13
+Top ``clk`` registers                            FF      305.8 to 332.5 ps, mean 320.7  mcr_top-13
+Top ``axi_clk`` registers                        FF      341.0 to 346.1 ps, mean 343.4  mcr_top-13
+===============================================  ======  =============================  ===========
+
+The partitions' views of mcr_port-11 are byte-identical to those of mcr_port-09. The register figures come from the
+project's flat timing (``scripts/flat_timing.sh``): the registers from its clock arrival table, and the trunk from its
+``clk_u_port<p>_trunk_ps`` figures. The west half's trunk arrives about 22 ps later at SS (16 ps at FF) than the east
+half's, and the partitions' registers follow it. The spread over every ``clk``
+register is 77.4 ps at SS and 61.0 ps at FF, within the block's 100 ps. The cause of the difference between the two
+halves was not looked into.
 
 Every port budget of the top counts from the mean clock arrival at the top's registers. The switch's registers that
 face the block must therefore see ``clk`` at that same arrival, or the difference must come out of the switch's share

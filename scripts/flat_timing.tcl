@@ -295,5 +295,43 @@ foreach clock $clocks {
     }
 }
 
+# the trunk's arrival at each partition, read at the nearest cell input that its clock pin drives (the one with the
+# earliest arrival): early, late and their mean
+if {$level eq "flat"} {
+    foreach port $ports {
+        set nearest {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $port/clk]] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+            set vertex [lindex [$pin vertices] 0]
+            set early {}
+            set late {}
+            foreach side {min max} {
+                set paths [$vertex path_iterator rise $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    # clock paths of clk only, as in the arrival table above
+                    if {![regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+                    lappend [expr {$side eq "min" ? "early" : "late"}] [sta::time_sta_ui [$path arrival]]
+                }
+                $paths finish
+            }
+            if {![llength $early] || ![llength $late]} {
+                error "clk has no early or no late arrival at [get_full_name $pin]"
+            }
+            set early [tcl::mathfunc::min {*}$early]
+            set late [tcl::mathfunc::max {*}$late]
+            set mean [expr {($early + $late) / 2.0}]
+            if {![llength $nearest] || $mean < [lindex $nearest 3]} {
+                set nearest [list [get_full_name $pin] $early $late $mean]
+            }
+        }
+        if {![llength $nearest]} {
+            error "no cell inside $port takes its clock pin"
+        }
+        lassign $nearest name early late mean
+        record clk_${port}_trunk_ps [format "%.1f..%.1f mean %.1f at %s" $early $late $mean $name]
+    }
+}
+
 record complete 1
 close $summary
