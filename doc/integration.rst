@@ -7,9 +7,8 @@ port tiles along its north edge. The block is 970.92 x 100 um. Its eight partiti
 band of wires along the south edge. The block routes signals on M1 to M7 and power on every layer up to M9 over its
 whole area, and the switch routes nothing across it. Signal names are those of the interface document.
 
-Every figure below names the run that made it. The partition's figures come from mcr_port-09, which is signed off and
-which mcr_port-11 rebuilt with the same figures. The top's come from mcr_top-11 at global route, from the routed
-mcr_top-09, and otherwise from the first full pass, mcr_top-08.
+Every figure below names the run that made it. The partition's figures come from mcr_port-11, which is signed off and
+rebuilt mcr_port-09 to the last figure, and the top's from mcr_top-13, which is signed off.
 
 Pins
 ----
@@ -269,11 +268,13 @@ VDD      20      M9, 16 x 16 um pad   (10.46 + 100j, 25) and (60.46 + 100j, 75),
 VSS      20      M9, 16 x 16 um pad   (60.46 + 100j, 25) and (10.46 + 100j, 75), j = 0 to 9
 =======  ======  ===================  =====================================================
 
-The latest top-level power on record is that of the own IR map of mcr_top-08, 658.2 mW at the power-virus workload,
-eight partitions at 79.3 mW each and 23.9 mW of the top's own cells. At 0.7 V that is 940 mA, so each VDD bump
-carries about 47 mA, and about 59 mA at 1.25 times the virus power. The figure is an estimate. The SRAM has a
-typical-only model, and the map takes each of the 32 SRAMs at the 3 mW that the specification sets. At the 8.9 mW of
-its Liberty power (Power integrity, Before the hot-spot fixes), they would add about 189 mW, or about 14 mA a bump.
+The project's own IR map of the signed-off top, mcr_top-13, reads 664.1 mW at the power-virus workload: eight
+partitions at 80.2 mW each (the partition's own map of mcr_port-11) and 22.3 mW of the top's own cells. At 0.7 V that
+is 949 mA, so each VDD bump carries about 47 mA, and about 59 mA at 1.25 times the virus power. Sign-off's power of the
+same layout on the same workload is lower, 489.2 mW, with each partition at the 58.67 mW of its own sign-off run, or
+about 35 mA a bump. Both figures are estimates. The SRAM has a typical-only model, and the own map takes each of the
+32 SRAMs at the 3 mW that the specification sets. At the 8.9 mW of its Liberty power (Power integrity, Before the
+hot-spot fixes), they would add about 189 mW, or about 14 mA a bump.
 
 The static drop limit is 3% of 0.7 V on each rail at 1.25 times the virus power, 21 mV, for the two levels stacked.
 It is shared as 0.6% inside the partition and 1.8% at the top, from the bumps to the partitions' pins and the top's
@@ -292,9 +293,9 @@ returns the pattern inverted.
 ================  ================  ========  ==============================
 Chains            Scan flip-flops   Inverted  Run
 ================  ================  ========  ==============================
-4p, 4p + 1        791 each          yes       routed netlist of mcr_port-09
-4p + 2, 4p + 3    790 each          no        routed netlist of mcr_port-09
-32 to 35          936 each          no        routed netlist of mcr_top-09
+4p, 4p + 1        791 each          yes       routed netlist of mcr_port-11
+4p + 2, 4p + 3    790 each          no        routed netlist of mcr_port-11
+32 to 35          936 each          no        routed netlist of mcr_top-13
 ================  ================  ========  ==============================
 
 A partition holds 3,162 scan flip-flops and the top 3,744. The longest chain, 936 flip-flops, sets the shift of one
