@@ -19,10 +19,10 @@ mcr_top,core_area_um2,96363.3
 mcr_top,die_area_um2,97092
 mcr_top,excepted_endpoints,32
 mcr_top,exceptions,6
-mcr_top,hold_slack_ns,-0.000644
+mcr_top,hold_slack_ns,0.00057
 mcr_top,max_delays_ns,0.941
 mcr_top,period_ns,0.941
-mcr_top,power_mw,489.224
+mcr_top,power_mw,489.226
 mcr_top,setup_slack_ns,0.024994
 mcr_top,synth_cells,29830
 mcr_top,timed_endpoints,25189
