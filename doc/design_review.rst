@@ -180,3 +180,12 @@ Findings
      - minor
      - M6 to M7 and M7 to M8 at 0.078 um, M8 to M9 at 0.114 um (flow/mcr_top/pdn.tcl).
      - Sign-off ``drc`` of the top (mcr_top-11 and mcr_top-13: pass, on the 196 windows of 980 that the deck draws)
+   * - 24
+     - The timing views carry no derate. ``write_timing_model`` does not apply the constraints' 5% (10% on the SRAM):
+       the FF view of each level written with every derate at 1.0 is byte-identical. The top's sign-off, which reads
+       the partitions through their views, therefore leaves the variation inside the partitions out.
+     - serious
+     - None on the layout. The views' README and the integration notes (Timing views) state it, and the flat timing
+       script times the partitions underated on request (``FLAT_PARTITION_DERATE=none``) to show the difference.
+     - Flat timing (mcr_top-13: setup -8.4 ps at SS and hold -8.3 ps at FF derated, open; underated +25.0 ps and
+       +26.4 ps at SS, the figures of sign-off)

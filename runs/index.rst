@@ -4,7 +4,8 @@ Runs
 Every implementation run at both levels, at 941 ps. Up to mcr_port-06 and mcr_top-06, WNS and TNS are setup at SS in
 mode ``func`` with ideal clocks, after placement (GR: with global-route parasitics in a separate session). Later runs
 give the figures of their last stage, as their column says. Records of the runs that decided something are beside this
-page, under the run's name.
+page, under the run's name. The sign-off of release 1.0, on the layouts of mcr_port-11 and mcr_top-13, is recorded
+in release-1.0.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 mcr_top-13: the top's IR closed at its causes, and its output ports buffered at their pins
-=========================================================================================
+==========================================================================================
 
 The top was built again from synthesis at 8 threads (12 from the clock tree) on the partition of mcr_port-11, with
 the fixes that mcr_top-11's open items called for: the partition's supply pins written as pieces in its LEF, M5 straps

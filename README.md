@@ -17,45 +17,59 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-Release 1.0 holds the frozen RTL (commit 97794de, the last change to `rtl/`), both levels signed off, the hand-off views
-of both levels, the integration notes and the power-integrity record. A later change to the RTL needs a reason from a
-report, a review or a failing test.
+**Release 1.0.** It holds the frozen RTL (commit 97794de, the last change to `rtl/`), the routed and signed-off
+layouts of both levels (partition run mcr_port-11, top run mcr_top-13), the hand-off views of both levels in `views/`, in `doc/`, the integration notes and the power-integrity record. A later
+change to the RTL needs a reason from a report, a review or a failing test.
 
-The partition is **signed off**: `signoff run signoff/mcr_port.toml` gives SIGNOFF PASS on run mcr_port-11, and its
-release bars (`--release`) passed at commit d8c68ad. The top is **signed off**: `signoff run signoff/mcr_top.toml`
-gives SIGNOFF PASS (31 checks) on run mcr_top-13 at commit dcabe2e, IR drop (0.50% and 0.51% against 1.8%), slew, clocks, DRC and
-LVS among its checks. Its hold at FF is met by 0.57 ps at worst. The routed database's 19 hold misses at FF were
-mended by moving 51 cells on their paths to a slower threshold voltage and the trunk buffer in front of `u_port0` to a
-faster one, which changes no wire (`flow/hold_swap.tcl`, the last step of `make top-route`). `signoff run --release`
-was not run at the top.
+How the release was signed off:
 
-`make signoff SIGNOFF_FLAGS=--record` ran once from a clean clone of commit 8de2347 in 52 min, before the trunk
-buffer's swap, with `build/` linked to the folder that holds the routed layouts, so it rebuilt nothing but the views'
-manifest and ran both levels' sign-off and the own checks. In that recipe the partition's sign-off ran beside the
-top's. The top's `power` then took 0 mW for each partition, because a partition's power comes from the partition's
-report, which its own run empties first, and the top's `levels` failed because no run of the partition had yet judged
-its GDS. Both, with `ir`, were run again on their own, and the recipe now runs the partition first; it was not run end
-to end again in that order. The top's final sign-off above is a `signoff run` of its own on the database after the
-swap. Neither level was rebuilt from an empty `build/` for this release. `.ci/run` ran to its end with exit code 0 on
-a clean clone of commit b04f3e0 in 16 min, with an empty HOME.
+- `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` ran once from a clean clone of commit ec29ae7 in 58 min 13 s.
+  `build/` was linked to the folder that holds the routed layouts, and every stage's content stamp matched, so it
+  rebuilt nothing and ran the partition's sign-off, then the top's with the own checks beside it. Partition: SIGNOFF
+  PASS (28 checks passed). Top: SIGNOFF PASS (29 checks passed). In the clone, `lock` had no lock to compare and
+  `record` wrote `runs/signoff.csv` instead of comparing it, so both read N/A. The make target ended with exit code 1
+  because the project's own flat timing fails (below); every other own check passed. `runs/signoff.csv` holds that
+  run's figures.
+- Then `signoff run --release` at both levels on commit 669dc89, which holds that record: **SIGNOFF PASS** at both,
+  the partition with 30 checks passed (17 min 50 s) and the top with 31 (51 min 17 s), `lock`, `levels` and `record`
+  among them. Nothing was open in either run. The record of both runs is in `runs/` (release-1.0).
+- Neither level was rebuilt from an empty `build/` for this release. A full build takes about 2 h 40 min for the
+  partition and 1 h 47 min for the top (mcr_port-11, mcr_top-13).
+- `.ci/run` ran to its end with exit code 0 on a clean clone of commit b04f3e0 in 16 min, with an empty HOME.
 
-The project's own flat timing, which times the partitions through their netlists, still reads the inputs into the
-partitions short: hold by up to 8.3 ps at FF and setup by 8.4 ps at SS, where sign-off, which times the partitions
-through their views, passes both. The cause of the difference was not established, so those inputs' hold margin
-rests on the views. One clock-gate mutant survives, because an open clock gate changes no output that the
-specification defines. Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup, and shift hold
-across it passes in sign-off. The first two stand in `signoff/pending` as the project's own rows.
+What is still open, with its reason (each stands in `signoff/pending` or is named here):
+
+- **Flat timing across the hierarchy misses by 8.4 ps.** The project's flat timing, which times the partitions through
+  their netlists with the constraints' 5% derate on every cell and net, reads setup -8.4 ps at SS on `eg_ready[6..7]`
+  into `u_port6` and `u_port7` and hold -8.3 ps at FF on `scan_in` and `cr_valid` into the partitions. Sign-off
+  passes the same paths because it times the partitions through their Liberty views, and `write_timing_model` writes
+  those views without the derate: a view written with every derate at 1.0 is byte-identical. With the partitions' own
+  cells and nets underated, flat timing gives sign-off's setup (+25.0 ps) and SS hold (+26.4 ps) and no miss. The
+  misses are therefore real under the constraints' variation model, and the top's sign-off PASS rests on views that
+  leave the variation inside the partitions out. Mending them needs the partition's input budgets or the top's
+  routing changed, and was not done. The integration notes (Timing views) tell the switch to time the block flat or
+  to add its own margin.
+- **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
+  registers that no output reads while they are idle, so no test of the outputs catches it.
+- Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
+- The routed ECO stages (`make port-eco`, `make top-eco`) are not part of `make signoff`; the top's ECO there is the
+  threshold-voltage hold swap, which needs no routing.
+
+Every figure in the table below, except the global route overflow (the flow's own figure of mcr_top-13), was measured
+again by the `make signoff` run of commit ec29ae7: sign-off's figures by its two `signoff run`s (also in
+`runs/signoff.csv`), the two testbench figures by the benches that sign-off runs, and the own checks' figures by its
+`make checks`. The Run column names the layout that they were measured on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload`, sign-off bench |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks and the record; release bars pass | mcr_port-11 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`make signoff`, ec29ae7); release bars SIGNOFF PASS, 30 checks (669dc89) | mcr_port-11 |
 | Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-11 |
 | Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
 | Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
 | Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks) | mcr_top-13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make signoff`, ec29ae7); release bars SIGNOFF PASS, 31 checks (669dc89) | mcr_top-13 |
 | Setup at SS, top | 0 | +25.0 ps | sign-off, mcr_top-13 |
 | Hold at SS and FF, top | 0 | +26.4 ps and +0.57 ps (func and shift) | sign-off, mcr_top-13 |
 | Slew, top, ports and partition pins included | 0.32 ns | 0.244 ns at worst (`input768/A`, SS) | sign-off electrical, mcr_top-13 |
@@ -63,12 +77,12 @@ across it passes in sign-off. The first two stand in `signoff/pending` as the pr
 | Static IR drop, top, sign-off | 1.8% | VDD 0.50% (3.52 mV), VSS 0.51% (3.54 mV) at 489.2 mW | sign-off ir, mcr_top-13 |
 | Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 16.8 mV (VSS), 15.0 mV (VDD); partition alone 15.4 mV | `scripts/ir_map.sh`, mcr_port-11 and mcr_top-13 |
 | Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 77.4 ps at SS and 61.0 ps at FF, `axi_clk` 5.1 ps | `scripts/flat_timing.sh`, mcr_top-13 |
-| Flat timing across the hierarchy | 0 | setup -8.4 ps at SS, hold -8.3 ps at FF, on inputs into the partitions (open) | `scripts/flat_timing.sh`, mcr_top-13 |
+| Flat timing across the hierarchy | 0 | setup -8.4 ps at SS, hold -8.3 ps at FF, on inputs into the partitions (open; sign-off's views carry no derate) | `scripts/flat_timing.sh`, mcr_top-13 |
 | SLVT share | 32% of cells a level | partition 16.9%, top 22.3% | `scripts/cell_report.sh`, mcr_port-11 and mcr_top-13 |
 | Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-13 |
 | Global route overflow, top | 0 | 0 (usage 15.1%) | mcr_top-13 |
 | Router violations, top | 0 | 0 | sign-off routing, mcr_top-13 |
-| DRC, top | no class beyond a stock block's | pass, on 196 of the die's 980 windows the deck draws (40 min) | sign-off drc, mcr_top-13 |
+| DRC, top | no class beyond a stock block's | pass, on 196 of the die's 980 windows the deck draws (41 min) | sign-off drc, mcr_top-13 |
 | Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-13 |
 | No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-13 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage, mcr_top-13 and mcr_port-11 |
@@ -85,7 +99,7 @@ partitions' pins stay on the top's tracks.
 ## Sign-off and own checks
 
 `signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11), and `signoff run signoff/mcr_top.toml` in
-SIGNOFF PASS with 31 checks (mcr_top-13). The project's own open items are in `signoff/pending` with their figures, and the record of
+SIGNOFF PASS (mcr_top-13), both in the `make signoff` run of commit ec29ae7. The project's own open items are in `signoff/pending` with their figures, and the record of
 mcr_top-13 in `runs/` gives the causes and fixes of the top's last misses.
 
 ![routed partition](doc/images/mcr_port_routed.png)
