@@ -18,8 +18,9 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 ## Status
 
 **Release 1.0.** It holds the frozen RTL (commit 97794de, the last change to `rtl/`), the routed and signed-off
-layouts of both levels (partition run mcr_port-11, top run mcr_top-13), the hand-off views of both levels in `views/`, in `doc/`, the integration notes and the power-integrity record. A later
-change to the RTL needs a reason from a report, a review or a failing test.
+layouts of both levels (partition run mcr_port-11, top run mcr_top-13), the hand-off views of both levels in `views/`,
+and the integration notes and the power-integrity record in `doc/`. A later change to the RTL needs a reason from a
+report, a review or a failing test.
 
 How the release was signed off:
 
