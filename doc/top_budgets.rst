@@ -176,18 +176,21 @@ Routing
 -------
 
 The top routes on M2 to M7 with the flow's own global routing, its reserve of 25% of each layer, and the repair that
-follows it. The repair aims 20% under the Liberty slew limit, because the band's long AXI4-Lite wires came out of
-extraction in mcr_top-09 at up to 0.42 ns against the 0.32 ns limit when repaired to the limit itself. The partitions'
-views block M2 to M6 over them, so every east-west wire of the top runs in the band or in the centre region.
+follows it. The repair aims 30% under the Liberty slew limit and 15 ps above setup (``flow/mcr_top/layout.mk``). With
+no slew margin the band's long AXI4-Lite wires came out of extraction in mcr_top-09 at up to 0.42 ns against the
+0.32 ns limit, and with 20% a partition input net came out at 0.326 ns (mcr_top-11). Detailed routing took up to
+10.6 ps of setup from paths that met at global route (mcr_top-11). In mcr_top-13 the worst slew after extraction was
+0.244 ns and setup +25.0 ps at SS. The partitions' views block M2 to M6 over them, so every east-west wire of the top
+runs in the band or in the centre region.
 
 Power grid and IR drop
 ----------------------
 
 The drop limit of the specification (Power grid) is 21 mV per rail for both levels stacked at 1.25 times the
-power-virus power, and sign-off's share for the top is 12.6 mV at the virus power itself. The own IR
-map of mcr_top-08 took each partition at 79.3 mW and the top's own cells at 23.9 mW at the virus power. At 1.25 times
-that power a partition draws about 99 mW, and the block 1.18 A at 0.7 V, so each of the 20 VDD bumps feeds about
-59 mA. The layers, widths and pitches of the grid are given in the specification (Power grid).
+power-virus power, and sign-off's share for the top is 12.6 mV at the virus power itself. The own IR map of
+mcr_top-13 took each partition at 80.2 mW and the top's own cells at 22.3 mW at the virus power (664.1 mW). At 1.25
+times that power a partition draws about 100 mW, and the block 1.19 A at 0.7 V, so each of the 20 VDD bumps feeds
+about 59 mA. The design was sized on mcr_top-08's map (79.3 mW a partition, 23.9 mW of top cells), within 1% of it. The layers, widths and pitches of the grid are given in the specification (Power grid).
 
 M8 and M9 carry no signal. Their straps stay under 0.5 um wide, where the spacing may be 0.04 um, so each net covers
 46% of both layers. A grid study of the placed top at 1.25 times the virus power, with the partitions as current sinks,
