@@ -36,8 +36,8 @@ How the release was signed off:
   among them. Nothing was open in either run. The record of both runs is in `runs/` (release-1.0).
 - Neither level was rebuilt from an empty `build/` for this release. A full build takes about 2 h 40 min for the
   partition and 1 h 47 min for the top (mcr_port-11, mcr_top-13).
-- `.ci/run` exited with code 0 on a clean clone of commit 4b73386 in 14 min 6 s, with an empty HOME, at the lowest
-  priority beside nothing else. The commits after it change only documents.
+- `.ci/run` exited with code 0 on a clean clone of commit 4b73386 in 14 min 6 s, with an empty HOME, at nice 19
+  and with no other run on the machine. The commits after it change only documents.
 
 What is still open, with its reason (each stands in `signoff/pending` or is named here):
 
