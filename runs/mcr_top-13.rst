@@ -203,3 +203,12 @@ Cause of the difference (found after the run, on the same final database):
 
 So the misses are real under the constraints' variation model. Sign-off passes them because the views lose the
 partitions' share of that model. Nothing was changed on the layout for them.
+
+Where they fall (a session of the flat script's set-up that lists every endpoint within 10 ps, on the same database):
+setup at SS misses only in ``u_port4`` to ``u_port7`` (28, 25, 43 and 45 endpoints, worst -5.5, -5.2, -7.8 and
+-8.4 ps), and hold at FF only in ``u_port0`` to ``u_port3`` (16, 17, 16 and 15, worst -7.7 to -8.3 ps). The west
+half's trunk arrives about 22 ps later than the east half's at SS and 16 ps at FF (flat timing's trunk figures). A
+shift of the trunk alone does not mend both: the west partitions keep only 4.8 ps of setup at SS, while an earlier
+clock that gains 8.3 ps of hold at FF takes about 1.6 times as much at SS, the ratio of the trunk's own delays at the
+two corners (283.7 and 178.7 ps late to ``u_port4``). Hold buffers on the west partitions' inputs
+and a later clock for the east half would, and both need the top's routing.
