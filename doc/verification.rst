@@ -450,8 +450,13 @@ Five survivors cannot be caught by a test written from the specification, becaus
   partitions beyond it (``u_port7``, or ``u_port5`` to ``u_port7`` while the override is clear). An open gate makes
   the lane and buffer registers load in idle cycles, but their contents reach the outputs only through beats marked
   valid. The runs ``core_reset`` and ``workload`` set the override, which opens the same gates in every partition,
-  and every transferred beat is checked there. What can differ is ``eg_data`` while ``eg_valid`` is low and the SRAM
-  pins while idle, and the specification gives neither.
+  and every transferred beat is checked there. Mutant 10 was also run against the unmutated design, on the mutated
+  design that sign-off built for release 1.0, in a scratch copy of the bench that writes every output of the block at every
+  rising edge of ``clk``: in all twelve runs the two output streams are identical, cycle by cycle, ``eg_data``
+  while ``eg_valid`` is low included. The same comparison shows mutant 0 (caught) differing from line 3,464 of the
+  run ``enables``. So the mutant changes no output at all under the bench's stimulus, and what it can change is the
+  registers that no output reads while they are idle and the SRAM pins while idle, which the specification does not
+  give.
 * Mutant 7 of seed 2 (the address decode of sideband group 10 of ``u_port6``'s buffer stuck at 1). It drives the
   enable of that group's clock gate, so the group is clocked on every buffer write. The buffer sequences and the run
   with every port stopped fill and wrap every buffer, and all beats still arrive intact, so the entries keep their own

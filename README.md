@@ -52,7 +52,8 @@ What is still open, with its reason (each stands in `signoff/pending` or is name
   routing changed, and was not done. The integration notes (Timing views) tell the switch to time the block flat or
   to add its own margin.
 - **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
-  registers that no output reads while they are idle, so no test of the outputs catches it.
+  registers that no output reads while they are idle. Compared cycle by cycle with the unmutated design over all
+  twelve bench runs, no output of the block differs, so no test of the outputs catches it.
 - Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
 - The routed ECO stages (`make port-eco`, `make top-eco`) are not part of `make signoff`; the top's ECO there is the
   threshold-voltage hold swap, which needs no routing.
