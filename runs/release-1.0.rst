@@ -52,3 +52,17 @@ Both runs gave the figures of mcr_port-11 and mcr_top-13 again. Partition: setup
 and +4.3 ps at FF, IR 0.49% (3.43 mV) at 58.67 mW, port-register skew 29.7 ps. Top: setup +25.0 ps at SS, hold
 +26.4 ps at SS and +0.57 ps at FF (``scan_in[7]`` into ``u_port1``), slew 0.244 ns, port-register skew 17.7 ps,
 clock-pin slew 24.2 ps, IR VDD 0.50% (3.52 mV) and VSS 0.51% (3.54 mV) at 489.2 mW, drc on 196 of 980 windows.
+
+Rebuild of the partition from an empty build folder
+----------------------------------------------------
+
+After the release, ``make port-route`` ran from an empty ``build/`` in a clean clone of commit 1926bfd at another path
+(119 min at 6 threads, nothing else running but documents). ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` are
+identical to mcr_port-11's once the checkout path is replaced, ``6_final.spef`` differs only in its date line, and
+every stage's log gives the same figures (detailed routing 8,352, 1,562, 1,192, 261 ... 0 violations). The views
+built from it by ``scripts/views_build.sh mcr_port`` match: LEF, Liberty at three corners and both SDC files
+byte-identical to ``views/``, netlists and SPEF to ``build/views/``. The GDS view differs in 1,392 of its 39,782,690
+bytes, from byte 16 on, which lies in the library header where GDS keeps dates; not looked into further. The top's
+synthesis in the same clone gave the same cells of each type, but with differently numbered anonymous nets once the
+checkout path is replaced (6,064 differing lines), so a top rebuilt at another path may not repeat mcr_top-13 exactly;
+the top was not rebuilt.
