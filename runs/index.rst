@@ -230,6 +230,16 @@ in release-1.0.
      - 0
      - 3,689.7
      - ``make`` on a new machine rebuilds mcr_port-09 to the last figure and byte for byte in its views
+   * - mcr_port-12
+     - RTL, frozen
+     - GDS, not signed off (a rebuild check)
+     - same as mcr_port-11 (logs identical)
+     - 0
+     - same as mcr_port-11
+     - 0
+     - 0
+     - 3,689.7
+     - ``make port-route`` from an empty build folder at another checkout path repeats mcr_port-11; GDS view differs in 1,392 header bytes (release-1.0)
    * - mcr_top-11
      - RTL, frozen
      - GDS, routed clean (second attempt), sign-off: 26 checks pass, and drc in a run of its own

@@ -57,12 +57,13 @@ Rebuild of the partition from an empty build folder
 ----------------------------------------------------
 
 After the release, ``make port-route`` ran from an empty ``build/`` in a clean clone of commit 1926bfd at another path
-(119 min at 6 threads, nothing else running but documents). ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` are
+(run mcr_port-12, 119 min at 6 threads, beside the top's synthesis at its start and no other flow run). ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` are
 identical to mcr_port-11's once the checkout path is replaced, ``6_final.spef`` differs only in its date line, and
 every stage's log gives the same figures (detailed routing 8,352, 1,562, 1,192, 261 ... 0 violations). The views
 built from it by ``scripts/views_build.sh mcr_port`` match: LEF, Liberty at three corners and both SDC files
 byte-identical to ``views/``, netlists and SPEF to ``build/views/``. The GDS view differs in 1,392 of its 39,782,690
-bytes, from byte 16 on, which lies in the library header where GDS keeps dates; not looked into further. The top's
+bytes, from byte 16 on, where the library header keeps its dates; whether every differing byte is a date was not
+looked into. The top's
 synthesis in the same clone gave the same cells of each type, but with differently numbered anonymous nets once the
-checkout path is replaced (6,064 differing lines), so a top rebuilt at another path may not repeat mcr_top-13 exactly;
+checkout path is replaced (6,064 lines of ``diff`` output, none once the net numbers are masked), so a top rebuilt at another path may not repeat mcr_top-13 exactly;
 the top was not rebuilt.

@@ -34,14 +34,11 @@ How the release was signed off:
 - Then `signoff run --release` at both levels on commit 669dc89, which holds that record: **SIGNOFF PASS** at both,
   the partition with 30 checks passed (17 min 50 s) and the top with 31 (51 min 17 s), `lock`, `levels` and `record`
   among them. Nothing was open in either run. The record of both runs is in `runs/` (release-1.0).
-- Neither level was rebuilt from an empty `build/` for the sign-off runs. Afterwards the partition was rebuilt with
-  `make port-route` from an empty `build/` in a clean clone of commit 1926bfd at another path (119 min at 6 threads).
-  Its DEF, Verilog and SDC are identical to mcr_port-11's once the checkout path is replaced, its SPEF differs only
-  in the date line, every flow log gives the same figures, and its LEF, Liberty, SDC, netlist and SPEF views built
-  from it are byte-identical to the committed and built ones. Its GDS view has the same size but differs in 1,392
-  bytes from byte 16 on (the header, where GDS keeps dates); this was not looked into further. The top's synthesis in
-  the same clone gave the same cells, but Yosys numbered 6,064 lines' anonymous nets differently, since its source
-  paths differ, so the top was not shown to repeat from another path and was not rebuilt.
+- Neither level was rebuilt from an empty `build/` for the sign-off runs. Afterwards the partition alone was rebuilt
+  from an empty `build/` at another path (run mcr_port-12, 119 min at 6 threads): its layout files, flow figures and
+  views match mcr_port-11, except 1,392 header bytes of the GDS view, not looked into. The top was not rebuilt; its
+  synthesis there numbered Yosys's anonymous nets differently, so it was not shown to repeat from another path. The
+  release record in `runs/` gives the details.
 - `.ci/run` exited with code 0 on a clean clone of commit 4b73386 in 14 min 6 s, with an empty HOME, at nice 19
   and with no other run on the machine. The commits after it change only documents.
 
