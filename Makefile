@@ -6,7 +6,7 @@ ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-PORT_CORES ?= 6
+PORT_CORES ?= 12
 TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 12
 SIGNOFF_CORES ?= 8

@@ -48,7 +48,7 @@
       "+test=enables",
       "+test=workload",
       "+test=load_fit,buffer_stall,launch_together",
-      "+test=test_pins,access_waiting"
+      "+test=test_pins,access_waiting,reset_edge,read_waits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,7 @@ reg [31:0] w_data;
 reg [3:0]  w_strb;
 reg        ar_held;
 reg [11:0] ar_addr;
+reg        read_turn;
 reg [1:0]  phase;
 reg        op_write;
 reg        toggle;
@@ -71,12 +72,16 @@ wire aw_take = s_axi_awvalid & s_axi_awready;
 wire w_take  = s_axi_wvalid & s_axi_wready;
 wire ar_take = s_axi_arvalid & s_axi_arready;
 
+// A write waiting beside a read is served first, unless a write has already been served while the read waited
+// (read_turn): then the read goes before the next write. A read that the slave has taken is therefore answered
+// after at most two writes, the one in progress and one more.
 wire synced        = ack_toggle == toggle;
 wire write_waiting = aw_held & w_held;
+wire pick_write    = write_waiting & ~(read_turn & ar_held);
 wire choose        = phase == IDLE & synced;
-wire choose_write  = choose & write_waiting;
-wire choose_read   = choose & ~write_waiting & ar_held;
-wire misaligned    = write_waiting ? aw_addr[1:0] != 2'b00 : ar_addr[1:0] != 2'b00;
+wire choose_write  = choose & pick_write;
+wire choose_read   = choose & ~pick_write & ar_held;
+wire misaligned    = pick_write ? aw_addr[1:0] != 2'b00 : ar_addr[1:0] != 2'b00;
 wire issue         = phase == ARMED & synced & core_rst_n;
 wire done          = phase == WAIT & synced;
 wire finish_write  = choose_write & misaligned | done & op_write;
@@ -129,6 +134,16 @@ end
 always @(posedge axi_clk) begin
   if (ar_take) begin
     ar_addr <= s_axi_araddr;
+  end
+end
+
+always @(posedge axi_clk) begin
+  if (!axi_rst_n) begin
+    read_turn <= 1'b0;
+  end else if (choose_write) begin
+    read_turn <= ar_held;
+  end else if (choose_read) begin
+    read_turn <= 1'b0;
   end
 end
 

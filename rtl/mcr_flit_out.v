@@ -1,6 +1,7 @@
 module mcr_flit_out (
   input              clk,
   input              rst_n,
+  input              rst_ahead_n,
   input              scan_en,
   input              cg_open,
   input              seq_load,
@@ -60,6 +61,8 @@ wire out_load = out_open & (skid_valid | push);
 assign eg_valid = out_valid;
 assign flit_sent = out_valid & eg_ready & out_last;
 
+// eg_valid is low from the edge at which rst_n reaches the logic: out_valid is cleared by the reset one
+// cycle ahead of rst_n, so that no beat leaves while the partition is in reset
 always @(posedge clk) begin
   if (!rst_n) begin
     checked_valid <= 1'b0;
@@ -68,7 +71,9 @@ always @(posedge clk) begin
   end else begin
     if (advance)
       checked_valid <= pk_valid;
-    if (out_open)
+    if (!rst_ahead_n)
+      out_valid <= 1'b0;
+    else if (out_open)
       out_valid <= skid_valid | push;
     if (out_open)
       skid_valid <= 1'b0;

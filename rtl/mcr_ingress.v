@@ -1,6 +1,7 @@
 module mcr_ingress (
   input          clk,
   input          rst_n,
+  input          rst_ahead_n,
   input          scan_en,
   input          cg_override,
   input          in_valid,
@@ -74,6 +75,8 @@ wire skid_valid_next = ~beat_free & (skid_valid | accept);
 
 wire [3:0] beat_dwords = beat_eop ? {1'b0, beat_end_dw} + 4'd1 : 4'd8;
 
+// in_ready is low from the edge at which rst_n reaches the logic: ready_q is cleared by the reset one cycle
+// ahead of rst_n, so that no beat is taken while the core is in reset
 always @(posedge clk) begin
   if (!rst_n) begin
     ready_q <= 1'b0;
@@ -82,7 +85,7 @@ always @(posedge clk) begin
     check_valid_q <= 1'b0;
     tlp_taken_q <= 1'b0;
   end else begin
-    ready_q <= ~skid_valid_next;
+    ready_q <= rst_ahead_n & ~skid_valid_next;
     skid_valid <= skid_valid_next;
     beat_valid <= ~beat_free | skid_valid | accept;
     check_valid_q <= ~check_free | beat_valid;

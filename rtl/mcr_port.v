@@ -62,6 +62,7 @@ assign scan_out = 4'b0000;
 
 wire sync_rst_n;
 wire local_rst_n;
+wire ahead_rst_n;
 
 mcr_reset_sync u_reset_sync (
   .clk       (clk),
@@ -80,6 +81,8 @@ always @(posedge clk) begin
 end
 
 assign local_rst_n = test_mode ? sync_rst_n : reset_delay2;
+// the same reset one cycle ahead, for the outputs that must be low from the edge at which local_rst_n asserts
+assign ahead_rst_n = test_mode ? sync_rst_n : reset_delay1;
 
 // lane
 wire         keep_valid;
@@ -241,24 +244,25 @@ mcr_fec u_fec (
 
 // egress
 mcr_flit_out u_flit_out (
-  .clk        (clk),
-  .rst_n      (local_rst_n),
-  .scan_en    (scan_en),
-  .cg_open    (cg_open),
-  .seq_load   (seq_load),
-  .seq_value  (seq_value),
-  .pk_valid   (pk_valid),
-  .pk_last    (pk_last),
-  .pk_data    (pk_data),
-  .advance    (advance),
-  .check_load (check_load),
-  .check_data (check_data),
-  .crc        (crc),
-  .fec_check  (fec_check),
-  .eg_valid   (eg_valid),
-  .eg_ready   (eg_ready),
-  .eg_data    (eg_data),
-  .flit_sent  (flit_sent)
+  .clk         (clk),
+  .rst_n       (local_rst_n),
+  .rst_ahead_n (ahead_rst_n),
+  .scan_en     (scan_en),
+  .cg_open     (cg_open),
+  .seq_load    (seq_load),
+  .seq_value   (seq_value),
+  .pk_valid    (pk_valid),
+  .pk_last     (pk_last),
+  .pk_data     (pk_data),
+  .advance     (advance),
+  .check_load  (check_load),
+  .check_data  (check_data),
+  .crc         (crc),
+  .fec_check   (fec_check),
+  .eg_valid    (eg_valid),
+  .eg_ready    (eg_ready),
+  .eg_data     (eg_data),
+  .flit_sent   (flit_sent)
 );
 
 endmodule

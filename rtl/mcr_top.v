@@ -53,6 +53,7 @@ module mcr_top #(
 
 wire core_sync_rst_n;
 wire core_rst_n;
+wire core_ahead_n;
 wire axi_sync_rst_n;
 
 // register interface
@@ -177,6 +178,8 @@ always @(posedge clk) begin
 end
 
 assign core_rst_n = test_mode ? core_sync_rst_n : core_reset_delay2;
+// the same reset one cycle ahead, for the outputs that must be low from the edge at which core_rst_n asserts
+assign core_ahead_n = test_mode ? core_sync_rst_n : core_reset_delay1;
 
 mcr_reset_sync u_axi_reset (
   .clk       (axi_clk),
@@ -253,6 +256,7 @@ mcr_regs #(
 mcr_ingress u_ingress (
   .clk            (clk),
   .rst_n          (core_rst_n),
+  .rst_ahead_n    (core_ahead_n),
   .scan_en        (scan_en),
   .cg_override    (cg_override),
   .in_valid       (in_valid),

@@ -221,17 +221,20 @@ module mcr_tb;
   wire core_sync_n = test_mode ? rst_n : core_sync[2];
   wire core_logic_n = test_mode ? rst_n : core_sync[4];
   wire axi_sync_n = test_mode ? axi_rst_n : axi_sync[2];
-  bit core_logic_was_n = 1'b0;
+  logic rst_n_sampled = 1'b0;
 
+  // The core reset reaches the logic at a clk edge: edge 4 after rst_n falls, through the synchronizer and the
+  // delay, or with test_mode the first edge that samples rst_n low. From that edge on, in_ready and eg_valid are
+  // low, so that no beat is taken at an edge at which the logic is in reset.
   always @(posedge clk) begin
     core_sync <= {core_sync[4:1], rst_n};
-    if (checking && !core_logic_was_n) begin
+    if (checking && !(test_mode ? rst_n_sampled : core_sync[4])) begin
       if (in_ready !== 1'b0)
         fail($sformatf("in_ready is high while the core logic is in reset (cycle %0d)", cycle));
       if (eg_valid !== 8'h00)
         fail($sformatf("eg_valid %b while the core logic is in reset (cycle %0d)", eg_valid, cycle));
     end
-    core_logic_was_n <= core_logic_n;
+    rst_n_sampled <= rst_n;
   end
 
   // the readies are low from the axi_clk edge after the core synchronizer asserts until the axi_clk
@@ -2072,7 +2075,7 @@ module mcr_tb;
 
   function automatic bit chained(string name);
     return name == "load_fit" || name == "buffer_stall" || name == "launch_together" || name == "test_pins" ||
-           name == "access_waiting";
+           name == "access_waiting" || name == "reset_edge" || name == "read_waits";
   endfunction
 
   // lane registers between the top and a partition
@@ -2460,8 +2463,8 @@ module mcr_tb;
                rise[1][p]);
     $display("axi reset: readies low at axi_clk edge %0d, %0d with test_mode; back at %0d and %0d", axi_fall[0],
              axi_fall[1], axi_back[0], axi_back[1]);
-    if (fall[0] != 5 || fall[1] != 1)
-      fail($sformatf("in_ready low from clk edge %0d after rst_n falls, %0d with test_mode, expected 5 and 1", fall[0],
+    if (fall[0] != 4 || fall[1] != 1)
+      fail($sformatf("in_ready low from clk edge %0d after rst_n falls, %0d with test_mode, expected 4 and 1", fall[0],
                      fall[1]));
     if (readies[0] < 0 || readies[1] != readies[0] - 4)
       fail($sformatf("AXI readies back %0d cycles after rst_n rises, %0d with test_mode, expected 4 fewer", readies[0],
@@ -2633,6 +2636,173 @@ module mcr_tb;
     finish_run();
   endtask
 
+  // A core reset falls on a stream that the ingress takes at every edge (a 1028-dword tlp with in_valid always
+  // high) or on every port sending (three broadcast 1028-dword tlps): beats pass at edges 1 to 4 after rst_n
+  // falls, and none at an edge from 5 on, when the logic is in reset. rst_n falls in the low phase of a clk cycle,
+  // and edge 1 is the next rising edge.
+  task automatic reset_on_stream(bit egress);
+    tlp packet;
+    int taken[1:8];
+    logic [7:0] sent[1:8];
+    drain();
+    while (!returns_done())
+      @(posedge clk);
+    bubble_percent = 0;
+    for (int p = 0; p < PORTS; p++)
+      ready_percent[p] = 100;
+    repeat (egress ? 3 : 1) begin
+      packet = new_tlp(0, 1028);
+      send(packet);
+    end
+    if (egress) begin
+      while (eg_valid !== 8'hFF)
+        @(posedge clk);
+      wait_cycles(20);
+    end else begin
+      while (!(in_valid && in_ready && sending_beat >= 2))
+        @(posedge clk);
+    end
+    save_rises();
+    rst_n_next <= 1'b0;
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      @(posedge clk);
+      taken[edge_number] = in_valid && in_ready;
+      sent[edge_number] = eg_valid & eg_ready;
+    end
+    ingress_flush = 1'b1;
+    @(posedge axi_clk);
+    rst_n_next <= 1'b1;
+    model.reset_core();
+    @(posedge clk);
+    ingress_flush = 1'b0;
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      bit running = edge_number <= 4;
+      if (!egress && taken[edge_number] && !running)
+        fail($sformatf("core reset on a stream: a beat taken at clk edge %0d after rst_n falls, with the logic in reset",
+                       edge_number));
+      if (!egress && !taken[edge_number] && running)
+        fail($sformatf("core reset on a stream: no beat taken at clk edge %0d after rst_n falls, before the reset",
+                       edge_number));
+      if (egress && sent[edge_number] != (running ? 8'hFF : 8'h00))
+        fail($sformatf("core reset on sending ports: beats leave %b at clk edge %0d after rst_n falls, expected every port at edges 1 to 4 and none after",
+                       sent[edge_number], edge_number));
+    end
+    if (egress)
+      $display("core reset on sending ports, beats sent at edges 1 to 8: %b %b %b %b | %b %b %b %b", sent[1], sent[2],
+               sent[3], sent[4], sent[5], sent[6], sent[7], sent[8]);
+    else
+      $display("core reset on a stream at the ingress, beats taken at edges 1 to 8: %0d%0d%0d%0d | %0d%0d%0d%0d",
+               taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7], taken[8]);
+    wait_reloaded();
+    axi_write(group_address(0), 32'hFF);
+  endtask
+
+  task automatic run_reset_edge();
+    set_pools_all(16, 1024, 32, 2048, 2, 40);
+    open_test();
+    axi_write(group_address(0), 32'hFF);
+    reset_on_stream(1'b0);
+    reset_on_stream(1'b1);
+    reset_on_stream(1'b0);
+    finish_run();
+  endtask
+
+  // A master keeps `limit` writes to GROUP entries unanswered, with bready high, presenting the next write with
+  // awvalid and wvalid together as soon as the last one is taken, and reads ID once `delay` writes have been
+  // answered. The read must be answered after at most two writes: the one in progress and one more.
+  task automatic read_among_writes(int limit, int delay, int total, output int behind);
+    int issued = 0;
+    int answered = 0;
+    int answered_at_read = -1;
+    bit presenting = 1'b0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit read_presented = 1'b0;
+    bit read_done = 1'b0;
+    int waited = 0;
+    logic [11:0] address[$];
+    logic [31:0] value[$];
+    behind = -1;
+    @(posedge axi_clk);
+    s_axi_bready_next <= 1'b1;
+    s_axi_rready_next <= 1'b1;
+    while (!(read_done && answered == total)) begin
+      @(posedge axi_clk);
+      if (++waited > 40 * total) begin
+        fail($sformatf("reads among writes: no end after %0d axi_clk cycles, %0d of %0d writes answered, read %s",
+                       waited, answered, total, read_done ? "answered" : "not answered"));
+        break;
+      end
+      if (presenting) begin
+        address_done |= s_axi_awvalid && s_axi_awready;
+        data_done |= s_axi_wvalid && s_axi_wready;
+        if (address_done && data_done)
+          presenting = 1'b0;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (s_axi_bresp !== OKAY)
+          fail($sformatf("reads among writes: write to %h answered %0d", address[0], s_axi_bresp));
+        model.write_register(address.pop_front(), value.pop_front(), 4'hF);
+        answered++;
+      end
+      if (s_axi_arvalid && s_axi_arready)
+        answered_at_read = answered;
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (s_axi_rresp !== OKAY || s_axi_rdata !== ID_VALUE)
+          fail($sformatf("reads among writes: ID reads %h with response %0d", s_axi_rdata, s_axi_rresp));
+        read_done = 1'b1;
+        behind = answered - answered_at_read;
+      end
+      if (!presenting && issued < total && issued - answered < limit) begin
+        address.push_back(group_address(issued % 16));
+        value.push_back(32'(issued % 256));
+        s_axi_awaddr_next <= group_address(issued % 16);
+        s_axi_wdata_next <= 32'(issued % 256);
+        s_axi_wstrb_next <= 4'hF;
+        presenting = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        issued++;
+      end
+      s_axi_awvalid_next <= presenting && !address_done;
+      s_axi_wvalid_next <= presenting && !data_done;
+      if (!read_presented && answered >= delay) begin
+        s_axi_araddr_next <= ADDR_ID;
+        read_presented = 1'b1;
+      end
+      s_axi_arvalid_next <= read_presented && answered_at_read < 0;
+    end
+    s_axi_awvalid_next <= 1'b0;
+    s_axi_wvalid_next <= 1'b0;
+    s_axi_arvalid_next <= 1'b0;
+    s_axi_bready_next <= 1'b0;
+    s_axi_rready_next <= 1'b0;
+  endtask
+
+  task automatic run_read_waits();
+    int behind;
+    int worst = 0;
+    set_pools_all(8, 256, 16, 512, 2, 40);
+    open_test();
+    for (int limit = 1; limit <= 4; limit++)
+      for (int delay = 3; delay <= 5; delay++) begin
+        read_among_writes(limit, delay, 60, behind);
+        $display("reads among writes: %0d writes unanswered, read of ID answered after %0d writes", limit, behind);
+        if (behind < 0 || behind > 2)
+          fail($sformatf("a read taken among writes (%0d unanswered) was answered after %0d writes, at most 2 expected",
+                         limit, behind));
+        if (behind > worst)
+          worst = behind;
+      end
+    $display("FIGURE read_behind_writes %0d", worst);
+    check_group_table();
+    axi_write(group_address(1), 32'hFF);
+    active_groups = '{1};
+    generating = 1'b1;
+    wait_cycles(400);
+    finish_run();
+  endtask
+
   // a run is one test, or several separated by commas that follow each other in one simulation
   task automatic run_named(string name);
     case (name)
@@ -2695,6 +2865,14 @@ module mcr_tb;
       "access_waiting": begin
         watchdog_cycles = cycle + 30000;
         run_access_waiting();
+      end
+      "reset_edge": begin
+        watchdog_cycles = cycle + 30000;
+        run_reset_edge();
+      end
+      "read_waits": begin
+        watchdog_cycles = cycle + 30000;
+        run_read_waits();
       end
       default:
         fail($sformatf("no run named '%s'", name));
