@@ -150,7 +150,7 @@ each level synchronizes ``rst_n`` in its own two-flop synchronizer.
 
 A normal start runs the two clocks, holds both resets low, and releases them in either order. The block then does
 the following, counted in rising edges of ``clk`` after ``rst_n`` changes, or of ``axi_clk`` after ``axi_rst_n``
-changes for the last row:
+changes for the last two rows:
 
 ============================================  ========================================  ================================
 Signal                                        Asserted                                  Released
@@ -159,8 +159,9 @@ Core synchronizer output, seen by the slave   edge 2                            
 Core logic, top and every partition           edge 4                                    edge 4
 ``s_axi_awready``, ``wready``, ``arready``    low from the ``axi_clk`` edge after 2     high from the ``axi_clk`` edge
                                                                                         after 4
-``in_ready``, ``eg_valid``                    low from edge 5                           as the logic allows after 4
+``in_ready``, ``eg_valid``                    low from edge 4                           as the logic allows after 4
 ``axi_rst_n`` synchronizer output             ``axi_clk`` edge 2                        ``axi_clk`` edge 2
+``s_axi_bvalid``, ``s_axi_rvalid``            low from ``axi_clk`` edge 3
 ============================================  ========================================  ================================
 
 After the core reset ends, every link layer loads its port's credits in answer to ``cr_init``, and software writes
@@ -224,7 +225,8 @@ are supported.
 
 A TLP waits at the credit check until every destination port holds its credits, and the TLPs behind it wait as well.
 A port that is not loaded holds no credits, so a port whose link is down must be cleared in ``PORT_ENABLE``, or any
-TLP for it stops the ingress.
+TLP for it stops the ingress. A TLP that already waits for the port keeps waiting, so the link layer of a port whose
+link is down must return the credits that the link partner held and those of every flit that it discards.
 
 Link layers
 -----------
@@ -240,7 +242,8 @@ port's link layer must:
 - Give on ``cr_seq``, with the shared-pool load, the sequence number of the next flit that it expects. The port puts
   it in its first flit after the load.
 - Send a load only in a cycle in which ``cr_init`` is high.
-- Discard a partly received flit when ``cr_init`` rises, and expect beat 0 of a new flit next.
+- Discard a partly received flit, and a TLP or marker that it leaves incomplete, when ``cr_init`` rises, and expect
+  beat 0 of a new flit next.
 - Return every other credit as an increment (``cr_load`` low) to the pool that the receiver charged.
 - Keep every pool within 255 header and 4095 data credits, the width of the block's counters.
 

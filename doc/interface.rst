@@ -29,7 +29,7 @@ Ingress from the central buffer
 
 A TLP is a run of beats from a beat with ``in_sop`` to a beat with ``in_eop``. A beat is transferred in a cycle in which
 ``in_valid`` and ``in_ready`` are both high. ``in_group``, ``in_vc`` and ``in_data_fc`` are read with the first beat
-only.
+only. A core reset discards a TLP that it cuts, and the central buffer must start again with a first beat.
 
 =================  =====  ======  =====================================================================
 Port               Dir    Width   Description
@@ -187,8 +187,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses in a 4 KB space, and they are clocked by ``clk``. An access to an
-address that is not a multiple of 4 gets SLVERR and changes nothing. A read of an unused address returns 0, and a write
-to it or to a read-only field is ignored, both with OKAY. Write strobes apply to read-write fields. Counters are 32 bits,
+address that is not a multiple of 4, used or not, gets SLVERR and changes nothing. A read of an unused address returns
+0, and a write to it or to a read-only field is ignored, both with OKAY. Bits outside the listed fields read 0, and
+writes to them are ignored. Write strobes apply to read-write fields. Counters are 32 bits,
 wrap at 2^32, and are cleared only by the core reset.
 
 ================  ========================  ====  ==========  ==================================================

@@ -41,8 +41,10 @@ Core synchronizer output, seen by the slave     2                               
 Core logic reset, top and every partition       4                                      4
 ``s_axi_awready``, ``wready``, ``arready``      low from the ``axi_clk`` edge after 2  high from the ``axi_clk`` edge
                                                                                        after 4
-``in_ready``, ``eg_valid``                      low from 5                             as the logic allows after 4
+``in_ready``, ``eg_valid``                      low from 4                             as the logic allows after 4
 ``axi_rst_n`` synchronizer output               2 (``axi_clk`` edges)                  2 (``axi_clk`` edges)
+``s_axi_bvalid``, ``s_axi_rvalid``              low from ``axi_clk`` edge 3 after
+                                                ``axi_rst_n`` falls
 ==============================================  =====================================  ===============================
 
 A domain is *in reset* while its reset is asserted at the logic.
@@ -147,7 +149,7 @@ Event                                                  Outcome
 =====================================================  ===================================================================
 Credit increment in the cycle of a debit of the pool   Both apply.
 Buffer ``buf_free`` in the cycle of a launch           Both apply.
-Increment to a port that is not loaded                 Ignored.
+Increment to a pool not loaded since the reset         Ignored.
 Load while loaded                                      Replaces the pool. Never sent by a conforming link layer.
 =====================================================  ===================================================================
 
@@ -201,7 +203,7 @@ Latency
 
 The latency of a TLP at a port runs from the cycle in which its last beat is taken on the ingress to the cycle in which
 the port transfers the last beat of the flit that holds the TLP's last dword. With ``eg_ready`` high, no earlier TLP
-waiting for that port and the port's credits available, it is at most 24 cycles, for every TLP length from 1 to 1028
+waiting at the credit check and the port's credits available, it is at most 24 cycles, for every TLP length from 1 to 1028
 dwords.
 
 =====================================================  ==========  ======
@@ -221,7 +223,9 @@ Registers
 ---------
 
 The AXI4-Lite slave serves one access at a time. When a write (address and data) and a read are both waiting at the
-same ``axi_clk`` edge, the write is served first. Each access reads or writes its register in one core cycle.
+same ``axi_clk`` edge, the write is served first, unless a write has already been served while that read waited: then
+the read is served first. A read that the slave has taken is therefore answered after at most two writes, the one in
+progress and one more, whatever the write channel does. Each access reads or writes its register in one core cycle.
 
 =====================================================  ===================================================================
 Event                                                  Outcome
@@ -231,7 +235,7 @@ Event                                                  Outcome
 Counter read in the cycle of its increment             The read returns the value before the increment.
 Access in the first cycle after a reset ends           Served. A read returns the register's reset value if it has not
                                                        changed since.
-Write and read to one address waiting together         The write is served first, and the read returns the new value.
+Write to an address taken no later than a read of it   The write is served first, and the read returns the new value.
 =====================================================  ===================================================================
 
 Size

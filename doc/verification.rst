@@ -5,7 +5,7 @@ The top-level testbench ``mcr_tb`` drives ``mcr_top`` through its ports alone an
 written from the specification and the interface document, and it checks every output against a reference model of
 the block and a model of the eight link layers. A run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and is stopped by a watchdog that prints the state of every port. Sign-off allows twelve runs, so the
-five tests added last run in two simulations, named with commas (``+test=test_pins,access_waiting``). Each of them can
+seven tests added last run in two simulations, named with commas (``+test=test_pins,access_waiting,reset_edge,read_waits``). Each of them can
 also run alone, and one that follows another reloads the block with a core reset first. The twelve runs take about
 6 s together with Verilator.
 
@@ -60,8 +60,9 @@ are bypassed, and the monitors then take the reset pins as the reset of the logi
 Monitor                           Fails when
 ================================  =====================================================================================
 Egress hold                       An offered beat changes, or ``eg_valid`` falls, before ``eg_ready`` takes it.
-Core reset outputs                ``in_ready`` or ``eg_valid`` is high after the fifth ``clk`` edge after ``rst_n``
-                                  falls and up to the fifth edge after it rises.
+Core reset outputs                ``in_ready`` or ``eg_valid`` is high after the fourth ``clk`` edge after ``rst_n``
+                                  falls, the edge at which the reset reaches the logic, and up to the fourth edge after
+                                  it rises; with ``test_mode``, after an edge that samples ``rst_n`` low.
 AXI readies in a core reset       ``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready`` is high at an ``axi_clk``
                                   edge after the first one that follows the second ``clk`` edge after ``rst_n`` falls,
                                   up to and including the first ``axi_clk`` edge after the fourth ``clk`` edge after
@@ -166,6 +167,15 @@ The review findings are numbered as in the design review, and the model cases as
      - A write and a read held by the AXI4-Lite slave as a core reset alone asserts, and an access presented in the first
        cycle after that reset (below).
      - 7
+     -
+   * - ``reset_edge``
+     - A core reset on a 1028-dword TLP taken at every edge, and on every port sending three broadcast 1028-dword TLPs
+       (below).
+     -
+     -
+   * - ``read_waits``
+     - A read of ``ID`` among a stream of writes that the master keeps one to four deep (below).
+     -
      -
 
 Findings 4 and 8 are covered by the floorplan and structure checks, not by the testbench.
@@ -306,10 +316,24 @@ Further sequences answer mutants that survived earlier draws, a branch that no r
        Drivers), then also ``test_mode`` for 800 cycles with both resets released. No port may raise ``cr_init``, and
        the counters and credit registers must match the model. A core reset alone is then taken with ``test_mode``
        low and again with it held high from 8 cycles before until 40 after. ``in_ready`` must fall after ``clk`` edge
-       5 and edge 1 (the bypass acts directly), and every ``cr_init`` and the AXI readies must rise exactly 4 cycles
+       4 and edge 1 (the bypass acts directly), and every ``cr_init`` and the AXI readies must rise exactly 4 cycles
        earlier with the bypass. An AXI reset alone is taken the same way, and the readies must fall and return at the
        third ``axi_clk`` edge after ``axi_rst_n`` changes, and at the first with the bypass. ``test_mode`` then moves
        again for 600 cycles under traffic.
+   * - Core reset on a stream
+     - ``reset_edge``
+     - With ``GROUP[0]`` at 0xFF, every port loaded and ``eg_ready`` high, ``rst_n`` falls in the low phase of a
+       ``clk`` cycle while the ingress takes a 1028-dword TLP with ``in_valid`` high in every cycle, from its third
+       beat on. A beat must be taken at each of ``clk`` edges 1 to 4 after the fall and at none of edges 5 to 8. The
+       same reset then falls while every port sends three broadcast 1028-dword TLPs: every port must send a beat at
+       each of edges 1 to 4 and none at edges 5 to 8. The ingress case runs again after the egress one.
+   * - Read among writes
+     - ``read_waits``
+     - A master keeps one to four writes to ``GROUP[0..15]`` unanswered, with ``s_axi_bready`` high, presenting the
+       next write (``awvalid`` and ``wvalid`` together) as soon as the last one is taken, 60 writes a stream. After 3
+       to 5 writes have been answered it presents one read of ``ID`` with ``s_axi_rready`` high. The read must return
+       the ID with OKAY after at most two write responses counted from the edge that takes its address (the
+       specification, Registers), and the group table must then match the model.
 
 
 Every check above was seen to fail once on a bad input. The pacing and load sweeps failed on the mutants that they
@@ -332,6 +356,11 @@ Test pins, ``test_mode``          The synchronizer's bypass removed (the delay's
                                   3, the readies return 2 cycles earlier instead of 4, and the reset monitors fire.
 Access held (``access_waiting``)  The slave's return from waiting to armed in a core reset removed: no write executes
                                   after the reset.
+Core reset on a stream            The RTL of release 1.0 (``in_ready`` and ``eg_valid`` cleared at edge 5): a beat
+(``reset_edge``)                  taken at edge 5 at the ingress and every port sending at edge 5, and the core reset
+                                  monitor fires.
+Read among writes                 The RTL of release 1.0 (a waiting write always first): with two to four writes
+(``read_waits``)                  unanswered the read is answered after 55 to 57 writes, when the stream ends.
 ================================  =====================================================================================
 
 Results
