@@ -36,7 +36,7 @@ flow-checks: floorplan-check early
 # stamps
 STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl flow/tracks.tcl \
   $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
-STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
+STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/eco.tcl
 STAMP_port_eco := flow/eco.tcl constraints/mcr_port.sdc
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
 STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
@@ -75,9 +75,23 @@ $(PORT_OUT)/3_place.odb: build/stamps/port.sha
 # partition clock tree, routing, fill and GDS
 port-route: $(PORT_OUT)/6_final.gds
 
+# The routed partition's nets over a slew or capacitance limit at FF, read from its SPEF, are then split by buffers
+# with every other net held (flow/eco.tcl, step slew), every net is routed again from its guides, and the flow's final
+# report and GDS are written again. Routing only the nets on the new cells, with the other wires kept, stopped with
+# DRT-1231 on an untouched flop's pin (mcr_port-13), as in mcr_port-08.
+PORT_SLEW_ECO = $(ORFS) $(PORT_FLOW)
+
 $(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
 	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
 	$(ORFS) $(PORT_FLOW) finish
+	cp $(PORT_OUT)/6_final.odb $(PORT_OUT)/6_0_base.odb
+	cp $(PORT_OUT)/6_final.spef $(PORT_OUT)/6_0_base.spef
+	$(PORT_SLEW_ECO) MCR_ECO_STEP=slew run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
+	$(PORT_SLEW_ECO) MCR_ECO_STEP=route MCR_ECO_FROM=slew MCR_ECO_WIRES=all run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
+	cp $(PORT_OUT)/6_1_fill.sdc $(PORT_OUT)/6_final.sdc
+	rm -f $(PORT_OUT)/6_final.gds
+	$(PORT_SLEW_ECO) do-6_report do-gds
 
 # ECO on the routed partition (flow/eco.tcl, which serves both levels): a session at SS (setup by sizing), one at FF
 # (hold buffers, slew), then detailed routing of every net from its guides, fill, the flow's final report and GDS (run
@@ -123,18 +137,28 @@ $(TOP_ECO)/6_final.gds: build/stamps/top_eco.sha $(TOP_OUT)/6_final.gds
 	$(ORFS) $(TOP_FLOW) FLOW_VARIANT=eco SKIP_REPORT_METRICS=0 do-6_report do-gds
 
 # partition views for the top, one corner a session, from the routed partition and its extracted parasitics
+# The views are written to a scratch folder, and each is moved in only when its content changed, so that the top is
+# placed again only when a view changes, not whenever the partition's layout is written again.
 TOP_ABSTRACT := $(TOP_WORK)/abstract
+TOP_ABSTRACT_VIEWS := $(addprefix $(TOP_ABSTRACT)/mcr_port, .lef _slow.lib _typical.lib _fast.lib)
 
-top-abstract: $(TOP_ABSTRACT)/mcr_port.lef
+top-abstract: $(TOP_WORK)/abstract.done
 
-$(TOP_ABSTRACT)/mcr_port.lef: build/stamps/top_abstract.sha $(PORT_OUT)/6_final.gds
-	rm -rf $(TOP_ABSTRACT)
-	mkdir -p $(TOP_ABSTRACT)
+$(TOP_WORK)/abstract.done: build/stamps/top_abstract.sha $(PORT_OUT)/6_final.gds
+	rm -rf $(TOP_WORK)/abstract.new
+	mkdir -p $(TOP_WORK)/abstract.new $(TOP_ABSTRACT)
 	for corner in slow typical fast; do \
 	  MCR_LEVEL=mcr_port MCR_VIEW_ODB=$(PORT_OUT)/6_final.odb MCR_VIEW_SPEF=$(PORT_OUT)/6_final.spef \
-	    MCR_CORNER=$$corner MCR_VIEW_DIR=$(TOP_ABSTRACT) openroad -no_init -exit flow/views.tcl \
+	    MCR_CORNER=$$corner MCR_VIEW_DIR=$(TOP_WORK)/abstract.new openroad -no_init -exit flow/views.tcl \
 	    > $(TOP_WORK)/abstract_$$corner.log || exit 1; \
 	done
+	for file in $(notdir $(TOP_ABSTRACT_VIEWS)); do \
+	  test -s $(TOP_WORK)/abstract.new/$$file || { echo "missing view $$file"; exit 1; }; \
+	  cmp -s $(TOP_WORK)/abstract.new/$$file $(TOP_ABSTRACT)/$$file || cp $(TOP_WORK)/abstract.new/$$file $(TOP_ABSTRACT)/; \
+	done
+	touch $@
+
+$(TOP_ABSTRACT_VIEWS): $(TOP_WORK)/abstract.done ;
 
 # top synthesis on the abstract, with the partition as a black box
 top-synth: $(TOP_OUT)/1_2_yosys.v
@@ -147,7 +171,7 @@ $(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha
 # top through global placement and the repair after it
 top-place: $(TOP_OUT)/3_place.odb
 
-$(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_ABSTRACT)/mcr_port.lef
+$(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_ABSTRACT_VIEWS)
 	rm -f $(TOP_OUT)/[23456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[23456]_*
 	$(ORFS) $(TOP_FLOW) place
 	MCR_TOP_ODB=$@ openroad -no_init -exit scripts/check_floorplan_top.tcl

@@ -1,14 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-# MCR_ECO_STEP picks the session: slow, then fast, then route
+# MCR_ECO_STEP picks the session: slow, then fast, then route; or slew alone, then route. slew mends only the nets
+# over a slew or capacitance limit, at FF, and route then starts from its database (MCR_ECO_FROM=slew).
 set step $::env(MCR_ECO_STEP)
+set from [expr { [info exists ::env(MCR_ECO_FROM)] ? $::env(MCR_ECO_FROM) : "fast" }]
+if { $from ni {fast slew} } {
+  error "eco.tcl: MCR_ECO_FROM is '$from', not fast or slew"
+}
 set files [dict create slow {6_0_base.odb 6_0_slow.odb} fast {6_0_slow.odb 6_0_fast.odb} \
-  route {6_0_fast.odb 6_1_fill.odb}]
+  slew {6_0_base.odb 6_0_slew.odb} route [list 6_0_$from.odb 6_1_fill.odb]]
 if { ![dict exists $files $step] } {
-  error "eco.tcl: MCR_ECO_STEP is '$step', not slow, fast or route"
+  error "eco.tcl: MCR_ECO_STEP is '$step', not slow, fast, slew or route"
 }
 lassign [dict get $files $step] input output
+set corner [dict get {slow SLOW fast FAST slew FAST route {}} $step]
 
 proc cell_state { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -50,7 +56,7 @@ proc repair_nets { block nets bound } {
 
 if { $step ne "route" } {
   # one corner a session, as sign-off times them
-  foreach file $::env([string toupper $step]_LIB_FILES) {
+  foreach file $::env(${corner}_LIB_FILES) {
     read_liberty $file
   }
   read_db $::env(RESULTS_DIR)/$input
@@ -200,7 +206,7 @@ if { $step ne "route" } {
   global_route -end_incremental
 
   # the final report times the ECO with this SDC
-  if { $step eq "fast" } {
+  if { $step in {fast slew} } {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   }
   write_db $::env(RESULTS_DIR)/$output
@@ -218,7 +224,7 @@ if { $step eq "route" } {
   set wires [expr { [info exists ::env(MCR_ECO_WIRES)] ? $::env(MCR_ECO_WIRES) : "all" }]
   if { $wires eq "touched" } {
     set names {}
-    foreach session {slow fast} {
+    foreach session [expr { $from eq "slew" ? {slew} : {slow fast} }] {
       set stream [open $::env(RESULTS_DIR)/6_0_${session}_nets.txt]
       foreach name [split [read $stream] \n] {
         if { $name ne "" } {
