@@ -392,10 +392,14 @@ Run                                           Cycles       TLPs    Flits   Cycle
 ``enables``                                   4,142        584     780     4,142           0.10
 ``workload``                                  3,577        34      3,424   3,577           0.25
 ``load_fit,buffer_stall,launch_together``     19,234       74      157                     0.61
-``test_pins,access_waiting``                  8,514        651     2,745                   0.38
+``test_pins,access_waiting,reset_edge,``     17,788       733     3,271                   1.35
+``read_waits``
 ============================================  ===========  ======  ======  ==============  ==========
 
-Each of the five later tests, run alone with the same build and seed, takes the following.
+The last run took its two later tests at commit 431d3da, and its row, like the rows of those two tests below, was
+measured then with a Verilator 5.046 build of the bench on this machine, each run alone, not in ``tb/final``.
+
+Each of the seven later tests, run alone with the same build and seed, takes the following.
 
 =====================  ===========  ======  ======  ==========
 Test                   Cycles       TLPs    Flits   Time (s)
@@ -405,6 +409,8 @@ Test                   Cycles       TLPs    Flits   Time (s)
 ``launch_together``    4,658        22      73      0.27
 ``test_pins``          5,514        564     2,305   0.27
 ``access_waiting``     2,946        160     410     0.11
+``reset_edge``         1,190        5       24      0.07
+``read_waits``         8,004        162     421     0.42
 =====================  ===========  ======  ======  ==========
 
 The pacing trials measured 3 beats between the ingress and the launch on every port, and all 64 trials followed the
@@ -416,9 +422,12 @@ launched one beat, taken by the ingress 6 cycles (``u_port5``) and 8 cycles (``u
 cycle. Nine pairs two cycles apart showed the one-cycle stall, and ten pairs in consecutive cycles two launches in
 consecutive cycles. In ``launch_together`` every pair left beat for beat, 0 or 3 cycles apart as the lane gives, and
 ``u_port2`` received 22 beats on 24 single frees at ``u_port5``. In ``test_pins`` ``in_ready`` fell after ``clk``
-edge 5, or 1 with ``test_mode``, every ``cr_init`` rose 5 cycles after ``rst_n``, or 1, and the AXI readies returned
+edge 4, or 1 with ``test_mode`` (at commit 431d3da; edge 5 before it), every ``cr_init`` rose 5 cycles after ``rst_n``, or 1, and the AXI readies returned
 after 7 cycles, or 3. Around an AXI reset the readies fell and returned at the third ``axi_clk`` edge, or the first.
 In ``access_waiting`` one write and one read of the six offsets were held through the reset and executed after it.
+In ``reset_edge`` the ingress took a beat at ``clk`` edges 1 to 4 after ``rst_n`` fell and none at 5 to 8, and every
+port sent a beat at edges 1 to 4 and none after. In ``read_waits`` the read of ``ID`` was answered after one write with
+one write unanswered and after two with two to four, at every delay (``FIGURE read_behind_writes 2``).
 
 Coverage
 ~~~~~~~~
@@ -430,6 +439,9 @@ entered reset. In the run ``core_reset`` ``rst_n`` falls after a ``clk`` edge be
 core logic enters reset one core cycle after the edge at which the slave passes an access on, and the access has
 already been executed. ``access_waiting`` lets ``rst_n`` fall after the ``axi_clk`` edge that takes the access, and
 reaches the return from waiting to armed, the wait in armed and a response held off in the slave.
+
+At commit 431d3da, with ``reset_edge`` and ``read_waits``, the runs reach 100% of the lines (597 of 597) and 99.4% of
+the branches (338 of 340) in ``make bench-top``, and 100% of both (204 and 120) in the partition's ``make bench-port``.
 
 Two branches are still not reached:
 
@@ -453,6 +465,7 @@ Run                            All modules        Control logic      Survivors
 ``tbplus/mutants2`` (seed 2)   26 of 30           18 of 20           4, 7, 8, 23, 99, 107
 ``tb/mut_default``             29 of 30           20 of 20           10
 ``tb/mut`` (seed 2)            27 of 30           20 of 20           4, 7, 8
+``make bench-top``, 431d3da    29 of 30           20 of 20           10
 =============================  =================  =================  ==============================================
 
 Mutant 30 (bit 1 of the cap constant in the marked allowance of ``u_port3``, 128 read as 130) is caught by the pacing
