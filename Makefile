@@ -36,7 +36,7 @@ flow-checks: floorplan-check early
 # stamps
 STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl flow/tracks.tcl \
   $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
-STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/eco.tcl
+STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 STAMP_port_eco := flow/eco.tcl constraints/mcr_port.sdc
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
 STAMP_top_abstract := flow/views.tcl constraints/mcr_port.sdc
@@ -75,23 +75,9 @@ $(PORT_OUT)/3_place.odb: build/stamps/port.sha
 # partition clock tree, routing, fill and GDS
 port-route: $(PORT_OUT)/6_final.gds
 
-# The routed partition's nets over a slew or capacitance limit at FF, read from its SPEF, are then split by buffers
-# with every other net held (flow/eco.tcl, step slew), every net is routed again from its guides, and the flow's final
-# report and GDS are written again. Routing only the nets on the new cells, with the other wires kept, stopped with
-# DRT-1231 on an untouched flop's pin (mcr_port-13), as in mcr_port-08.
-PORT_SLEW_ECO = $(ORFS) $(PORT_FLOW)
-
 $(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
 	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
 	$(ORFS) $(PORT_FLOW) finish
-	cp $(PORT_OUT)/6_final.odb $(PORT_OUT)/6_0_base.odb
-	cp $(PORT_OUT)/6_final.spef $(PORT_OUT)/6_0_base.spef
-	$(PORT_SLEW_ECO) MCR_ECO_STEP=slew run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
-	$(PORT_SLEW_ECO) MCR_ECO_STEP=route MCR_ECO_FROM=slew MCR_ECO_WIRES=all run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_route
-	cp $(PORT_OUT)/6_1_fill.sdc $(PORT_OUT)/6_final.sdc
-	rm -f $(PORT_OUT)/6_final.gds
-	$(PORT_SLEW_ECO) do-6_report do-gds
 
 # ECO on the routed partition (flow/eco.tcl, which serves both levels): a session at SS (setup by sizing), one at FF
 # (hold buffers, slew), then detailed routing of every net from its guides, fill, the flow's final report and GDS (run

@@ -32,12 +32,11 @@ Routing only the touched nets, with every other wire kept (``MCR_ECO_WIRES=touch
 pass with DRT-1231 on ``u_buffer.side_group[6].entry[0][5]$_DFFE_PP_/SE``, an untouched flop, as in mcr_port-08.
 Routing every net again from its guides (``MCR_ECO_WIRES=all``, 12 threads) went from 8,653 violations to 1,517, 855,
 28, 1, 1 and none in 39 min, the first 18 of them beside the top's detailed routing, with 250,659 um of wire and
-293,633 vias. ``make port-route`` now runs these steps after the flow's own, so the layout below is what it builds.
-They ran by hand here in a variant folder at 12 threads and their results were copied into the flow's base folder;
-the recipe runs the same commands there.
+293,633 vias. They ran by hand in a variant folder at 12 threads, and ``make port-route`` ran them after the flow's own at commit
+1ce905e; the results were copied into the flow's base folder.
 
-Sign-off after the ECO
-----------------------
+Sign-off after the ECO, and why it was not kept
+-----------------------------------------------
 
 ``signoff run signoff/mcr_port.toml`` by hand on the ECO's layout: 26 checks passed; failed ``slack``, ``electrical``,
 ``rebuilt`` (the committed views were still release 1.0's) and ``record``.
@@ -54,11 +53,16 @@ IR drop, VDD and VSS   (not read)                                           0.36
 =====================  ===================================================  ==============================================
 
 The two split nets lie on ``eg_ready``'s path to the egress register's load enable, so the ECO's buffers moved that
-path from +0.87 ps to -8.28 ps. The new slew misses lie on other nets, moved by routing every net again. Both misses
-stand in ``signoff/pending``. The views of the partition after the ECO differ from those before it by tenths of a
-picosecond on many arcs, so the top was placed again on them (mcr_top-14).
+path from +0.87 ps to -8.28 ps. The new slew misses lie on other nets, moved by routing every net again. The views of
+the partition after the ECO differ from those before it by tenths of a picosecond on many arcs, and one arc of
+``eg_ready`` by the ECO's buffers, so the top was placed again on them (mcr_top-14, second start). Its clock tree
+repair left setup at -15.7 ps with 2,683 hold buffers, and its global routing ended with 375 overflow (GRT-0116), while
+the first start, on the views before the ECO, had routed globally without overflow. The ECO was therefore taken back:
+``make port-route`` no longer runs it (the step stays in ``flow/eco.tcl``, as it ran at commit 1ce905e), the layout as
+routed was restored to the base folder, and the top was built on its views. The partition's slew misses as routed stand
+in ``signoff/pending``.
 
-A trial of the ECO's SS session (``MCR_ECO_STEP=slow``) on this layout, in a variant folder and not applied, sized 3
+A trial of the ECO's SS session (``MCR_ECO_STEP=slow``) on the ECO's layout, in a variant folder and not applied, sized 3
 cells up and moved 55 to a faster threshold voltage, and took setup at SS from -8.28 ps to +2.39 ps on its own estimate
 before routing (``worst slack max 2.39``). It would need the touched nets routed, and the top placed again on the
 views that result.
