@@ -1,18 +1,18 @@
 name,figure,value
 mcr_port,bench_flit_cycles,8
-mcr_port,cell_area_um2,3689.67
+mcr_port,cell_area_um2,3641.6
 mcr_port,core_area_um2,9068.88
 mcr_port,die_area_um2,9486.21
 mcr_port,excepted_endpoints,6
 mcr_port,exceptions,4
-mcr_port,hold_slack_ns,0.004348
+mcr_port,hold_slack_ns,0.00533
 mcr_port,max_delays_ns,0.47
 mcr_port,period_ns,0.941
-mcr_port,power_mw,58.6738
-mcr_port,setup_slack_ns,0.006816
-mcr_port,synth_cells,22563
+mcr_port,power_mw,58.514
+mcr_port,setup_slack_ns,0.000873
+mcr_port,synth_cells,22342
 mcr_port,timed_endpoints,14624
-mcr_port,wire_length_um,244493
+mcr_port,wire_length_um,250633
 mcr_top,bench_flit_cycles,8
 mcr_top,cell_area_um2,4544.38
 mcr_top,core_area_um2,96363.3

@@ -17,82 +17,48 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-**Release 1.0.** It holds the frozen RTL (commit 97794de, the last change to `rtl/`), the routed and signed-off
-layouts of both levels (partition run mcr_port-11, top run mcr_top-13), the hand-off views of both levels in `views/`,
-and the integration notes and the power-integrity record in `doc/`. A later change to the RTL needs a reason from a
-report, a review or a failing test.
+**Not signed off.** By the project's definition the block is signed off when one `make signoff` gives SIGNOFF PASS at
+every level and the project's own checks pass. The present layouts do not: the partition's sign-off ends in SIGNOFF
+OPEN, with 41 to 51 pins over the 0.32 ns slew limit (worst 0.337 ns at FF, run mcr_port-13), and the top's layout
+(mcr_top-14) is being routed; its sign-off and the own checks have not run on it yet.
 
-How the release was signed off:
+This state holds the RTL of commit 431d3da, the last change to `rtl/`. It mends two faults of release 1.0's RTL:
+`in_ready` and `eg_valid` were high in the first cycle in which the core logic is in reset, and a read taken by the
+AXI4-Lite slave waited without bound behind a stream of writes. `in_ready` and `eg_valid` are now low from the edge at
+which the reset reaches the logic (edge 4), and a read is answered after at most two writes (the specification,
+Resets and Registers). The bench runs `reset_edge` and `read_waits`, and the core reset monitor that now checks from
+edge 4, fail on release 1.0's RTL and pass on this one (doc/verification.rst). Both levels were built again from an
+empty build folder on this machine: the partition as mcr_port-13 (60 min at 12 threads), the top as mcr_top-14.
+Release 1.0 (commit 115d71c) signed off the layouts of the earlier RTL (mcr_port-11, mcr_top-13); its record stays in
+`runs/`.
 
-- `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` ran once from a clean clone of commit ec29ae7 in 58 min 13 s.
-  `build/` was linked to the folder that holds the routed layouts, and every stage's content stamp matched, so it
-  rebuilt nothing and ran the partition's sign-off, then the top's with the own checks beside it. Partition: SIGNOFF
-  PASS (28 checks passed). Top: SIGNOFF PASS (29 checks passed). In the clone, `lock` had no lock to compare and
-  `record` wrote `runs/signoff.csv` instead of comparing it, so both read N/A. The make target ended with exit code 1
-  because the project's own flat timing fails (below); every other own check passed. `runs/signoff.csv` holds that
-  run's figures.
-- Then `signoff run --release` at both levels on commit 669dc89, which holds that record: **SIGNOFF PASS** at both,
-  the partition with 30 checks passed (17 min 50 s) and the top with 31 (51 min 17 s), `lock`, `levels` and `record`
-  among them. Nothing was open in either run. The record of both runs is in `runs/` (release-1.0).
-- Neither level was rebuilt from an empty `build/` for the sign-off runs. Afterwards the partition alone was rebuilt
-  from an empty `build/` at another path (run mcr_port-12, 119 min at 6 threads): its layout files, flow figures and
-  views match mcr_port-11, except 1,392 header bytes of the GDS view, not looked into. The top was not rebuilt; its
-  synthesis there numbered Yosys's anonymous nets differently, so it was not shown to repeat from another path. The
-  release record in `runs/` gives the details.
-- `.ci/run` exited with code 0 on a clean clone of commit 4b73386 in 14 min 6 s, with an empty HOME, at nice 19
-  and with no other run on the machine. The commits after it change only documents.
+Measured so far on the present layouts:
 
-What is still open, with its reason (each stands in `signoff/pending` or is named here):
+- Partition, `signoff run signoff/mcr_port.toml --record -j 4` by hand on mcr_port-13: SIGNOFF OPEN, 28 checks passed,
+  `electrical` open (the slew row in `signoff/pending`), `record` N/A as it wrote `runs/signoff.csv`. Setup +0.87 ps at
+  SS, hold +5.3 ps at FF and +20.5 ps at SS, IR drop 0.36% (VDD) and 0.42% (VSS) at 58.5 mW, coverage 100% of lines
+  and branches, mutants 30 of 30 and 19 of 20.
+- Top benches (`make bench-top` at commit 431d3da): lock, design, bench, coverage and mutants pass; 100% of lines and
+  99.4% of branches, mutants 29 of 30 and 20 of 20; throughput 8.0 cycles a flit; a read behind at most 2 writes.
 
-- **Flat timing across the hierarchy misses by 8.4 ps.** The project's flat timing, which times the partitions through
-  their netlists with the constraints' 5% derate on every cell and net, reads setup -8.4 ps at SS on `eg_ready[6..7]`
-  into `u_port6` and `u_port7` and hold -8.3 ps at FF on `scan_in` and `cr_valid` into the partitions. Sign-off
-  passes the same paths because it times the partitions through their Liberty views, and `write_timing_model` writes
-  those views without the derate: a view written with every derate at 1.0 is byte-identical. With the partitions' own
-  cells and nets underated, flat timing gives sign-off's setup (+25.0 ps) and SS hold (+26.4 ps) and no miss. The
-  misses are therefore real under the constraints' variation model, and the top's sign-off PASS rests on views that
-  leave the variation inside the partitions out. Mending them needs the partition's input budgets or the top's
-  routing changed, and was not done. The integration notes (Timing views) tell the switch to time the block flat or
-  to add its own margin.
+What is open, with its reason (each stands in `signoff/pending` or is named here):
+
+- **Partition slew.** Two nets of the egress register's load enable, 113 and 108 loads on one BUFx10 each, reach
+  0.337 ns at FF. A slew ECO on the routed partition (`flow/eco.tcl` step `slew`, run by `make port-route` at commit
+  1ce905e) split them, but put `eg_ready`'s path at -8.28 ps at SS, left 3 pins at 0.321 ns, and on its views the top's
+  global routing ended with 375 overflow, so it was taken back (runs/mcr_port-13). Mending it needs a new run of both
+  levels.
+- **Flat timing across the hierarchy** missed by 8.4 ps (setup at SS) and 8.3 ps (hold at FF) on release 1.0's layouts,
+  because sign-off times the partitions through views that `write_timing_model` writes without the constraints'
+  derate (doc/integration.rst, Timing views). Not yet measured on mcr_top-14.
 - **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
-  registers that no output reads while they are idle. Compared cycle by cycle with the unmutated design over all
-  twelve bench runs, no output of the block differs, so no test of the outputs catches it.
-- Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
-- The routed ECO stages (`make port-eco`, `make top-eco`) are not part of `make signoff`; the top's ECO there is the
-  threshold-voltage hold swap, which needs no routing.
-
-Every figure in the table below, except the global route overflow (the flow's own figure of mcr_top-13), was measured
-again by the `make signoff` run of commit ec29ae7: sign-off's figures by its two `signoff run`s (also in
-`runs/signoff.csv`), the two testbench figures by the benches that sign-off runs, and the own checks' figures by its
-`make checks`. The Run column names the layout that they were measured on.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, power-virus run | 8.0 cycles a flit | 8.0 | testbench `+test=workload`, sign-off bench |
-| Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`make signoff`, ec29ae7); release bars SIGNOFF PASS, 30 checks (669dc89) | mcr_port-11 |
-| Setup at SS, partition | 0 | +6.8 ps | sign-off, mcr_port-11 |
-| Hold at SS and FF, partition | 0 | +20.1 and +4.3 ps (func and shift) | sign-off, mcr_port-11 |
-| Static IR drop, partition, sign-off | 0.6% | 0.49% (3.43 mV at 58.7 mW) | sign-off ir, mcr_port-11 |
-| Partition utilization, routed | 53% | 53.1% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make signoff`, ec29ae7); release bars SIGNOFF PASS, 31 checks (669dc89) | mcr_top-13 |
-| Setup at SS, top | 0 | +25.0 ps | sign-off, mcr_top-13 |
-| Hold at SS and FF, top | 0 | +26.4 ps and +0.57 ps (func and shift) | sign-off, mcr_top-13 |
-| Slew, top, ports and partition pins included | 0.32 ns | 0.244 ns at worst (`input768/A`, SS) | sign-off electrical, mcr_top-13 |
-| Port-register skew and clock-pin slew, top | 47.1 ps, 60 ps | 17.7 ps (SS), 24.2 ps (TT) | sign-off clocks, mcr_top-13 |
-| Static IR drop, top, sign-off | 1.8% | VDD 0.50% (3.52 mV), VSS 0.51% (3.54 mV) at 489.2 mW | sign-off ir, mcr_top-13 |
-| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 16.8 mV (VSS), 15.0 mV (VDD); partition alone 15.4 mV | `scripts/ir_map.sh`, mcr_port-11 and mcr_top-13 |
-| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 77.4 ps at SS and 61.0 ps at FF, `axi_clk` 5.1 ps | `scripts/flat_timing.sh`, mcr_top-13 |
-| Flat timing across the hierarchy | 0 | setup -8.4 ps at SS, hold -8.3 ps at FF, on inputs into the partitions (open; sign-off's views carry no derate) | `scripts/flat_timing.sh`, mcr_top-13 |
-| SLVT share | 32% of cells a level | partition 16.9%, top 22.3% | `scripts/cell_report.sh`, mcr_port-11 and mcr_top-13 |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-13 |
-| Global route overflow, top | 0 | 0 (usage 15.1%) | mcr_top-13 |
-| Router violations, top | 0 | 0 | sign-off routing, mcr_top-13 |
-| DRC, top | no class beyond a stock block's | pass, on 196 of the die's 980 windows the deck draws (41 min) | sign-off drc, mcr_top-13 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,352 bits | `scripts/scan_shift.sh`, mcr_port-11 and mcr_top-13 |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-11 and mcr_top-13 |
-| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage, mcr_top-13 and mcr_port-11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 100% and 95% | sign-off mutants, mcr_top-13 and mcr_port-11 |
+  registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs.
+- Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passed in sign-off
+  of release 1.0.
+- The full ECO targets (`make port-eco`, `make top-eco`) are not part of `make signoff` or CI, and the present
+  layouts do not need them (Building and testing).
+- The figures in the integration notes, the power-integrity note and the top budgets come from mcr_top-13 and
+  mcr_port-11 unless they name a later run.
 
 ## Outline at RTL freeze
 
