@@ -342,19 +342,25 @@ the block's GDS, which has no layout for it, and the switch must merge the real 
 Open items
 ----------
 
-Both levels pass sign-off. The table lists the project's own open items, with the figure of the last run that
-measured them. It is the state at the commit that the README names in its status. The skew across the hierarchy and
-the stacked drop at 1.25 times the virus power are met (mcr_top-13: ``clk`` 77.4 ps at SS, 16.8 mV), and so is the
-top's static drop in sign-off (0.50% and 0.51% against 1.8%). The top's hold at FF is met by 0.57 ps at worst, on
-``scan_in[7]`` into ``u_port1``, in sign-off, which times the partitions through their views.
+The block is not signed off. On the present layouts (mcr_port-13 and mcr_top-14) the partition's sign-off ends in
+SIGNOFF OPEN on slew, the top's misses setup at SS by 1.7 ps, and the project's flat timing misses as the table gives.
+Each miss stands in ``signoff/pending``. The figures elsewhere in these notes (pin map, clock arrivals, power, scan
+table) come from mcr_top-13 and mcr_port-11 unless they name a later run.
 
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Flat timing         setup -8.4 ps at SS and hold -8.3 ps at FF on   mcr_top-13        the views carry no derate, so sign-off
-                    inputs into the partitions, with the                              leaves out the variation inside the
-                    constraints' derate on every cell and net                         partitions (Timing views above); the
-                                                                                      misses are real under the constraints'
+Partition slew      41, 27 and 51 pins over 0.32 ns at SS, TT and   mcr_port-13       two 113- and 108-load nets of the
+                    FF, worst 0.337 ns                                                egress register's load enable on one
+                                                                                      BUFx10 each; the slew ECO that split
+                                                                                      them was taken back
+Top setup at SS     -1.7 ps on ``eg_ready[6..7]`` into ``u_port6``  mcr_top-14        the partition's tight ``eg_ready``
+                    and ``u_port7``                                                   path and the east trunk 20 ps early
+Flat timing         setup -12.9 ps at SS (114 endpoints, worst on   mcr_top-14        the views carry no derate, so sign-off
+                    ``eg_ready[4..7]`` into the east partitions)                      leaves out the variation inside the
+                    and hold -7.4 ps at FF (24, worst on                              partitions (Timing views above); the
+                    ``scan_in`` into ``u_port0..2``), with the                        misses are real under the constraints'
+                    constraints' derate on every cell and net
                                                                                       model and were not mended
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
                     specification defines                                             which no functional output shows

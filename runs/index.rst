@@ -240,6 +240,16 @@ in release-1.0.
      - 0
      - 3,689.7
      - ``make port-route`` from an empty build folder at another checkout path repeats mcr_port-11; GDS view differs in 1,392 header bytes (release-1.0)
+   * - mcr_port-13
+     - RTL of 431d3da
+     - GDS, sign-off SIGNOFF OPEN (28 checks pass, slew open)
+     - +0.87 at SS, sign-off
+     - 0
+     - +5.3 at FF, +20.5 at SS, sign-off
+     - 0
+     - 0
+     - 3,641.6
+     - 12 threads; a slew ECO split the two nets over the limit but cost -8.28 ps of setup and the top's global routing, and was taken back
    * - mcr_top-11
      - RTL, frozen
      - GDS, routed clean (second attempt), sign-off: 26 checks pass, and drc in a run of its own
