@@ -9,7 +9,7 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed top](doc/images/mcr_top_routed.png)
 
-The routed top of mcr_top-13: the eight partitions in grey, the top's own cells in the 90 um centre region between
+The routed top of mcr_top-14: the eight partitions in grey, the top's own cells in the 90 um centre region between
 `u_port3` and `u_port4`, coloured by unit, and the band along the south edge with only repeaters, port buffers and the
 clock trunk. Its global-route congestion map, drawn from the router's own gcell usage (the partitions count as full):
 
@@ -18,48 +18,91 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 ## Status
 
 **Not signed off.** By the project's definition the block is signed off when one `make signoff` gives SIGNOFF PASS at
-every level and the project's own checks pass. The present layouts do not: the partition's sign-off ends in SIGNOFF
-OPEN, with 41 to 51 pins over the 0.32 ns slew limit (worst 0.337 ns at FF, run mcr_port-13), and the top's layout
-(mcr_top-14) is being routed; its sign-off and the own checks have not run on it yet.
+every level and the project's own checks pass. The present layouts do not pass: the partition's sign-off ends in
+SIGNOFF OPEN on slew (51 pins over the 0.32 ns limit at FF, worst 0.337 ns, mcr_port-13), the top's misses setup at
+SS by 1.7 ps on `eg_ready[6..7]` (mcr_top-14), and the project's flat timing misses setup by 12.9 ps at SS and hold by
+7.4 ps at FF. Every miss stands in `signoff/pending` with its figure. `make signoff` as one run was not made on these
+layouts; its steps were run one by one (below).
 
 This state holds the RTL of commit 431d3da, the last change to `rtl/`. It mends two faults of release 1.0's RTL:
 `in_ready` and `eg_valid` were high in the first cycle in which the core logic is in reset, and a read taken by the
 AXI4-Lite slave waited without bound behind a stream of writes. `in_ready` and `eg_valid` are now low from the edge at
 which the reset reaches the logic (edge 4), and a read is answered after at most two writes (the specification,
 Resets and Registers). The bench runs `reset_edge` and `read_waits`, and the core reset monitor that now checks from
-edge 4, fail on release 1.0's RTL and pass on this one (doc/verification.rst). Both levels were built again from an
-empty build folder on this machine: the partition as mcr_port-13 (60 min at 12 threads), the top as mcr_top-14.
-Release 1.0 (commit 115d71c) signed off the layouts of the earlier RTL (mcr_port-11, mcr_top-13); its record stays in
-`runs/`.
+that edge, fail on release 1.0's RTL and pass on this one (doc/verification.rst). Both levels were built again by
+`make` from an empty build folder on this machine: the partition as mcr_port-13 (60 min at 12 threads), the top as
+mcr_top-14 (third start; 58 min of detailed routing). Release 1.0 (commit 115d71c) signed off the layouts of the earlier
+RTL (mcr_port-11, mcr_top-13); its record stays in `runs/`.
 
-Measured so far on the present layouts:
+How the present layouts were measured, in the order that `make signoff` runs them:
 
-- Partition, `signoff run signoff/mcr_port.toml --record -j 4` by hand on mcr_port-13: SIGNOFF OPEN, 28 checks passed,
-  `electrical` open (the slew row in `signoff/pending`), `record` N/A as it wrote `runs/signoff.csv`. Setup +0.87 ps at
-  SS, hold +5.3 ps at FF and +20.5 ps at SS, IR drop 0.36% (VDD) and 0.42% (VSS) at 58.5 mW, coverage 100% of lines
-  and branches, mutants 30 of 30 and 19 of 20.
-- Top benches (`make bench-top` at commit 431d3da): lock, design, bench, coverage and mutants pass; 100% of lines and
-  99.4% of branches, mutants 29 of 30 and 20 of 20; throughput 8.0 cycles a flit; a read behind at most 2 writes.
+- Partition: `signoff run signoff/mcr_port.toml --record -j 4` on mcr_port-13 (commit 685ff89 holds its views):
+  SIGNOFF OPEN, 28 checks passed, `electrical` open on the pending slew row, `record` N/A as it wrote
+  `runs/signoff.csv`.
+- Views: `make views-commit` after the top's route (commit 584ba8b).
+- Top: `signoff run signoff/mcr_top.toml --record -j 10` on mcr_top-14, with `make -k checks` beside it:
+  SIGNOFF FAIL, 28 checks passed, `slack` failed on the setup miss (its row was added to `signoff/pending` after the
+  run had started, which would make it open), `levels` open because the partition is open, `record` N/A as it wrote
+  `runs/signoff.csv`. Own checks: flat timing fails (above); SLVT share and IR maps pass; scan shift passes on the
+  partition; the top's scan shift and the reset four-state check of both levels had not ended when this was written.
+- `.ci/run` exited with code 0 on a clean clone of commit 7372d4e in 31 min 38 s with an empty HOME, at nice 19 beside
+  the top's detailed routing. The later commits change documents, records, views and pending rows.
 
 What is open, with its reason (each stands in `signoff/pending` or is named here):
 
-- **Partition slew.** Two nets of the egress register's load enable, 113 and 108 loads on one BUFx10 each, reach
-  0.337 ns at FF. A slew ECO on the routed partition (`flow/eco.tcl` step `slew`, run by `make port-route` at commit
-  1ce905e) split them, but put `eg_ready`'s path at -8.28 ps at SS, left 3 pins at 0.321 ns, and on its views the top's
-  global routing ended with 375 overflow, so it was taken back (runs/mcr_port-13). Mending it needs a new run of both
-  levels.
-- **Flat timing across the hierarchy** missed by 8.4 ps (setup at SS) and 8.3 ps (hold at FF) on release 1.0's layouts,
-  because sign-off times the partitions through views that `write_timing_model` writes without the constraints'
-  derate (doc/integration.rst, Timing views). Not yet measured on mcr_top-14.
+- **Partition slew.** Two nets on `eg_ready`'s path to the egress register, with 113 and 108 loads on one BUFx10
+  each, reach 0.337 ns at FF. A slew ECO on the routed partition (`flow/eco.tcl` step `slew`, which `make port-route`
+  ran at commit 1ce905e) split them, but moved that path from +0.87 to -8.28 ps at SS, left 3 pins at 0.321 ns, and on
+  its views the top's global routing ended with 375 overflow, so it was taken back (runs/mcr_port-13). Mending it needs
+  a new run of both levels.
+- **Top setup at SS, -1.7 ps** on `eg_ready[6..7]` into `u_port6` and `u_port7`: the top's part of the path is one
+  SLVT input buffer; the rest is the partition's tight `eg_ready` path and the east half of the clock trunk, which
+  reaches the east partitions about 20 ps before the west half reaches the west ones (runs/mcr_top-14).
+- **Flat timing across the hierarchy**: setup -12.9 ps at SS (114 endpoints, worst on `eg_ready[4..7]` into the east
+  partitions) and hold -7.4 ps at FF (24 endpoints, worst on `scan_in` into `u_port0..2`), with the constraints' 5%
+  derate on every cell and net. Sign-off times the partitions through views that `write_timing_model` writes without
+  the derate (doc/integration.rst, Timing views), so these misses are real under the constraints' variation model and
+  larger than sign-off's. The same trunk imbalance places them.
 - **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
-  registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs.
-- Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passed in sign-off
-  of release 1.0.
-- The full ECO targets (`make port-eco`, `make top-eco`) are not part of `make signoff` or CI, and the present
-  layouts do not need them (Building and testing).
-- The figures in the integration notes, the power-integrity note and the top budgets come from mcr_top-13 and
-  mcr_port-11 unless they name a later run.
+  registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs
+  (release 1.0).
+- Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
+- The full ECO targets (`make port-eco`, `make top-eco`, `flow/eco.tcl` steps `slow`, `fast` and `route`, unchanged
+  since commit 215631a) and the partition's slew step are not part of `make signoff` or CI, and the present layouts do
+  not use them.
+- The figures in the integration notes (pin map, clock arrivals, power, scan table), the power-integrity note and the
+  top budgets come from mcr_top-13 and mcr_port-11 unless they name a later run.
 
+Every figure below was measured on mcr_port-13 and mcr_top-14 by the runs above, but the bench figures, which come
+from the top's sign-off bench.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, power-virus run | 8.0 cycles a flit | 8.0 | sign-off bench, `+test=workload` |
+| Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` (Verilator, commit 431d3da) |
+| Read answered behind writes | 2 writes (the specification, Registers) | 2 | testbench `+test=read_waits` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks, slew open | mcr_port-13 |
+| Setup at SS, partition | 0 | +0.87 ps | sign-off, mcr_port-13 |
+| Hold at SS and FF, partition | 0 | +20.5 and +5.3 ps | sign-off, mcr_port-13 |
+| Slew, partition | 0.32 ns | 0.337 ns at FF, 51 pins over (open) | sign-off, mcr_port-13 |
+| Static IR drop, partition, sign-off | 0.6% | VDD 0.36%, VSS 0.42% at 58.5 mW | sign-off ir, mcr_port-13 |
+| Partition utilization, routed | 53% | 52.5% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks; slack fails, levels open | mcr_top-14 |
+| Setup at SS, top | 0 | -1.7 ps on `eg_ready[6..7]` (2 endpoints) | sign-off, mcr_top-14 |
+| Hold at SS and FF, top | 0 | +25.7 ps and +1.4 ps (func and shift) | sign-off, mcr_top-14 |
+| Slew, top, ports and partition pins included | 0.32 ns | 0.289 ns at worst (`wire6501/A`, SS) | sign-off electrical, mcr_top-14 |
+| Port-register skew, top | 47.1 ps | 14.2 ps (SS) | sign-off clocks, mcr_top-14 |
+| Static IR drop, top, sign-off | 1.8% | VDD 0.56% (3.9 mV), VSS 0.53% (3.7 mV) at 488 mW | sign-off ir, mcr_top-14 |
+| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.6 mV; partition alone 17.2 mV | `scripts/ir_map.sh`, mcr_port-13 and mcr_top-14 |
+| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 63.3 ps at SS and 52.3 ps at FF, `axi_clk` 7.5 ps | `scripts/flat_timing.sh`, mcr_top-14 |
+| Flat timing across the hierarchy | 0 | setup -12.9 ps at SS, hold -7.4 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-14 |
+| SLVT share | 32% of cells a level | partition 22.0%, top 23.9% | `scripts/cell_report.sh`, mcr_port-13 and mcr_top-14 |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-14 |
+| Global route overflow, top | 0 | 0 (usage 15.5%) | flow, mcr_top-14 |
+| DRC, top | no class beyond a stock block's | pass (258 rules, 50 min) | sign-off drc, mcr_top-14 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top (36 chains) not ended when this was written | `scripts/scan_shift.sh`, mcr_port-13 and mcr_top-14 |
+| RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off mutants |
 ## Outline at RTL freeze
 
 The routed partition of mcr_port-07 has 3,631.6 um2 of cells, 43.0 um2 of tap cells and 1,123.6 um2 of SRAMs. At the
@@ -70,13 +113,13 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-`signoff run signoff/mcr_port.toml` ends in SIGNOFF PASS (mcr_port-11), and `signoff run signoff/mcr_top.toml` in
-SIGNOFF PASS (mcr_top-13), both in the `make signoff` run of commit ec29ae7. The project's own open items are in `signoff/pending` with their figures, and the record of
-mcr_top-13 in `runs/` gives the causes and fixes of the top's last misses.
+On the present layouts `signoff run signoff/mcr_port.toml` ends in SIGNOFF OPEN (mcr_port-13) and `signoff run
+signoff/mcr_top.toml` as the status above gives (mcr_top-14). Their misses are in `signoff/pending` with their
+figures, and the records of mcr_port-13 and mcr_top-14 in `runs/` give their causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
-The routed partition of run mcr_port-11, the signed-off layout, cells coloured by unit over the grey filler: the four
+The routed partition of run mcr_port-13, cells coloured by unit over the grey filler: the four
 SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
 registers under the north edge.
 
@@ -108,10 +151,10 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | `make model` | Runs both Murphi models (about 5 minutes). |
 
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
-Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 6, the
-top at 8 up to placement and at 12 from the clock tree on. The partition took 2 h 40 min to GDS beside the top's runs
-(mcr_port-11), and the top 1 h 47 min from the floorplan to GDS, 1 h 16 min of it in detailed routing (mcr_top-13, third
-start).
+Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 12, the
+top at 8 up to placement and at 12 from the clock tree on. The partition took 60 min from synthesis to GDS
+(mcr_port-13), and the top 1 h 30 min from synthesis to GDS, 58 min of it in detailed routing (mcr_top-14, third
+start). The top's third start repeated its first one to the first pass of detailed routing, violation for violation.
 
 ## Repository
 
