@@ -14,16 +14,17 @@ mcr_port,synth_cells,22342
 mcr_port,timed_endpoints,14624
 mcr_port,wire_length_um,250633
 mcr_top,bench_flit_cycles,8
-mcr_top,cell_area_um2,4544.38
+mcr_top,bench_read_behind_writes,2
+mcr_top,cell_area_um2,4532.11
 mcr_top,core_area_um2,96363.3
 mcr_top,die_area_um2,97092
 mcr_top,excepted_endpoints,32
 mcr_top,exceptions,6
-mcr_top,hold_slack_ns,0.00057
+mcr_top,hold_slack_ns,0.001424
 mcr_top,max_delays_ns,0.941
 mcr_top,period_ns,0.941
-mcr_top,power_mw,489.226
-mcr_top,setup_slack_ns,0.024994
-mcr_top,synth_cells,29830
-mcr_top,timed_endpoints,25189
-mcr_top,wire_length_um,242155
+mcr_top,power_mw,487.993
+mcr_top,setup_slack_ns,-0.00172
+mcr_top,synth_cells,30026
+mcr_top,timed_endpoints,25193
+mcr_top,wire_length_um,248304
