@@ -143,7 +143,7 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of the partition and then of the top, with the own checks (`make checks`) beside the top's. `SIGNOFF_FLAGS=--release` runs the release bars, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. |
 | `make top-route` | The top through the clock tree, routing, fill, the hold swaps at FF on the routed database (`flow/hold_swap.tcl`) and GDS. |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
-| `make port-route` | The partition through the clock tree, routing, fill and GDS, then the slew ECO on the routed partition (`flow/eco.tcl`, step `slew`): the nets over a slew or capacitance limit at FF split by buffers, every net routed again from its guides, the final report and GDS written again. |
+| `make port-route` | The partition through the clock tree, routing, fill and GDS. |
 | `make views-commit` | `make views`, then copies the small views (LEF, Liberty, SDC) and the manifest into `views/`, where sign-off's `rebuilt` check compares them with a fresh build. |
 | `make port-eco`, `make top-eco` | The full ECO on a routed level (`flow/eco.tcl`, steps `slow`, `fast`, `route`): a session at SS, one at FF, then detailed routing, fill and GDS, in the flow's `eco` variant. The present layouts do not need them, and neither is part of `make signoff` or CI. They were last run on mcr_port-10 and mcr_top-12; their steps are unchanged since commit 215631a, and they have not been run on the present layouts. |
 | `make pictures` | The routed pictures of both levels and the top's global-route congestion map. |
