@@ -43,8 +43,8 @@ How the present layouts were measured, in the order that `make signoff` runs the
 - Top: `signoff run signoff/mcr_top.toml --record -j 10` on mcr_top-14, with `make -k checks` beside it:
   SIGNOFF FAIL, 28 checks passed, `slack` failed on the setup miss (its row was added to `signoff/pending` after the
   run had started, which would make it open), `levels` open because the partition is open, `record` N/A as it wrote
-  `runs/signoff.csv`. Own checks: flat timing fails (above); SLVT share and IR maps pass; scan shift passes on the
-  partition; the top's scan shift and the reset four-state check of both levels had not ended when this was written.
+  `runs/signoff.csv`. Own checks: flat timing fails (above); the SLVT share, the IR maps, the scan shift and the
+  four-state reset check pass at both levels.
 - `.ci/run` exited with code 0 on a clean clone of commit 7372d4e in 31 min 38 s with an empty HOME, at nice 19 beside
   the top's detailed routing. The later commits change documents, records, views and pending rows.
 
@@ -100,7 +100,8 @@ from the top's sign-off bench.
 | Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-14 |
 | Global route overflow, top | 0 | 0 (usage 15.5%) | flow, mcr_top-14 |
 | DRC, top | no class beyond a stock block's | pass (258 rules, 50 min) | sign-off drc, mcr_top-14 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top (36 chains) not ended when this was written | `scripts/scan_shift.sh`, mcr_port-13 and mcr_top-14 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-13 and mcr_top-14 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-13 and mcr_top-14 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off mutants |
 ## Outline at RTL freeze
