@@ -350,10 +350,11 @@ table) come from mcr_top-13 and mcr_port-11 unless they name a later run.
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Partition slew      41, 27 and 51 pins over 0.32 ns at SS, TT and   mcr_port-13       two 113- and 108-load nets of the
-                    FF, worst 0.337 ns                                                egress register's load enable on one
-                                                                                      BUFx10 each; the slew ECO that split
-                                                                                      them was taken back
+Partition slew      41, 27 and 51 pins over 0.32 ns at SS, TT and   mcr_port-13       two 113- and 108-load nets on
+                    FF, worst 0.337 ns                                                ``eg_ready``'s path to the egress
+                                                                                      register, on one BUFx10 each; the
+                                                                                      slew ECO that split them was taken
+                                                                                      back
 Top setup at SS     -1.7 ps on ``eg_ready[6..7]`` into ``u_port6``  mcr_top-14        the partition's tight ``eg_ready``
                     and ``u_port7``                                                   path and the east trunk 20 ps early
 Flat timing         setup -12.9 ps at SS (114 endpoints, worst on   mcr_top-14        the views carry no derate, so sign-off

@@ -280,6 +280,16 @@ in release-1.0.
      - pass
      - 4,544.4
      - supply pins as pieces and strip straps close the top's IR (0.50%, 0.51%); output ports buffered at their pins
+   * - mcr_top-14
+     - RTL of 431d3da
+     - GDS, routed clean (third start), 4 hold swaps, sign-off: 28 checks pass, slack fails, levels open
+     - -1.7 at SS, sign-off, ``eg_ready[6..7]`` into ``u_port6`` and ``u_port7``
+     - -3.0 at SS, sign-off (two endpoints)
+     - +1.4 at FF, +25.7 at SS, sign-off; 2,257 hold buffers after the tree, 81 after global route
+     - 0
+     - pass
+     - 4,532.1
+     - the top's second start, on the views after the partition's slew ECO, ended global routing with 375 overflow, so the ECO was taken back
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

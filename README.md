@@ -73,8 +73,8 @@ What is open, with its reason (each stands in `signoff/pending` or is named here
 - The figures in the integration notes (pin map, clock arrivals, power, scan table), the power-integrity note and the
   top budgets come from mcr_top-13 and mcr_port-11 unless they name a later run.
 
-Every figure below was measured on mcr_port-13 and mcr_top-14 by the runs above, but the bench figures, which come
-from the top's sign-off bench.
+Every figure below comes from the runs above on mcr_port-13 and mcr_top-14, except the latency and the read bound,
+which come from Verilator runs of the bench at commit 431d3da.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -104,6 +104,7 @@ from the top's sign-off bench.
 | No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-13 and mcr_top-14 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off mutants |
+
 ## Outline at RTL freeze
 
 The routed partition of mcr_port-07 has 3,631.6 um2 of cells, 43.0 um2 of tap cells and 1,123.6 um2 of SRAMs. At the
