@@ -35,7 +35,7 @@ flow-checks: floorplan-check early
 
 # stamps
 STAMP_port := designs/mcr_port.json $(PORT_RTL) constraints/mcr_port.sdc flow/scan_stitch.tcl flow/tracks.tcl \
-  $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
+  $(addprefix flow/mcr_port/, config.mk pins.tcl macros.tcl pdn.tcl scan_swap.tcl fanout.tcl)
 STAMP_port_route := flow/mcr_port/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 STAMP_port_eco := flow/eco.tcl constraints/mcr_port.sdc
 STAMP_top_synth := $(TOP_RTL) constraints/mcr_top.sdc flow/mcr_top/config.mk
@@ -149,7 +149,8 @@ $(TOP_ABSTRACT_VIEWS): $(TOP_WORK)/abstract.done ;
 # top synthesis on the abstract, with the partition as a black box
 top-synth: $(TOP_OUT)/1_2_yosys.v
 
-# The partition is a black box here, so synthesis does not wait for its views.
+# The partition is a black box here, so synthesis does not wait for its views. The flow's own rule counts the slow
+# view among Yosys's inputs by date, so top-place synthesizes again (under 2 minutes) when the views are newer.
 $(TOP_OUT)/1_2_yosys.v: build/stamps/top_synth.sha
 	rm -rf $(foreach kind, results logs reports objects, $(TOP_WORK)/$(kind)/asap7/mcr_top/base)
 	$(ORFS) $(TOP_FLOW) $(ROOT)/$(TOP_OUT)/1_2_yosys.v
@@ -165,12 +166,12 @@ $(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_
 # top clock tree, routing, fill and GDS
 top-route: $(TOP_OUT)/6_final.gds
 
-# The routed database's last hold misses at FF are mended by moving cells on their paths to a slower flavour, which
-# changes no wire (flow/hold_swap.tcl), and the GDS is written again.
+# On the routed database the trunk's two halves are evened at SS, and the last hold misses at FF are mended, by moving
+# cells to another flavour, which changes no wire (flow/hold_swap.tcl); the GDS is then written again.
 $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
 	$(ORFS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) finish
-	for step in fast slow apply; do \
+	for step in balance fast slow apply; do \
 	  $(ORFS) $(TOP_FLOW) MCR_SWAP_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=6_hold_$$step \
 	    || { rm -f $@; exit 1; }; \
 	done

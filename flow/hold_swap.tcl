@@ -1,15 +1,16 @@
-# MCR_SWAP_STEP picks the session: fast chooses the swaps, slow takes back those that setup cannot afford, apply writes
-# the routed database with them.
+# MCR_SWAP_STEP picks the session: balance evens the clock trunk's two halves, fast chooses the swaps, slow takes back
+# those that setup cannot afford, apply writes the routed database with them.
 # The flow repairs hold at both corners in one session, where the generated axi_clk and the input budgets take the
 # slow corner's clock latency at the fast one too, so sign-off, one corner at a time, found 19 hold misses at FF of up
 # to 3.8 ps (mcr_top-13). A cell on each failing path is moved to the next slower threshold voltage. The three
 # flavours share one layout and pin shapes, so no wire changes.
 set step $::env(MCR_SWAP_STEP)
-if { $step ni {fast slow apply} } {
-  error "hold_swap.tcl: MCR_SWAP_STEP is '$step', not fast, slow or apply"
+if { $step ni {balance fast slow apply} } {
+  error "hold_swap.tcl: MCR_SWAP_STEP is '$step', not balance, fast, slow or apply"
 }
 set results $::env(RESULTS_DIR)
 set swaps_file $results/6_hold_swaps.tsv
+set trunk_file $results/6_trunk_swaps.tsv
 
 proc read_swaps { path } {
   set swaps {}
@@ -76,7 +77,7 @@ proc partition_clock_buffer { partition } {
 }
 
 if { $step ne "apply" } {
-  set corner [dict get {fast fast slow slow} $step]
+  set corner [dict get {balance slow fast fast slow slow} $step]
   foreach file [exec [file dirname [info script]]/../scripts/liberty_set.sh --no-sram $corner] {
     read_liberty $file
   }
@@ -87,6 +88,125 @@ if { $step ne "apply" } {
   set ::SIGNOFF_MODE func
   read_sdc $::env(MCR_SDC)
   set_propagated_clock [all_clocks]
+  if { $step ne "balance" } {
+    dict for {name master} [read_swaps $trunk_file] {
+      replace_cell [get_cells $name] $master
+    }
+  }
+}
+
+# The trunk is drawn symmetric, but once routed its west half reached the west partitions' clock pins about 20 ps after
+# the east half reached the east ones at SS (mcr_top-14: 300 against 280 ps), from 1 to 2 fF more on each of its 52 um
+# spans. The buffers that the four partitions of a half share move, one at a time from the root and taking the halves in
+# turn, to the next faster flavour in the later half and to the next slower one in the earlier half, while each swap
+# narrows the gap. The halves thus meet near their mean, to which the top's own trees were matched. The flavours share
+# one layout and pin shapes, so no wire changes.
+proc trunk_chain { pin } {
+  set chain {}
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if { ![string match clktrunk_* [get_full_name $cell]] } {
+      break
+    }
+    lappend chain [get_full_name $cell]
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return $chain
+}
+
+if { $step eq "balance" } {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "mcr_port" } {
+      lappend partitions [list [lindex [$inst getLocation] 0] [$inst getName]]
+    }
+  }
+  set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+  if { [llength $partitions] != 8 } {
+    error "hold_swap.tcl: expected eight partitions, found [llength $partitions]"
+  }
+  set halves [list west [lrange $partitions 0 3] east [lrange $partitions 4 7]]
+  # the trunk buffers that all four partitions of a half share and the other half does not, root first
+  set shared {}
+  dict for {half members} $halves {
+    set common ""
+    foreach partition $members {
+      set chain [lreverse [trunk_chain [get_pins $partition/clk]]]
+      if { [llength $chain] == 0 } {
+        error "hold_swap.tcl: no trunk buffer drives $partition/clk"
+      }
+      set common [expr { $common eq "" ? $chain : [lmap cell $common { expr { $cell in $chain ? $cell : [continue] } }] }]
+    }
+    dict set shared $half $common
+  }
+  foreach cell [dict get $shared west] {
+    if { $cell in [dict get $shared east] } {
+      dict set shared west [lsearch -all -inline -not -exact [dict get $shared west] $cell]
+      dict set shared east [lsearch -all -inline -not -exact [dict get $shared east] $cell]
+    }
+  }
+  proc half_mean { members } {
+    set sum 0.0
+    foreach partition $members {
+      set sum [expr { $sum + [get_property [get_pins $partition/clk] arrival_max_rise] }]
+    }
+    return [expr { $sum / [llength $members] }]
+  }
+  proc gap { halves } {
+    return [expr { [half_mean [dict get $halves west]] - [half_mean [dict get $halves east]] }]
+  }
+  set target 3.0
+  set swaps {}
+  set gap [gap $halves]
+  puts [format "hold_swap.tcl: trunk halves at SS: west %.1f ps, east %.1f ps, gap %.1f ps; shared buffers west %s, east %s" \
+    [half_mean [dict get $halves west]] [half_mean [dict get $halves east]] $gap [dict get $shared west] \
+    [dict get $shared east]]
+  set late [expr { $gap > 0 ? "west" : "east" }]
+  set early [expr { $gap > 0 ? "east" : "west" }]
+  set moves {}
+  foreach faster [dict get $shared $late] slower [dict get $shared $early] {
+    if { $faster ne "" } {
+      lappend moves [list $faster -1]
+    }
+    if { $slower ne "" } {
+      lappend moves [list $slower 1]
+    }
+  }
+  foreach move $moves {
+    if { abs($gap) <= $target } {
+      break
+    }
+    lassign $move cell direction
+    set old [get_property [get_cells $cell] ref_name]
+    set master [flavour $old $direction]
+    if { $master eq "" } {
+      continue
+    }
+    replace_cell [get_cells $cell] $master
+    set new_gap [gap $halves]
+    if { abs($new_gap) >= abs($gap) } {
+      replace_cell [get_cells $cell] $old
+      puts [format "hold_swap.tcl: %s to %s would leave a gap of %.1f ps; kept at %s" $cell $master $new_gap $old]
+      break
+    }
+    puts [format "hold_swap.tcl: %s to %s, gap %.1f ps" $cell $master $new_gap]
+    dict set swaps $cell $master
+    set gap $new_gap
+  }
+  foreach partition $partitions {
+    puts [format "hold_swap.tcl: %s/clk at %.1f ps" $partition [get_property [get_pins $partition/clk] arrival_max_rise]]
+  }
+  write_swaps $trunk_file $swaps
+  puts "hold_swap.tcl: [dict size $swaps] trunk buffers moved to another flavour, gap [format %.1f $gap] ps"
 }
 
 # hold at FF, a swap on each failing path a round, nearest the endpoint first
@@ -199,7 +319,7 @@ if { $step eq "slow" } {
 if { $step eq "apply" } {
   read_db $results/6_final.odb
   set block [ord::get_db_block]
-  set swaps [read_swaps $swaps_file]
+  set swaps [dict merge [read_swaps $trunk_file] [read_swaps $swaps_file]]
   dict for {name master} $swaps {
     swap_cell $block $name $master
   }

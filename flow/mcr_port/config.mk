@@ -55,6 +55,10 @@ export MAX_ROUTING_LAYER = M6
 # Repair aims 20% under the slew limit, because routing added up to 12 ps to the flow's estimate on wide nets
 # (mcr_port-07: 0.3314 ns at FF against 0.32 ns).
 export SLEW_MARGIN = 20
+# and nets are held to 64 loads (flow/mcr_port/fanout.tcl), at placement and after global routing
+export MCR_MAX_FANOUT ?= 64
+export PRE_RESIZE_TCL = $(MCR_FLOW)/fanout.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW)/fanout.tcl
 
 
 # clock tree, routing and GDS
