@@ -7,8 +7,9 @@ port tiles along its north edge. The block is 970.92 x 100 um. Its eight partiti
 band of wires along the south edge. The block routes signals on M1 to M7 and power on every layer up to M9 over its
 whole area, and the switch routes nothing across it. Signal names are those of the interface document.
 
-Every figure below names the run that made it. The partition's figures come from mcr_port-11, which is signed off and
-rebuilt mcr_port-09 to the last figure, and the top's from mcr_top-13, which is signed off.
+Every figure below names the run that made it. The clock arrivals come from the present layouts, mcr_port-14 and
+mcr_top-15; the pin map, the power and the scan table from mcr_port-11 and mcr_top-13, the layouts of release 1.0,
+and they were not read again on the present layouts.
 
 Pins
 ----
@@ -99,42 +100,45 @@ directly to those paths, which have no margin for it beyond the clock uncertaint
 8 ps of hold uncertainty at both levels, and cells and nets take a derate of 5% early and late.
 
 Inside the block, ``clk`` runs from its pin to the eight partitions' clock pins over a trunk of 27 BUFx12f buffers,
-about 425.6 um to each pin, one of them (``clktrunk_8``, in front of ``u_port0``) of the SLVT flavour since the hold
-swaps of mcr_top-13. Each partition then has its own tree, which its timing view states as a minimum and a maximum
+about 425.6 um to each pin. Drawn symmetric, the routed trunk's west half reaches its partitions about 20 ps after the
+east half reaches theirs at SS, from 1 to 2 fF more on each of its 52 um spans. After routing, the flow therefore moves
+buffers that one half's four partitions share to another flavour, in turn the later half's to a faster one and the
+earlier half's to a slower one, while each swap narrows the gap (``flow/hold_swap.tcl``, step ``balance``). In
+mcr_top-15 it moved ``clktrunk_1`` and ``clktrunk_2`` (west) to SLVT and ``clktrunk_14`` and ``clktrunk_15`` (east) to
+RVT, which took the gap from 19.5 ps to -3.2 ps. Each partition then has its own tree, which its timing view states as a minimum and a maximum
 clock tree path on ``clk``. The top's own registers of both clocks hang behind a copy of one trunk path and a few
 delay buffers, sized so that their mean arrival at SS matches that of the partitions' registers.
 
-The arrivals below were read on the routed and signed-off layout of mcr_top-13, timed flat through the partitions'
+The arrivals below were read on the routed layout of mcr_top-15 (on mcr_port-14), timed flat through the partitions'
 netlists with the constraints' derate. Each is the mean of the early and the late arrival at a pin, as the port budgets
-take it. The trunk is read at the nearest cell input behind each partition's clock pin (``delaybuf_8_clk``).
+take it. The trunk is read at the nearest cell input behind each partition's clock pin (``delaybuf_7_clk``).
 
 ===============================================  ======  =============================  ===========
 Quantity                                         Corner  Value                          Run
 ===============================================  ======  =============================  ===========
-Partition view, minimum clock tree path          SS      216.9 ps rise, 234.9 ps fall   mcr_port-11
-Partition view, maximum clock tree path          SS      281.0 ps rise, 319.1 ps fall   mcr_port-11
-Partition view, minimum clock tree path          FF      136.3 ps rise, 139.4 ps fall   mcr_port-11
-Partition view, maximum clock tree path          FF      187.0 ps rise, 196.5 ps fall   mcr_port-11
-Trunk, ``u_port0`` to ``u_port3``                SS      283.6 to 285.1 ps              mcr_top-13
-Trunk, ``u_port4`` to ``u_port7``                SS      260.4 to 263.4 ps              mcr_top-13
-Partition registers, ``u_port0`` to ``u_port3``  SS      mean 531.4 to 535.3 ps         mcr_top-13
-Partition registers, ``u_port4`` to ``u_port7``  SS      mean 510.5 to 513.7 ps         mcr_top-13
-Top ``clk`` registers                            SS      487.8 to 519.4 ps, mean 505.4  mcr_top-13
-Top ``axi_clk`` registers                        SS      530.8 to 535.9 ps, mean 533.3  mcr_top-13
-Trunk, ``u_port0`` to ``u_port3``                FF      180.2 to 181.6 ps              mcr_top-13
-Trunk, ``u_port4`` to ``u_port7``                FF      164.1 to 166.8 ps              mcr_top-13
-Partition registers, ``u_port0`` to ``u_port3``  FF      mean 337.6 to 338.8 ps         mcr_top-13
-Partition registers, ``u_port4`` to ``u_port7``  FF      mean 321.3 to 324.1 ps         mcr_top-13
-Top ``clk`` registers                            FF      305.8 to 332.5 ps, mean 320.7  mcr_top-13
-Top ``axi_clk`` registers                        FF      341.0 to 346.1 ps, mean 343.4  mcr_top-13
+Partition view, minimum clock tree path          SS      219.9 ps rise, 237.9 ps fall   mcr_port-14
+Partition view, maximum clock tree path          SS      269.6 ps rise, 299.0 ps fall   mcr_port-14
+Partition view, minimum clock tree path          FF      139.4 ps rise, 142.7 ps fall   mcr_port-14
+Partition view, maximum clock tree path          FF      179.6 ps rise, 189.8 ps fall   mcr_port-14
+Trunk, ``u_port0`` to ``u_port3``                SS      271.1 to 273.8 ps              mcr_top-15
+Trunk, ``u_port4`` to ``u_port7``                SS      273.2 to 276.0 ps              mcr_top-15
+Partition registers, ``u_port0`` to ``u_port3``  SS      mean 514.7 to 517.2 ps         mcr_top-15
+Partition registers, ``u_port4`` to ``u_port7``  SS      mean 516.4 to 519.3 ps         mcr_top-15
+Top ``clk`` registers                            SS      486.1 to 520.5 ps, mean 507.1  mcr_top-15
+Top ``axi_clk`` registers                        SS      527.5 to 537.0 ps, mean 533.6  mcr_top-15
+Trunk, ``u_port0`` to ``u_port3``                FF      174.5 to 176.5 ps              mcr_top-15
+Trunk, ``u_port4`` to ``u_port7``                FF      168.9 to 171.5 ps              mcr_top-15
+Partition registers, ``u_port0`` to ``u_port3``  FF      mean 328.0 to 329.8 ps         mcr_top-15
+Partition registers, ``u_port4`` to ``u_port7``  FF      mean 322.2 to 324.8 ps         mcr_top-15
+Top ``clk`` registers                            FF      304.4 to 333.6 ps, mean 322.0  mcr_top-15
+Top ``axi_clk`` registers                        FF      335.9 to 345.9 ps, mean 342.4  mcr_top-15
 ===============================================  ======  =============================  ===========
 
-The partitions' views of mcr_port-11 are byte-identical to those of mcr_port-09. The register figures come from the
-project's flat timing (``scripts/flat_timing.sh``): the registers from its clock arrival table, and the trunk from its
-``clk_u_port<p>_trunk_ps`` figures. The west half's trunk arrives about 22 ps later at SS (16 ps at FF) than the east
-half's, and the partitions' registers follow it. The spread over every ``clk``
-register is 77.4 ps at SS and 61.0 ps at FF, within the block's 100 ps. The cause of the difference between the two
-halves was not looked into.
+The register figures come from the project's flat timing (``scripts/flat_timing.sh``, run on the layouts before
+``make signoff``): the registers from its clock arrival table, and the trunk from its ``clk_u_port<p>_trunk_ps``
+figures. The trunk's halves are within 5 ps of each other at SS, the corner at which the balance step measures them;
+at FF the west half still arrives 3 to 7 ps after the east half. The spread over
+every ``clk`` register is 52.6 ps at SS and 48.2 ps at FF, within the block's 100 ps.
 
 Every port budget of the top counts from the mean clock arrival at the top's registers. The switch's registers that
 face the block must therefore see ``clk`` at that same arrival, or the difference must come out of the switch's share
@@ -342,27 +346,18 @@ the block's GDS, which has no layout for it, and the switch must merge the real 
 Open items
 ----------
 
-The block is not signed off. On the present layouts (mcr_port-13 and mcr_top-14) the partition's sign-off ends in
-SIGNOFF OPEN on slew, the top's misses setup at SS by 1.7 ps, and the project's flat timing misses as the table gives.
-Each miss stands in ``signoff/pending``. The figures elsewhere in these notes (pin map, clock arrivals, power, scan
-table) come from mcr_top-13 and mcr_port-11 unless they name a later run.
+Both levels give SIGNOFF PASS from one ``make signoff`` on the present layouts (mcr_port-14 and mcr_top-15), but the
+block is not signed off by the project's definition, since its own flat timing check misses hold as the table gives.
+Each miss stands in ``signoff/pending``.
 
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Partition slew      41, 27 and 51 pins over 0.32 ns at SS, TT and   mcr_port-13       two 113- and 108-load nets on
-                    FF, worst 0.337 ns                                                ``eg_ready``'s path to the egress
-                                                                                      register, on one BUFx10 each; the
-                                                                                      slew ECO that split them was taken
-                                                                                      back
-Top setup at SS     -1.7 ps on ``eg_ready[6..7]`` into ``u_port6``  mcr_top-14        the partition's tight ``eg_ready``
-                    and ``u_port7``                                                   path and the east trunk 20 ps early
-Flat timing         setup -12.9 ps at SS (114 endpoints, worst on   mcr_top-14        the views carry no derate, so sign-off
-                    ``eg_ready[4..7]`` into the east partitions)                      leaves out the variation inside the
-                    and hold -7.4 ps at FF (24, worst on                              partitions (Timing views above); the
-                    ``scan_in`` into ``u_port0..2``), with the                        misses are real under the constraints'
-                    constraints' derate on every cell and net
-                                                                                      model and were not mended
+Flat timing         hold -5.9 ps at FF (22 endpoints, worst on      mcr_top-15        the views carry no derate, so only
+                    ``eg_ready[0..3]`` and ``cr_load[2]`` into                        flat timing makes the partitions' own
+                    ``u_port0..3``), with the constraints' derate                     clock trees 5% late; the trunk,
+                    on every cell and net; setup passes (+16.1 ps                     evened at SS, reaches the west
+                    at SS)                                                            partitions 3 to 7 ps late at FF
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
                     specification defines                                             which no functional output shows
 ==================  ==============================================  ================  =====================================

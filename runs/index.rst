@@ -250,6 +250,16 @@ in release-1.0.
      - 0
      - 3,641.6
      - 12 threads; a slew ECO split the two nets over the limit but cost -8.28 ps of setup and the top's global routing, and was taken back
+   * - mcr_port-14
+     - RTL of 431d3da
+     - GDS, ``make signoff``: SIGNOFF PASS (29 checks)
+     - +5.9 at SS, sign-off
+     - 0
+     - +5.3 at FF, +26.4 at SS, sign-off; 1,583 hold buffers after the tree, 141 after global route
+     - 0
+     - pass
+     - 3,661.9
+     - nets held to 64 loads in repair (no pin over the slew limit, worst 0.274 ns) and setup repaired 10 ps above the bar
    * - mcr_top-11
      - RTL, frozen
      - GDS, routed clean (second attempt), sign-off: 26 checks pass, and drc in a run of its own
@@ -290,6 +300,16 @@ in release-1.0.
      - pass
      - 4,532.1
      - the top's second start, on the views after the partition's slew ECO, ended global routing with 375 overflow, so the ECO was taken back
+   * - mcr_top-15
+     - RTL of 431d3da
+     - GDS, routed clean, trunk balanced by 4 swaps, ``make signoff``: SIGNOFF PASS (30 checks)
+     - +27.4 at SS, sign-off
+     - 0
+     - +2.3 at FF, +21.8 at SS, sign-off; 2,273 hold buffers after the tree, 102 after global route
+     - 0
+     - pass
+     - 4,530.3
+     - the trunk's halves evened at SS after routing (gap 19.5 to -3.2 ps); flat hold at FF still misses by 5.9 ps
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

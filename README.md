@@ -9,7 +9,7 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed top](doc/images/mcr_top_routed.png)
 
-The routed top of mcr_top-14: the eight partitions in grey, the top's own cells in the 90 um centre region between
+The routed top of mcr_top-15: the eight partitions in grey, the top's own cells in the 90 um centre region between
 `u_port3` and `u_port4`, coloured by unit, and the band along the south edge with only repeaters, port buffers and the
 clock trunk. Its global-route congestion map, drawn from the router's own gcell usage (the partitions count as full):
 
@@ -17,91 +17,83 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-**Not signed off.** By the project's definition the block is signed off when one `make signoff` gives SIGNOFF PASS at
-every level and the project's own checks pass. The present layouts do not pass: the partition's sign-off ends in
-SIGNOFF OPEN on slew (51 pins over the 0.32 ns limit at FF, worst 0.337 ns, mcr_port-13), the top's misses setup at
-SS by 1.7 ps on `eg_ready[6..7]` (mcr_top-14), and the project's flat timing misses setup by 12.9 ps at SS and hold by
-7.4 ps at FF. Every miss stands in `signoff/pending` with its figure. `make signoff` as one run was not made on these
-layouts; its steps were run one by one (below).
+**SIGNOFF PASS at both levels from one `make signoff`, but not signed off by the project's definition**, which also
+asks that the project's own checks pass: the flat timing check misses hold at FF by 5.9 ps on 22 endpoints in the west
+partitions (below), so `make signoff` exits with an error. Every other own check passes. The one
+`make signoff SIGNOFF_FLAGS=--record` ran on the layouts of mcr_port-14 and mcr_top-15 at commit 4d4332e, with the
+top's setup row already taken out of `signoff/pending`, after `make views-commit`, in 78 min: partition SIGNOFF PASS
+(29 checks), top SIGNOFF PASS (30 checks), with `make -k checks` beside the top's run. Its figures are in
+`runs/signoff.csv`.
 
 This state holds the RTL of commit 431d3da, the last change to `rtl/`. It mends two faults of release 1.0's RTL:
 `in_ready` and `eg_valid` were high in the first cycle in which the core logic is in reset, and a read taken by the
 AXI4-Lite slave waited without bound behind a stream of writes. `in_ready` and `eg_valid` are now low from the edge at
 which the reset reaches the logic (edge 4), and a read is answered after at most two writes (the specification,
 Resets and Registers). The bench runs `reset_edge` and `read_waits`, and the core reset monitor that now checks from
-that edge, fail on release 1.0's RTL and pass on this one (doc/verification.rst). Both levels were built again by
-`make` from an empty build folder on this machine: the partition as mcr_port-13 (60 min at 12 threads), the top as
-mcr_top-14 (third start; 58 min of detailed routing). Release 1.0 (commit 115d71c) signed off the layouts of the earlier
-RTL (mcr_port-11, mcr_top-13); its record stays in `runs/`.
+that edge, fail on release 1.0's RTL and pass on this one (doc/verification.rst). Release 1.0 (commit 115d71c) signed
+off the layouts of the earlier RTL (mcr_port-11, mcr_top-13); its record stays in `runs/`.
 
-How the present layouts were measured, in the order that `make signoff` runs them:
+The layouts were built by `make port-route` and `make top-route` at commit fbb3add, which added two flow changes to
+those of the first layouts of this RTL (mcr_port-13, mcr_top-14, which missed partition slew and top setup):
 
-- Partition: `signoff run signoff/mcr_port.toml --record -j 4` on mcr_port-13 (commit 685ff89 holds its views):
-  SIGNOFF OPEN, 28 checks passed, `electrical` open on the pending slew row, `record` N/A as it wrote
-  `runs/signoff.csv`.
-- Views: `make views-commit` after the top's route (commit 584ba8b).
-- Top: `signoff run signoff/mcr_top.toml --record -j 10` on mcr_top-14, with `make -k checks` beside it:
-  SIGNOFF FAIL, 28 checks passed, `slack` failed on the setup miss (its row was added to `signoff/pending` after the
-  run had started, which would make it open), `levels` open because the partition is open, `record` N/A as it wrote
-  `runs/signoff.csv`. Own checks: flat timing fails (above); the SLVT share, the IR maps, the scan shift and the
-  four-state reset check pass at both levels.
-- `.ci/run` exited with code 0 on a clean clone of commit 7372d4e in 31 min 38 s with an empty HOME, at nice 19 beside
-  the top's detailed routing. The later commits change documents, records, views and pending rows.
+- The partition's repair holds nets to 64 loads (`flow/mcr_port/fanout.tcl`) and aims 10 ps above the setup bar. In
+  mcr_port-13 two nets of 113 and 108 loads routed to 0.337 ns of slew at FF where the placement estimate read 0.16 ns
+  at SS. In mcr_port-14 no pin is over the 0.32 ns limit (worst 0.274 ns at SS), and setup passes by 5.9 ps at SS.
+- After the top's routing, the buffers that one half of the clock trunk shares move to another flavour until its west
+  and east halves reach their partitions together at SS (`flow/hold_swap.tcl`, step `balance`). Routed, the west
+  half was 19.5 ps later; four swaps took the gap to -3.2 ps, and the top's setup at SS, which missed by 1.7 ps on
+  `eg_ready[6..7]` in mcr_top-14, passes by 27.4 ps.
 
 What is open, with its reason (each stands in `signoff/pending` or is named here):
 
-- **Partition slew.** Two nets on `eg_ready`'s path to the egress register, with 113 and 108 loads on one BUFx10
-  each, reach 0.337 ns at FF. A slew ECO on the routed partition (`flow/eco.tcl` step `slew`, which `make port-route`
-  ran at commit 1ce905e) split them, but moved that path from +0.87 to -8.28 ps at SS, left 3 pins at 0.321 ns, and on
-  its views the top's global routing ended with 375 overflow, so it was taken back (runs/mcr_port-13). Mending it needs
-  a new run of both levels.
-- **Top setup at SS, -1.7 ps** on `eg_ready[6..7]` into `u_port6` and `u_port7`: the top's part of the path is one
-  SLVT input buffer; the rest is the partition's tight `eg_ready` path and the east half of the clock trunk, which
-  reaches the east partitions about 20 ps before the west half reaches the west ones (runs/mcr_top-14).
-- **Flat timing across the hierarchy**: setup -12.9 ps at SS (114 endpoints, worst on `eg_ready[4..7]` into the east
-  partitions) and hold -7.4 ps at FF (24 endpoints, worst on `scan_in` into `u_port0..2`), with the constraints' 5%
-  derate on every cell and net. Sign-off times the partitions through views that `write_timing_model` writes without
-  the derate (doc/integration.rst, Timing views), so these misses are real under the constraints' variation model and
-  larger than sign-off's. The same trunk imbalance places them.
+- **Flat timing, hold at FF, -5.9 ps** on 22 endpoints, from `eg_ready[0..3]` and `cr_load[2]` into `u_port0..3`,
+  with the constraints' 5% derate on every cell and net; setup passes (+16.1 ps at SS). Sign-off times the partitions
+  through views that `write_timing_model` writes without the derate (doc/integration.rst, Timing views), so only flat
+  timing makes the partitions' own clock trees, about 175 ps at FF, 5% late at their registers; and the trunk, evened
+  at SS, still reaches the west partitions 3 to 7 ps after the east ones at FF. Mending it needs hold margin on the
+  inputs into the partitions for the derate that the views leave out, in a new run of the top's swap steps. It was
+  found after the last layouts were built and is not mended.
 - **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
   registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs
   (release 1.0).
 - Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
 - The full ECO targets (`make port-eco`, `make top-eco`, `flow/eco.tcl` steps `slow`, `fast` and `route`, unchanged
-  since commit 215631a) and the partition's slew step are not part of `make signoff` or CI, and the present layouts do
-  not use them.
-- The figures in the integration notes (pin map, clock arrivals, power, scan table), the power-integrity note and the
-  top budgets come from mcr_top-13 and mcr_port-11 unless they name a later run.
+  since commit 215631a) and the partition's slew step (`flow/eco.tcl` step `slew`, as run at commit 1ce905e on
+  mcr_port-13 and taken back) are not part of `make signoff` or CI, and the present layouts do not use them.
+- The integration notes' pin map, power and scan table, the power-integrity note and the top budgets come from
+  mcr_top-13 and mcr_port-11 unless they name a later run.
+- `.ci/run` exited with code 0 on a clean clone of commit 4d4332e in 27 min 52 s with an empty HOME, at nice 19 beside
+  the top's detailed routing. The later commits change documents, records, views and pending rows.
 
-Every figure below comes from the runs above on mcr_port-13 and mcr_top-14, except the latency and the read bound,
-which come from Verilator runs of the bench at commit 431d3da.
+Every figure below comes from the one `make signoff` on mcr_port-14 and mcr_top-15, except the latency and the read
+bound, which come from Verilator runs of the bench at commit 431d3da.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | sign-off bench, `+test=workload` |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` (Verilator, commit 431d3da) |
 | Read answered behind writes | 2 writes (the specification, Registers) | 2 | testbench `+test=read_waits` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks, slew open | mcr_port-13 |
-| Setup at SS, partition | 0 | +0.87 ps | sign-off, mcr_port-13 |
-| Hold at SS and FF, partition | 0 | +20.5 and +5.3 ps | sign-off, mcr_port-13 |
-| Slew, partition | 0.32 ns | 0.337 ns at FF, 51 pins over (open) | sign-off, mcr_port-13 |
-| Static IR drop, partition, sign-off | 0.6% | VDD 0.36%, VSS 0.42% at 58.5 mW | sign-off ir, mcr_port-13 |
-| Partition utilization, routed | 53% | 52.5% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks; slack fails, levels open | mcr_top-14 |
-| Setup at SS, top | 0 | -1.7 ps on `eg_ready[6..7]` (2 endpoints) | sign-off, mcr_top-14 |
-| Hold at SS and FF, top | 0 | +25.7 ps and +1.4 ps (func and shift) | sign-off, mcr_top-14 |
-| Slew, top, ports and partition pins included | 0.32 ns | 0.289 ns at worst (`wire6501/A`, SS) | sign-off electrical, mcr_top-14 |
-| Port-register skew, top | 47.1 ps | 14.2 ps (SS) | sign-off clocks, mcr_top-14 |
-| Static IR drop, top, sign-off | 1.8% | VDD 0.56% (3.9 mV), VSS 0.53% (3.7 mV) at 488 mW | sign-off ir, mcr_top-14 |
-| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.6 mV; partition alone 17.2 mV | `scripts/ir_map.sh`, mcr_port-13 and mcr_top-14 |
-| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 63.3 ps at SS and 52.3 ps at FF, `axi_clk` 7.5 ps | `scripts/flat_timing.sh`, mcr_top-14 |
-| Flat timing across the hierarchy | 0 | setup -12.9 ps at SS, hold -7.4 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-14 |
-| SLVT share | 32% of cells a level | partition 22.0%, top 23.9% | `scripts/cell_report.sh`, mcr_port-13 and mcr_top-14 |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-14 |
-| Global route overflow, top | 0 | 0 (usage 15.5%) | flow, mcr_top-14 |
-| DRC, top | no class beyond a stock block's | pass (258 rules, 50 min) | sign-off drc, mcr_top-14 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-13 and mcr_top-14 |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-13 and mcr_top-14 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | mcr_port-14 |
+| Setup at SS, partition | 0 | +5.9 ps | sign-off, mcr_port-14 |
+| Hold at SS and FF, partition | 0 | +26.4 and +5.3 ps | sign-off, mcr_port-14 |
+| Slew, partition | 0.32 ns | 0.274 ns (SS), no pin over | sign-off electrical, mcr_port-14 |
+| Static IR drop, partition, sign-off | 0.6% | VDD 0.43%, VSS 0.42% at 58.6 mW | sign-off ir, mcr_port-14 |
+| Partition utilization, routed | 53% | 52.8% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | mcr_top-15 |
+| Setup at SS, top | 0 | +27.4 ps | sign-off, mcr_top-15 |
+| Hold at SS and FF, top | 0 | +21.8 ps and +2.3 ps (func; shift +21.8 and +5.0) | sign-off, mcr_top-15 |
+| Slew, top, ports and partition pins included | 0.32 ns | 0.262 ns at worst (`u_ingress/_6533_/A2`, FF) | sign-off electrical, mcr_top-15 |
+| Port-register skew, top | 47.1 ps | 15.8 ps (SS) | sign-off clocks, mcr_top-15 |
+| Static IR drop, top, sign-off | 1.8% | VDD 0.55% (3.8 mV), VSS 0.51% (3.6 mV) at 488 mW | sign-off ir, mcr_top-15 |
+| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.1 mV; partition alone 16.7 mV | `scripts/ir_map.sh`, mcr_port-14 and mcr_top-15 |
+| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 52.6 ps at SS and 48.2 ps at FF, `axi_clk` 9.5 ps at SS | `scripts/flat_timing.sh`, mcr_top-15 |
+| Flat timing across the hierarchy | 0 | setup +16.1 ps at SS; hold -5.9 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-15 |
+| SLVT share | 32% of cells a level | partition 22.0%, top 24.0% | `scripts/cell_report.sh`, mcr_port-14 and mcr_top-15 |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-15 |
+| Global route overflow, top | 0 | 0 (usage 15.5%) | flow, mcr_top-15 |
+| DRC, top | no class beyond a stock block's | pass (258 rules, 48 min) | sign-off drc, mcr_top-15 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-14 and mcr_top-15 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-14 and mcr_top-15 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off mutants |
 
@@ -115,13 +107,13 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-On the present layouts `signoff run signoff/mcr_port.toml` ends in SIGNOFF OPEN (mcr_port-13) and `signoff run
-signoff/mcr_top.toml` as the status above gives (mcr_top-14). Their misses are in `signoff/pending` with their
-figures, and the records of mcr_port-13 and mcr_top-14 in `runs/` give their causes.
+On the present layouts `make signoff` gives the results of the status above (mcr_port-14, mcr_top-15). The own
+checks' misses are in `signoff/pending` with their figures, and the records of mcr_port-14 and mcr_top-15 in `runs/`
+give their causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
-The routed partition of run mcr_port-13, cells coloured by unit over the grey filler: the four
+The routed partition of run mcr_port-14, cells coloured by unit over the grey filler: the four
 SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
 registers under the north edge.
 
@@ -143,7 +135,7 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement, `signoff --early` at both levels, and the floorplan check. `.ci/run` installs what is missing and calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of the partition and then of the top, with the own checks (`make checks`) beside the top's. `SIGNOFF_FLAGS=--release` runs the release bars, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. |
-| `make top-route` | The top through the clock tree, routing, fill, the hold swaps at FF on the routed database (`flow/hold_swap.tcl`) and GDS. |
+| `make top-route` | The top through the clock tree, routing, fill, the trunk balance at SS and the hold swaps at FF on the routed database (`flow/hold_swap.tcl`) and GDS. |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
 | `make port-route` | The partition through the clock tree, routing, fill and GDS. |
 | `make views-commit` | `make views`, then copies the small views (LEF, Liberty, SDC) and the manifest into `views/`, where sign-off's `rebuilt` check compares them with a fresh build. |
@@ -154,9 +146,10 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 
 Every stage depends on a stamp of its inputs' content, so a stage is redone when the content of its inputs changes.
 Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 12, the
-top at 8 up to placement and at 12 from the clock tree on. The partition took 60 min from synthesis to GDS
-(mcr_port-13), and the top 1 h 30 min from synthesis to GDS, 58 min of it in detailed routing (mcr_top-14, third
-start). The top's third start repeated its first one to the first pass of detailed routing, violation for violation.
+top at 8 up to placement and at 12 from the clock tree on. The partition took 60 min from synthesis to GDS alone
+(mcr_port-13), and 83 min beside a second flow run (mcr_port-14); the top took 103 min from the partition's views to
+GDS, 62 of them in detailed routing (mcr_top-15). In mcr_top-14 a restart repeated the first start to the first pass
+of detailed routing, violation for violation.
 
 ## Repository
 
