@@ -51,8 +51,8 @@ What is open, with its reason (each stands in `signoff/pending` or is named here
   through views that `write_timing_model` writes without the derate (doc/integration.rst, Timing views), so only flat
   timing makes the partitions' own clock trees, about 175 ps at FF, 5% late at their registers; and the trunk, evened
   at SS, still reaches the west partitions 3 to 7 ps after the east ones at FF. Mending it needs hold margin on the
-  inputs into the partitions for the derate that the views leave out, in a new run of the top's swap steps. It was
-  found after the last layouts were built and is not mended.
+  inputs into the partitions for the derate that the views leave out, in a new run of the top's swap steps. It stood
+  at -7.4 ps in mcr_top-14 and is not mended.
 - **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
   registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs
   (release 1.0).
