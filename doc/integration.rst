@@ -17,7 +17,7 @@ Pins
 Signal pins are rectangles of 0.024 x 0.24 um at the die edge, on the routing tracks. Each egress, credit and
 partition scan port lies straight above or below the partition pin that it serves, and its wire inside the block only
 crosses the strip between the partition and the die edge. The counts and places are those of the routed top of
-mcr_top-13, the signed-off layout; they are the same in mcr_top-09.
+mcr_top-13, the layout of release 1.0; they are the same in mcr_top-09.
 
 ==================  =================================================  =====  =====  ==========================
 Edge                Ports                                              Pins   Layer  Place (um)
@@ -275,7 +275,7 @@ VDD      20      M9, 16 x 16 um pad   (10.46 + 100j, 25) and (60.46 + 100j, 75),
 VSS      20      M9, 16 x 16 um pad   (60.46 + 100j, 25) and (10.46 + 100j, 75), j = 0 to 9
 =======  ======  ===================  =====================================================
 
-The project's own IR map of the signed-off top, mcr_top-13, reads 664.1 mW at the power-virus workload: eight
+The project's own IR map of the top of release 1.0, mcr_top-13, reads 664.1 mW at the power-virus workload: eight
 partitions at 80.2 mW each (the partition's own map of mcr_port-11) and 22.3 mW of the top's own cells. At 0.7 V that
 is 949 mA, so each VDD bump carries about 47 mA, and about 59 mA at 1.25 times the virus power. Sign-off's power of the
 same layout on the same workload is lower, 489.2 mW, with each partition at the 58.67 mW of its own sign-off run, or

@@ -182,7 +182,7 @@ in release-1.0.
      - axi_clk delayed to clk, own global route, band row dropped
    * - mcr_port-09
      - RTL, frozen
-     - GDS, signed off (SIGNOFF PASS)
+     - GDS, SIGNOFF PASS
      - +6.8 at SS, sign-off
      - 0
      - +4.3 at FF, +20.1 at SS, after 2,283 hold buffers

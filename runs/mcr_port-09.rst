@@ -73,7 +73,7 @@ threads::
 
 It gives setup +6.8 ps at SS and hold +4.3 ps at FF in mode ``func`` (+20.1 ps at SS), a static drop of 0.49% on the
 workload's 58.7 mW, 100% of lines and branches, 100% of mutants (95% of the control ones), and no DRC marker beyond the
-kit's stock ones. The partition is signed off. Its IR maps after the fix are ``doc/images/ir_mcr_port_after_VDD.png``
+kit's stock ones. The partition passes sign-off. Its IR maps after the fix are ``doc/images/ir_mcr_port_after_VDD.png``
 and ``..._VSS.png``, on the scale of the maps before it.
 
 The own IR map now shows the CRC and FEC logic north-west of the SRAMs as the hot spot, where the rails of the

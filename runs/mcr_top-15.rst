@@ -72,7 +72,7 @@ Slew                   no pin over 0.32 ns; worst 0.262 ns at FF (``u_ingress/_6
 Port-register skew     15.8 ps at SS, 14.3 ps at FF (limit 47.05 ps)
 IR drop, VDD and VSS   0.55% (3.81 mV) and 0.51% (3.59 mV) at 488.4 mW, limit 1.8%
 drc                    pass, 258 rules, 2,895 s
-levels                 pass (the partition signed off)
+levels                 pass (the partition at SIGNOFF PASS)
 Cell area              4,530.3 um2
 =====================  =======================================================================
 

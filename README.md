@@ -25,13 +25,8 @@ top's setup row already taken out of `signoff/pending`, after `make views-commit
 (29 checks), top SIGNOFF PASS (30 checks), with `make -k checks` beside the top's run. Its figures are in
 `runs/signoff.csv`.
 
-This state holds the RTL of commit 431d3da, the last change to `rtl/`. It mends two faults of release 1.0's RTL:
-`in_ready` and `eg_valid` were high in the first cycle in which the core logic is in reset, and a read taken by the
-AXI4-Lite slave waited without bound behind a stream of writes. `in_ready` and `eg_valid` are now low from the edge at
-which the reset reaches the logic (edge 4), and a read is answered after at most two writes (the specification,
-Resets and Registers). The bench runs `reset_edge` and `read_waits`, and the core reset monitor that now checks from
-that edge, fail on release 1.0's RTL and pass on this one (doc/verification.rst). Release 1.0 (commit 115d71c) signed
-off the layouts of the earlier RTL (mcr_port-11, mcr_top-13); its record stays in `runs/`.
+This state holds the RTL of commit 431d3da, the last change to `rtl/`. Release 1.0 (commit 115d71c) is not signed
+off: its flat timing check failed.
 
 The layouts were built by `make port-route` and `make top-route` at commit fbb3add, which added two flow changes to
 those of the first layouts of this RTL (mcr_port-13, mcr_top-14, which missed partition slew and top setup):
