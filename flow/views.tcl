@@ -23,16 +23,12 @@ if { [llength [get_cells -quiet clkbuf_*]] > 0 } {
   set ::clock_tree_built 1
 }
 
-# write_timing_model counts the clock port's driving cell into every arc, so the clock ports are left undriven
-set clock_ports [get_ports -quiet {clk axi_clk}]
+# write_timing_model counts a port's driving cell into every arc of the port, and the top drives each pin with its
+# own cells, whose delay it times itself. With the constraints' BUFx2 on the data inputs, the fast view of mcr_port-14
+# put hold constraints 2.3 to 17.7 ps (6.2 ps on the mean) below those of the same layout without it. The ports are
+# therefore left undriven.
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell { args } {
-  set ports [get_ports [lindex $args end]]
-  foreach port $::clock_ports {
-    set ports [lsearch -all -inline -not -exact $ports $port]
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc set_driving_cell { args } {}
 read_sdc $sdc_file
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -49,6 +45,106 @@ if { [info exists ::env(MCR_VIEW_SPEF)] } {
   read_spef $::env(MCR_VIEW_SPEF)
 } else {
   estimate_parasitics -placement
+}
+
+
+# write_timing_model takes no derate, so a view's setup and hold constraints hold the bare delays of the block's own
+# clock tree and data paths, while flat timing derates them as the constraints say (5% on cells and nets, 10% on the
+# SRAM). Each input's constraints are raised here by what the derate costs its worst path: its slack is read with the
+# derate and without, the input timed from an ideal edge of its own clock and every output left untimed, and the
+# loss is added to the view's values for that pin and edge.
+proc derate_losses { } {
+  set losses {}
+  set inputs {}
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  foreach port [all_inputs] {
+    if { [get_full_name $port] in $sources } {
+      continue
+    }
+    set clock ""
+    foreach path [find_timing_paths -from $port -path_delay min_max -group_path_count 1] {
+      set start [get_property $path startpoint_clock]
+      if { $start ne "" && $start ne "NULL" } {
+        set clock [get_name $start]
+      }
+    }
+    if { $clock ne "" } {
+      lappend inputs [list $port $clock]
+    }
+  }
+  foreach entry $inputs {
+    lassign $entry port clock
+    set_input_delay 0 -clock $clock $port
+  }
+  set_false_path -to [all_outputs]
+  set properties {slack_min_rise slack_min_fall slack_max_rise slack_max_fall}
+  set derated {}
+  foreach entry $inputs {
+    set port [lindex $entry 0]
+    dict set derated [get_name $port] [lmap property $properties { get_property $port $property }]
+  }
+  unset_timing_derate
+  foreach entry $inputs {
+    set port [lindex $entry 0]
+    set name [get_name $port]
+    set bare [lmap property $properties { get_property $port $property }]
+    # {hold rise, hold fall, setup rise, setup fall} in the library's unit, never below zero
+    dict set losses $name [lmap with [dict get $derated $name] without $bare {
+      expr { $with eq "INF" || $without eq "INF" ? 0.0 : max(0.0, $without - $with) }
+    }]
+  }
+  return $losses
+}
+
+# adds each pin's losses to the rise_constraint and fall_constraint values of its hold_rising and setup_rising arcs
+proc add_derate_losses { view losses } {
+  set stream [open $view]
+  set lines [split [read $stream] \n]
+  close $stream
+  set text {}
+  set pin ""
+  set type ""
+  set table ""
+  set changed 0
+  foreach line $lines {
+    if { [regexp {^\s*time_unit\s*:\s*"([^"]*)"} $line -> unit] && $unit ne "1ps" } {
+      error "views.tcl: $view counts time in $unit, and the losses are in ps"
+    } elseif { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> name] } {
+      set pin $name
+      set type ""
+    } elseif { [regexp {^\s*timing_type : (\w+);} $line -> name] } {
+      set type $name
+    } elseif { [regexp {^\s*(rise|fall)_constraint\(} $line -> edge] } {
+      set table $edge
+    } elseif { [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] && $table ne "" \
+                 && $type in {hold_rising setup_rising} } {
+      if { ![dict exists $losses $pin] } {
+        error "views.tcl: no derate loss was read for pin $pin"
+      }
+      set index [expr { ($type eq "hold_rising" ? 0 : 2) + ($table eq "rise" ? 0 : 1) }]
+      set loss [lindex [dict get $losses $pin] $index]
+      set line "$head[join [lmap value [split $values ,] { format %.5f [expr { [string trim $value] + $loss }] }] ,]$tail"
+      set table ""
+      incr changed
+    }
+    lappend text $line
+  }
+  if { $changed == 0 } {
+    error "views.tcl: no setup or hold constraint in $view"
+  }
+  set stream [open $view w]
+  puts -nonewline $stream [join $text \n]
+  close $stream
+  set worst 0.0
+  dict for {pin values} $losses {
+    set worst [tcl::mathfunc::max $worst {*}$values]
+  }
+  puts "views.tcl: derate losses added to $changed constraint values, worst [format %.2f $worst]"
 }
 
 file mkdir $output
@@ -69,6 +165,8 @@ if { [llength [get_cells -quiet clkbuf_*]] == 0 } {
   puts -nonewline $stream $text
   close $stream
 }
+add_derate_losses $view [derate_losses]
+
 # The top's IR solver sinks a block's whole current at the middle of each supply pin shape, which put up to 14.8 mV on
 # the partitions' pins in the top's sign-off (mcr_top-11) where 6.2 mV was solved with the current spread along them.
 # The partition's current enters each M6 strap at its crossings with the M5 straps, so each strap is written as
