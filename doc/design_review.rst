@@ -185,7 +185,8 @@ Findings
        the FF view of each level written with every derate at 1.0 is byte-identical. The top's sign-off, which reads
        the partitions through their views, therefore leaves the variation inside the partitions out.
      - serious
-     - None on the layout. The views' README and the integration notes (Timing views) state it, and the flat timing
-       script times the partitions underated on request (``FLAT_PARTITION_DERATE=none``) to show the difference.
+     - The view script adds each input's loss under the derate to its setup and hold values, and writes every view
+       with the inputs undriven, since the writer also counts a driving cell into the arcs (Integration notes,
+       Timing views).
      - Flat timing (mcr_top-13: setup -8.4 ps at SS and hold -8.3 ps at FF derated, open; underated +25.0 ps and
        +26.4 ps at SS, the figures of sign-off)

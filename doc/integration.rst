@@ -323,17 +323,15 @@ Timing views
 ------------
 
 The Liberty views of both levels are written by OpenSTA's ``write_timing_model`` from the extracted layout, one corner a
-session. They carry no on-chip-variation derate, because the writer does not apply the constraints'
-``set_timing_derate``: the FF view of each level, written again with every derate set to 1.0, is byte-identical to the
-committed one. A timer that reads a view derates only what lies outside it.
+session, with every input undriven. The writer counts a port's driving cell into every arc of the port, and the
+constraints' BUFx2 put the hold constraints of mcr_port-14's FF view 2.3 to 17.7 ps (6.2 ps on the mean) too low.
 
-Sign-off of the top reads the partitions through their views. On mcr_top-13 this is the whole difference between
-sign-off and the project's flat timing. With the partitions' own cells and nets underated, flat timing gives sign-off's
-setup (+25.0 ps) and hold (+26.4 ps) at SS. With them derated by the constraints' 5%, the inputs into the partitions
-miss by 8.4 ps (setup at SS, ``eg_ready[6..7]``) and 8.3 ps (hold at FF, ``scan_in`` and ``cr_valid``). The top's own
-views leave out the derate of the top's paths in the same way. The switch should therefore either time the block flat,
-from its netlists and SPEF with the constraints' derate, or add its own margin for the variation inside the block on
-every boundary arc of these views.
+The writer also applies no ``set_timing_derate``. The view script therefore times each input from an ideal edge of its
+own clock, with and without the constraints' derate (5% on cells and nets, 10% on the SRAM), and adds the difference
+in worst slack to the pin's setup and hold values, per edge. On mcr_port-14 this raised the FF view's hold
+constraints by 10.0 to 14.7 ps (11.5 ps on the mean), 10.8 ps on ``eg_ready``. A timer that reads a view then derates
+what lies outside it and finds the constraints of the inside as flat timing does. The clock-to-output arcs need no
+such step, because a timer derates them as delays of the view's cell.
 
 SRAM macro
 ----------

@@ -14,8 +14,8 @@ usage="usage: FLAT_TOP_NETLIST=top.v FLAT_PORT_NETLIST=port.v FLAT_TOP_SPEF=top.
 
 # inputs
 export FLAT_LEVEL=${FLAT_LEVEL:-flat}
-# none times the partitions' own cells and nets without the constraints' derate, as their Liberty views do; a
-# diagnosis that compares the flat result with sign-off's, never a verdict of its own
+# none times the partitions' own cells and nets without the constraints' derate, as write_timing_model does; a
+# diagnosis, never a verdict of its own
 export FLAT_PARTITION_DERATE=${FLAT_PARTITION_DERATE:-full}
 export FLAT_OUT=${FLAT_OUT:-$root/build/flat_timing/$FLAT_LEVEL}
 export FLAT_PATHS=${FLAT_PATHS:-5}

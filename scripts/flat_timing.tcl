@@ -129,8 +129,9 @@ if {$level eq "flat"} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 }
-# diagnosis only: the partitions' Liberty views are written without the derate, so this times the flat design as
-# sign-off sees it. Each partition's netlist is flat, so its cells and nets are one level below the instance.
+# diagnosis only: the partitions' cells and nets without the derate, as write_timing_model times them before the
+# view script adds the derate's loss. Each partition's netlist is flat, so its cells and nets are one level below
+# the instance.
 if {$::env(FLAT_PARTITION_DERATE) eq "none"} {
     set inner_cells [get_cells u_port*/*]
     set inner_nets [get_nets u_port*/*]
