@@ -45,7 +45,7 @@ STAMP_top_place := flow/tracks.tcl flow/mcr_top/floorplan.tcl flow/mcr_top/pdn.t
   flow/scan_stitch.tcl
 STAMP_top_route := flow/mcr_top/layout.mk flow/mcr_top/final_rc.tcl flow/mcr_top/cts_pre.tcl \
   flow/mcr_top/cts_post.tcl flow/mcr_top/clock_trunk.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/hold_swap.tcl \
-  scripts/liberty_set.sh
+  flow/hold_buffer.tcl scripts/liberty_set.sh
 
 build/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -166,14 +166,19 @@ $(TOP_OUT)/3_place.odb: build/stamps/top_place.sha $(TOP_OUT)/1_2_yosys.v $(TOP_
 # top clock tree, routing, fill and GDS
 top-route: $(TOP_OUT)/6_final.gds
 
-# On the routed database the trunk's two halves are evened at SS, and the last hold misses at FF are mended, by moving
-# cells to another flavour, which changes no wire (flow/hold_swap.tcl); the GDS is then written again.
+# On the routed database the trunk's two halves are evened at SS, and hold misses at FF are mended by moving cells to
+# another flavour, which changes no wire (flow/hold_swap.tcl). An endpoint still under the target gets a buffer, and
+# only its two nets are routed again (flow/hold_buffer.tcl). The GDS is then written again.
 $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	rm -f $(TOP_OUT)/[456]_* $(TOP_WORK)/logs/asap7/mcr_top/base/[456]_*
 	$(ORFS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) finish
 	for step in balance fast slow apply; do \
 	  $(ORFS) $(TOP_FLOW) MCR_SWAP_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=6_hold_$$step \
 	    || { rm -f $@; exit 1; }; \
+	done
+	for step in fast slow route; do \
+	  $(ORFS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) MCR_BUFFER_STEP=$$step run RUN_SCRIPT=$(ROOT)/flow/hold_buffer.tcl \
+	    RUN_LOG_NAME_STEM=6_hold_buffer_$$step || { rm -f $@; exit 1; }; \
 	done
 	$(ORFS) $(TOP_FLOW) do-gds || { rm -f $@; exit 1; }
 
