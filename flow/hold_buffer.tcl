@@ -237,13 +237,15 @@ if { $step eq "route" && [llength [read_buffers $buffers_file]] == 0 } {
   check_placement -verbose
 
   # the routed database, netlist, DEF and SPEF, as the flow's final report writes them
+  # The DEF is written ahead of the extraction: written after it, it held only 190,000 of the 771,000 lines of wiring,
+  # and the GDS streamed from it lacked 41,546 wires and vias (sign-off lvs on mcr_top-16).
   write_db $results/6_final.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/6_final.spef
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
   write_def $results/6_final.def
   write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/6_final.spef
   puts "hold_buffer.tcl: [llength [read_buffers $buffers_file]] buffers routed"
 }
