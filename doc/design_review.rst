@@ -188,5 +188,5 @@ Findings
      - The view script adds each input's loss under the derate to its setup and hold values, and writes every view
        with the inputs undriven, since the writer also counts a driving cell into the arcs (Integration notes,
        Timing views).
-     - Flat timing (mcr_top-13: setup -8.4 ps at SS and hold -8.3 ps at FF derated, open; underated +25.0 ps and
-       +26.4 ps at SS, the figures of sign-off)
+     - Flat timing (mcr_top-13: setup -8.4 ps at SS and hold -8.3 ps at FF derated, open; mcr_top-16, on views that
+       carry the derate: setup +0.8 ps at SS and hold +1.7 ps at FF, passing)

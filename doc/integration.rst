@@ -8,7 +8,7 @@ band of wires along the south edge. The block routes signals on M1 to M7 and pow
 whole area, and the switch routes nothing across it. Signal names are those of the interface document.
 
 Every figure below names the run that made it. The clock arrivals come from the present layouts, mcr_port-14 and
-mcr_top-15; the pin map, the power and the scan table from mcr_port-11 and mcr_top-13, the layouts of release 1.0,
+mcr_top-16; the pin map, the power and the scan table from mcr_port-11 and mcr_top-13, the layouts of release 1.0,
 and they were not read again on the present layouts.
 
 Pins
@@ -104,12 +104,15 @@ about 425.6 um to each pin. Drawn symmetric, the routed trunk's west half reache
 east half reaches theirs at SS, from 1 to 2 fF more on each of its 52 um spans. After routing, the flow therefore moves
 buffers that one half's four partitions share to another flavour, in turn the later half's to a faster one and the
 earlier half's to a slower one, while each swap narrows the gap (``flow/hold_swap.tcl``, step ``balance``). In
-mcr_top-15 it moved ``clktrunk_1`` and ``clktrunk_2`` (west) to SLVT and ``clktrunk_14`` and ``clktrunk_15`` (east) to
-RVT, which took the gap from 19.5 ps to -3.2 ps. Each partition then has its own tree, which its timing view states as a minimum and a maximum
-clock tree path on ``clk``. The top's own registers of both clocks hang behind a copy of one trunk path and a few
+mcr_top-16 it moved ``clktrunk_1`` and ``clktrunk_2`` (west) to SLVT and ``clktrunk_14`` (east) to RVT, which took
+the gap from 18.5 ps to 2.7 ps. The hold step then moved the trunk buffers that drive ``u_port0`` to ``u_port3`` alone
+(``clktrunk_8``, ``_9``, ``_12`` and ``_13``) to SLVT as well, for the egress inputs into those partitions.
+
+Each partition then has its own tree, which its timing view states as a minimum and a maximum clock tree path on
+``clk``. The top's own registers of both clocks hang behind a copy of one trunk path and a few
 delay buffers, sized so that their mean arrival at SS matches that of the partitions' registers.
 
-The arrivals below were read on the routed layout of mcr_top-15 (on mcr_port-14), timed flat through the partitions'
+The arrivals below were read on the routed layout of mcr_top-16 (on mcr_port-14), timed flat through the partitions'
 netlists with the constraints' derate. Each is the mean of the early and the late arrival at a pin, as the port budgets
 take it. The trunk is read at the nearest cell input behind each partition's clock pin (``delaybuf_7_clk``).
 
@@ -120,18 +123,18 @@ Partition view, minimum clock tree path          SS      219.9 ps rise, 237.9 ps
 Partition view, maximum clock tree path          SS      269.6 ps rise, 299.0 ps fall   mcr_port-14
 Partition view, minimum clock tree path          FF      139.4 ps rise, 142.7 ps fall   mcr_port-14
 Partition view, maximum clock tree path          FF      179.6 ps rise, 189.8 ps fall   mcr_port-14
-Trunk, ``u_port0`` to ``u_port3``                SS      271.1 to 273.8 ps              mcr_top-15
-Trunk, ``u_port4`` to ``u_port7``                SS      273.2 to 276.0 ps              mcr_top-15
-Partition registers, ``u_port0`` to ``u_port3``  SS      mean 514.7 to 517.2 ps         mcr_top-15
-Partition registers, ``u_port4`` to ``u_port7``  SS      mean 516.4 to 519.3 ps         mcr_top-15
-Top ``clk`` registers                            SS      486.1 to 520.5 ps, mean 507.1  mcr_top-15
-Top ``axi_clk`` registers                        SS      527.5 to 537.0 ps, mean 533.6  mcr_top-15
-Trunk, ``u_port0`` to ``u_port3``                FF      174.5 to 176.5 ps              mcr_top-15
-Trunk, ``u_port4`` to ``u_port7``                FF      168.9 to 171.5 ps              mcr_top-15
-Partition registers, ``u_port0`` to ``u_port3``  FF      mean 328.0 to 329.8 ps         mcr_top-15
-Partition registers, ``u_port4`` to ``u_port7``  FF      mean 322.2 to 324.8 ps         mcr_top-15
-Top ``clk`` registers                            FF      304.4 to 333.6 ps, mean 322.0  mcr_top-15
-Top ``axi_clk`` registers                        FF      335.9 to 345.9 ps, mean 342.4  mcr_top-15
+Trunk, ``u_port0`` to ``u_port3``                SS      264.2 to 267.5 ps              mcr_top-16
+Trunk, ``u_port4`` to ``u_port7``                SS      265.9 to 268.7 ps              mcr_top-16
+Partition registers, ``u_port0`` to ``u_port3``  SS      mean 507.1 to 510.3 ps         mcr_top-16
+Partition registers, ``u_port4`` to ``u_port7``  SS      mean 509.2 to 512.0 ps         mcr_top-16
+Top ``clk`` registers                            SS      483.7 to 519.7 ps, mean 506.6  mcr_top-16
+Top ``axi_clk`` registers                        SS      529.2 to 537.5 ps, mean 534.8  mcr_top-16
+Trunk, ``u_port0`` to ``u_port3``                FF      170.5 to 173.2 ps              mcr_top-16
+Trunk, ``u_port4`` to ``u_port7``                FF      165.5 to 168.1 ps              mcr_top-16
+Partition registers, ``u_port0`` to ``u_port3``  FF      mean 323.7 to 326.3 ps         mcr_top-16
+Partition registers, ``u_port4`` to ``u_port7``  FF      mean 318.8 to 321.4 ps         mcr_top-16
+Top ``clk`` registers                            FF      303.0 to 332.6 ps, mean 322.0  mcr_top-16
+Top ``axi_clk`` registers                        FF      338.0 to 346.5 ps, mean 343.8  mcr_top-16
 ===============================================  ======  =============================  ===========
 
 The register figures come from the project's flat timing (``scripts/flat_timing.sh``, run on the layouts before
@@ -344,18 +347,15 @@ the block's GDS, which has no layout for it, and the switch must merge the real 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS from one ``make signoff`` on the present layouts (mcr_port-14 and mcr_top-15), but the
-block is not signed off by the project's definition, since its own flat timing check misses hold as the table gives.
-Each miss stands in ``signoff/pending``.
+Both levels give SIGNOFF PASS from one ``make signoff`` on the present layouts (mcr_port-14 and mcr_top-16), and
+the project's own checks pass. Flat timing passes with setup +0.8 ps at SS (``eg_ready[1]`` into the clock gate of
+``u_port1``'s egress) and hold +1.7 ps at FF, the thinnest margins of the block. The egress inputs' window is narrow
+at both levels, so an integrator who retimes them should keep their budgets. What stays open stands in
+``signoff/pending``.
 
 ==================  ==============================================  ================  =====================================
 Item                Figure                                          Run               Reason
 ==================  ==============================================  ================  =====================================
-Flat timing         hold -5.9 ps at FF (22 endpoints, worst on      mcr_top-15        the views carry no derate, so only
-                    ``eg_ready[0..3]`` and ``cr_load[2]`` into                        flat timing makes the partitions' own
-                    ``u_port0..3``), with the constraints' derate                     clock trees 5% late; the trunk,
-                    on every cell and net; setup passes (+16.1 ps                     evened at SS, reaches the west
-                    at SS)                                                            partitions 3 to 7 ps late at FF
 Clock gate mutants  enables stuck open change no output that the    sign-off mutants  an open clock gate costs only power,
                     specification defines                                             which no functional output shows
 ==================  ==============================================  ================  =====================================

@@ -276,7 +276,8 @@ Flat, hold at SS and FF                         +15.4, -8.3  ``scripts/flat_timi
 Skew over every register, both clocks, SS, FF   77.4, 61.0   ``scripts/flat_timing.sh``, mcr_top-13
 ==============================================  ===========  ===============================================
 
-The flat figures time the partitions through their netlists with the constraints' derate, and sign-off times them
-through their Liberty views, which carry no derate (Integration notes, Timing views). With the partitions' own cells
+The flat figures time the partitions through their netlists with the constraints' derate, and sign-off timed them
+through the Liberty views of that run, which carried no derate. The views now carry it (Integration notes, Timing
+views). With the partitions' own cells
 and nets underated, the flat script gives sign-off's +25.0 ps and +26.4 ps at SS. The figures above were measured
 again, unchanged, by the ``make signoff`` run of release 1.0.

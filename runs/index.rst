@@ -310,6 +310,16 @@ in release-1.0.
      - pass
      - 4,530.3
      - the trunk's halves evened at SS after routing (gap 19.5 to -3.2 ps); flat hold at FF still misses by 5.9 ps
+   * - mcr_top-16
+     - RTL of 431d3da
+     - GDS, routed clean, 6 hold buffers routed on the routed database, ``make signoff``: SIGNOFF PASS (30 checks)
+     - +4.0 at SS, sign-off
+     - 0
+     - +2.0 at FF, +22.9 at SS, sign-off; 2,345 hold buffers after the tree, 91 after global route
+     - 0
+     - pass
+     - 4,538.2
+     - views with the derate's loss and undriven inputs; flat timing passes (setup +0.8 ps, hold +1.7 ps)
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

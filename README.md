@@ -9,7 +9,7 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed top](doc/images/mcr_top_routed.png)
 
-The routed top of mcr_top-15: the eight partitions in grey, the top's own cells in the 90 um centre region between
+The routed top of mcr_top-16: the eight partitions in grey, the top's own cells in the 90 um centre region between
 `u_port3` and `u_port4`, coloured by unit, and the band along the south edge with only repeaters, port buffers and the
 clock trunk. Its global-route congestion map, drawn from the router's own gcell usage (the partitions count as full):
 
@@ -17,50 +17,47 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-**SIGNOFF PASS at both levels from one `make signoff`, but not signed off by the project's definition**, which also
-asks that the project's own checks pass: the flat timing check misses hold at FF by 5.9 ps on 22 endpoints in the west
-partitions (below), so `make signoff` exits with an error. Every other own check passes. The one
-`make signoff SIGNOFF_FLAGS=--record` ran on the layouts of mcr_port-14 and mcr_top-15 at commit 4d4332e, with the
-top's setup row already taken out of `signoff/pending`, after `make views-commit`, in 78 min: partition SIGNOFF PASS
-(29 checks), top SIGNOFF PASS (30 checks), with `make -k checks` beside the top's run. Its figures are in
-`runs/signoff.csv`.
+**Signed off: SIGNOFF PASS at both levels from one `make signoff`, and every own check passes.** The one
+`make signoff SIGNOFF_FLAGS=--record` ran on the layouts of mcr_port-14 and mcr_top-16, started at commit 6eb3f5a
+with the views of `make views-commit` and the removed pending row in the tree (committed as 96543c8), in 85 min: partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), with
+`make -k checks` beside the top's run. Its figures are in `runs/signoff.csv`.
 
 This state holds the RTL of commit 431d3da, the last change to `rtl/`. Release 1.0 (commit 115d71c) is not signed
 off: its flat timing check failed.
 
-The layouts were built by `make port-route` and `make top-route` at commit fbb3add, which added two flow changes to
-those of the first layouts of this RTL (mcr_port-13, mcr_top-14, which missed partition slew and top setup):
+The partition's layout was built by `make port-route` at commit fbb3add (mcr_port-14). Its timing views, and with
+them the top, changed twice since (mcr_top-16):
 
-- The partition's repair holds nets to 64 loads (`flow/mcr_port/fanout.tcl`) and aims 10 ps above the setup bar. In
-  mcr_port-13 two nets of 113 and 108 loads routed to 0.337 ns of slew at FF where the placement estimate read 0.16 ns
-  at SS. In mcr_port-14 no pin is over the 0.32 ns limit (worst 0.274 ns at SS), and setup passes by 5.9 ps at SS.
-- After the top's routing, the buffers that one half of the clock trunk shares move to another flavour until its west
-  and east halves reach their partitions together at SS (`flow/hold_swap.tcl`, step `balance`). Routed, the west
-  half was 19.5 ps later; four swaps took the gap to -3.2 ps, and the top's setup at SS, which missed by 1.7 ps on
-  `eg_ready[6..7]` in mcr_top-14, passes by 27.4 ps.
+- The views are written with every input undriven, and each input's setup and hold values are raised by what the
+  constraints' derate costs its worst path inside the level (`flow/views.tcl`). The writer applies no derate and
+  counts a driving cell into every arc, so the views of mcr_top-15 put the hold constraint of `eg_ready` 16.8 ps low
+  at FF, and only flat timing saw the miss (-5.9 ps).
+- On views that state it, the egress inputs into the partitions have a window of about 16 ps of setup at SS and 3 ps
+  of hold at FF. After the flavour swaps, each endpoint still under the hold target gets a BUFx2 at its partition pin,
+  and the input buffer that drives it alone moves to SLVT to spare setup (`flow/hold_buffer.tcl`, six buffers on
+  `eg_ready[0..5]`, only their 12 nets routed again).
+
+Flat timing now passes with setup +0.8 ps at SS and hold +1.7 ps at FF. These are the thinnest margins of the block.
 
 What is open, with its reason (each stands in `signoff/pending` or is named here):
 
-- **Flat timing, hold at FF, -5.9 ps** on 22 endpoints, from `eg_ready[0..3]` and `cr_load[2]` into `u_port0..3`,
-  with the constraints' 5% derate on every cell and net; setup passes (+16.1 ps at SS). Sign-off times the partitions
-  through views that `write_timing_model` writes without the derate (doc/integration.rst, Timing views), so only flat
-  timing makes the partitions' own clock trees, about 175 ps at FF, 5% late at their registers; and the trunk, evened
-  at SS, still reaches the west partitions 3 to 7 ps after the east ones at FF. Mending it needs hold margin on the
-  inputs into the partitions for the derate that the views leave out, in a new run of the top's swap steps. It stood
-  at -7.4 ps in mcr_top-14 and is not mended.
 - **One clock-gate mutant survives** (draw 10, `u_port6.u_lane.fan_out_cg_open` stuck at 1): an open clock gate loads
   registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs
   (release 1.0).
 - Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
+- The hold-buffer step's detailed routing walks the whole top for 12 nets (43 min at 12 threads), and the
+  step was run on mcr_top-16's routed database by the make rule's commands, not by a `make top-route` from the start.
+  Its DEF was written again in a session of its own after the first sign-off found the GDS short of wires (the step
+  now writes the DEF before the extraction).
 - The full ECO targets (`make port-eco`, `make top-eco`, `flow/eco.tcl` steps `slow`, `fast` and `route`, unchanged
   since commit 215631a) and the partition's slew step (`flow/eco.tcl` step `slew`, as run at commit 1ce905e on
   mcr_port-13 and taken back) are not part of `make signoff` or CI, and the present layouts do not use them.
 - The integration notes' pin map, power and scan table, the power-integrity note and the top budgets come from
   mcr_top-13 and mcr_port-11 unless they name a later run.
-- `.ci/run` exited with code 0 on a clean clone of commit 4d4332e in 27 min 52 s with an empty HOME, at nice 19 beside
-  the top's detailed routing. The later commits change documents, records, views and pending rows.
+- `.ci/run` exited with code 0 on a clean clone of commit 6eb3f5a in 20 min 45 s with an empty HOME, at nice 19 beside
+  a sign-off run. The later commits change documents, records, views and pending rows.
 
-Every figure below comes from the one `make signoff` on mcr_port-14 and mcr_top-15, except the latency and the read
+Every figure below comes from the one `make signoff` on mcr_port-14 and mcr_top-16, except the latency and the read
 bound, which come from Verilator runs of the bench at commit 431d3da.
 
 | Target | Limit | Measured | Run |
@@ -74,21 +71,21 @@ bound, which come from Verilator runs of the bench at commit 431d3da.
 | Slew, partition | 0.32 ns | 0.274 ns (SS), no pin over | sign-off electrical, mcr_port-14 |
 | Static IR drop, partition, sign-off | 0.6% | VDD 0.43%, VSS 0.42% at 58.6 mW | sign-off ir, mcr_port-14 |
 | Partition utilization, routed | 53% | 52.8% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-14 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | mcr_top-15 |
-| Setup at SS, top | 0 | +27.4 ps | sign-off, mcr_top-15 |
-| Hold at SS and FF, top | 0 | +21.8 ps and +2.3 ps (func; shift +21.8 and +5.0) | sign-off, mcr_top-15 |
-| Slew, top, ports and partition pins included | 0.32 ns | 0.262 ns at worst (`u_ingress/_6533_/A2`, FF) | sign-off electrical, mcr_top-15 |
-| Port-register skew, top | 47.1 ps | 15.8 ps (SS) | sign-off clocks, mcr_top-15 |
-| Static IR drop, top, sign-off | 1.8% | VDD 0.55% (3.8 mV), VSS 0.51% (3.6 mV) at 488 mW | sign-off ir, mcr_top-15 |
-| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.1 mV; partition alone 16.7 mV | `scripts/ir_map.sh`, mcr_port-14 and mcr_top-15 |
-| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 52.6 ps at SS and 48.2 ps at FF, `axi_clk` 9.5 ps at SS | `scripts/flat_timing.sh`, mcr_top-15 |
-| Flat timing across the hierarchy | 0 | setup +16.1 ps at SS; hold -5.9 ps at FF (open) | `scripts/flat_timing.sh`, mcr_top-15 |
-| SLVT share | 32% of cells a level | partition 22.0%, top 24.0% | `scripts/cell_report.sh`, mcr_port-14 and mcr_top-15 |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-15 |
-| Global route overflow, top | 0 | 0 (usage 15.5%) | flow, mcr_top-15 |
-| DRC, top | no class beyond a stock block's | pass (258 rules, 48 min) | sign-off drc, mcr_top-15 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-14 and mcr_top-15 |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-14 and mcr_top-15 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | mcr_top-16 |
+| Setup at SS, top | 0 | +4.0 ps (`eg_ready[1]` into `u_port1`) | sign-off, mcr_top-16 |
+| Hold at SS and FF, top | 0 | +22.9 ps and +2.0 ps (func and shift; FF on `eg_ready[7]` into `u_port7`) | sign-off, mcr_top-16 |
+| Slew, top, ports and partition pins included | 0.32 ns | 0.276 ns at worst (`u_ingress/_5990_/A2`, FF) | sign-off electrical, mcr_top-16 |
+| Port-register skew, top | 47.1 ps | within the limit (the figure was not read out for this run) | sign-off clocks, mcr_top-16 |
+| Static IR drop, top, sign-off | 1.8% | VDD 0.51% (3.6 mV), VSS 0.52% (3.6 mV) at 488 mW | sign-off ir, mcr_top-16 |
+| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.1 mV; partition alone 16.7 mV | `scripts/ir_map.sh`, mcr_port-14 and mcr_top-16 |
+| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 47.6 ps at SS and 46.3 ps at FF, `axi_clk` 8.4 ps at SS | `scripts/flat_timing.sh`, mcr_top-16 |
+| Flat timing across the hierarchy | 0 | setup +0.8 ps at SS; hold +1.7 ps at FF, +25.7 ps at SS | `scripts/flat_timing.sh`, mcr_top-16 |
+| SLVT share | 32% of cells a level | partition 22.0%, top 23.9% | `scripts/cell_report.sh`, mcr_port-14 and mcr_top-16 |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-16 |
+| Global route overflow, top | 0 | 0 (usage 15.6%) | flow, mcr_top-16 |
+| DRC, top | no class beyond a stock block's | pass (59 min) | sign-off drc, mcr_top-16 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-14 and mcr_top-16 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-14 and mcr_top-16 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off mutants |
 
@@ -102,8 +99,8 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-On the present layouts `make signoff` gives the results of the status above (mcr_port-14, mcr_top-15). The own
-checks' misses are in `signoff/pending` with their figures, and the records of mcr_port-14 and mcr_top-15 in `runs/`
+On the present layouts `make signoff` gives the results of the status above (mcr_port-14, mcr_top-16). The open
+items are in `signoff/pending` with their figures, and the records of mcr_port-14 and mcr_top-16 in `runs/`
 give their causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
@@ -130,7 +127,7 @@ Python with numpy (the IR maps), and `rumur` (Debian package) for the protocol m
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement, `signoff --early` at both levels, and the floorplan check. `.ci/run` installs what is missing and calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run` of the partition and then of the top, with the own checks (`make checks`) beside the top's. `SIGNOFF_FLAGS=--release` runs the release bars, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. |
-| `make top-route` | The top through the clock tree, routing, fill, the trunk balance at SS and the hold swaps at FF on the routed database (`flow/hold_swap.tcl`) and GDS. |
+| `make top-route` | The top through the clock tree, routing, fill, the trunk balance at SS and the hold swaps at FF on the routed database (`flow/hold_swap.tcl`), hold buffers on the endpoints still under the target (`flow/hold_buffer.tcl`), and GDS. |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. |
 | `make port-route` | The partition through the clock tree, routing, fill and GDS. |
 | `make views-commit` | `make views`, then copies the small views (LEF, Liberty, SDC) and the manifest into `views/`, where sign-off's `rebuilt` check compares them with a fresh build. |
@@ -143,7 +140,7 @@ Every stage depends on a stamp of its inputs' content, so a stage is redone when
 Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 12, the
 top at 8 up to placement and at 12 from the clock tree on. The partition took 60 min from synthesis to GDS alone
 (mcr_port-13), and 83 min beside a second flow run (mcr_port-14); the top took 103 min from the partition's views to
-GDS, 62 of them in detailed routing (mcr_top-15). In mcr_top-14 a restart repeated the first start to the first pass
+GDS, 62 of them in detailed routing (mcr_top-15), and 104 min in mcr_top-16, where the hold-buffer step added 46 min. In mcr_top-14 a restart repeated the first start to the first pass
 of detailed routing, violation for violation.
 
 ## Repository
