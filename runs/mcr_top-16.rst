@@ -88,8 +88,8 @@ Sign-off and own checks
 -----------------------
 
 ``make signoff SIGNOFF_FLAGS=--record``, started at commit 6eb3f5a with the views of ``make views-commit`` and the
-flat timing row taken out of ``signoff/pending`` in the tree (both committed as 96543c8), took 85 min. A start before
-it, with the DEF mended but without ``make views-commit``, was stopped after the top's ``rebuilt`` check failed on the
+flat timing row taken out of ``signoff/pending`` in the tree (both committed as 96543c8), took 96 min and exited
+with code 0. A start before it, with the DEF mended but without ``make views-commit``, was stopped after the top's ``rebuilt`` check failed on the
 views' manifest, whose GDS hash had changed. The partition gave SIGNOFF PASS (29 checks) with the figures of
 mcr_port-14, and the top SIGNOFF PASS (30 checks):
 
@@ -110,7 +110,7 @@ Own checks (``make -k checks``): flat timing passes, with setup +0.8 ps at SS (`
 of ``u_port1``'s egress, +16.1 ps in mcr_top-15) and hold +1.7 ps at FF (-5.9 ps) and +25.7 ps at SS. Skew over
 every register is 47.6 ps at SS and 46.3 ps at FF for ``clk``, 8.4 and 8.5 ps for ``axi_clk``. SLVT is 22.0%
 (partition) and 23.9% (top), and the stacked IR at 1.25 times the virus power 18.1 mV (limit 21). Scan shift and the
-four-state reset check pass at both levels (see ``build/signoff/checks.log`` of the run).
+four-state reset check pass at both levels (3,166 and 38,423 bits shifted).
 
 The flat setup margin on the egress inputs is thinner than the top's sign-off (+0.8 against +4.0 ps). Flat timing
 picks its reference register over the flat design (here a partition register at 548.2 ps), and the new buffer

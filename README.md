@@ -19,8 +19,9 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 **Signed off: SIGNOFF PASS at both levels from one `make signoff`, and every own check passes.** The one
 `make signoff SIGNOFF_FLAGS=--record` ran on the layouts of mcr_port-14 and mcr_top-16, started at commit 6eb3f5a
-with the views of `make views-commit` and the removed pending row in the tree (committed as 96543c8), in 85 min: partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), with
-`make -k checks` beside the top's run. Its figures are in `runs/signoff.csv`.
+with the views of `make views-commit` and the removed pending row in the tree (committed as 96543c8). It took 96 min
+and exited with code 0: partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), with `make -k checks`
+beside the top's run. Its figures are in `runs/signoff.csv`.
 
 This state holds the RTL of commit 431d3da, the last change to `rtl/`. Release 1.0 (commit 115d71c) is not signed
 off: its flat timing check failed.
