@@ -140,8 +140,8 @@ Top ``axi_clk`` registers                        FF      338.0 to 346.5 ps, mean
 The register figures come from the project's flat timing (``scripts/flat_timing.sh``, run on the layouts before
 ``make signoff``): the registers from its clock arrival table, and the trunk from its ``clk_u_port<p>_trunk_ps``
 figures. The trunk's halves are within 5 ps of each other at SS, the corner at which the balance step measures them;
-at FF the west half still arrives 3 to 7 ps after the east half. The spread over
-every ``clk`` register is 52.6 ps at SS and 48.2 ps at FF, within the block's 100 ps.
+at FF the west half still arrives 2 to 8 ps after the east half. The spread over every ``clk`` register is 47.6 ps
+at SS and 46.3 ps at FF, within the block's 100 ps.
 
 Every port budget of the top counts from the mean clock arrival at the top's registers. The switch's registers that
 face the block must therefore see ``clk`` at that same arrival, or the difference must come out of the switch's share

@@ -278,6 +278,6 @@ Skew over every register, both clocks, SS, FF   77.4, 61.0   ``scripts/flat_timi
 
 The flat figures time the partitions through their netlists with the constraints' derate, and sign-off timed them
 through the Liberty views of that run, which carried no derate. The views now carry it (Integration notes, Timing
-views). With the partitions' own cells
-and nets underated, the flat script gives sign-off's +25.0 ps and +26.4 ps at SS. The figures above were measured
+views). With the partitions' own cells and nets underated, the flat script gives sign-off's +25.0 ps and +26.4 ps
+at SS. The figures above were measured
 again, unchanged, by the ``make signoff`` run of release 1.0.

@@ -141,8 +141,9 @@ Every stage depends on a stamp of its inputs' content, so a stage is redone when
 Thread counts are pinned, because the tools repeat a run exactly only at the same count: the partition runs at 12, the
 top at 8 up to placement and at 12 from the clock tree on. The partition took 60 min from synthesis to GDS alone
 (mcr_port-13), and 83 min beside a second flow run (mcr_port-14); the top took 103 min from the partition's views to
-GDS, 62 of them in detailed routing (mcr_top-15), and 104 min in mcr_top-16, where the hold-buffer step added 46 min. In mcr_top-14 a restart repeated the first start to the first pass
-of detailed routing, violation for violation.
+GDS, 62 of them in detailed routing (mcr_top-15). In mcr_top-16 it took 104 min, and the hold-buffer step another
+46 min. In mcr_top-14 a restart repeated the first start to the first pass of detailed routing, violation for
+violation.
 
 ## Repository
 
