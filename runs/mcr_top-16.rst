@@ -10,7 +10,7 @@ The top was built by ``make top-route`` at commit 6bbb3cc on the layout of mcr_p
   partition. The writer applies no ``set_timing_derate``. The FF view's hold constraints rose by 10.0 to 14.7 ps
   (11.5 ps on the mean), 10.8 ps on ``eg_ready``.
 
-Both were found on the cause of the flat hold miss of mcr_top-15 (-5.9 ps at FF from ``eg_ready[0..3]`` and
+Both came to light while the flat hold miss of mcr_top-15 was traced (-5.9 ps at FF from ``eg_ready[0..3]`` and
 ``cr_load[2]`` into ``u_port0..3``). For ``eg_ready`` the two came to 16.8 ps, which the top's sign-off had not seen.
 From the views to the GDS the flow took 104 min (66 min of detailed routing), and the buffer step below another
 46 min.
@@ -39,8 +39,8 @@ Trunk balance and hold swaps
 
 The ``balance`` step found the west half 18.5 ps late at SS and moved three buffers (``clktrunk_1`` and ``clktrunk_2``
 to SLVT, ``clktrunk_14`` to RVT), which left a gap of 2.7 ps. The hold step at FF then found ten endpoints under its
-3 ps target, all on the egress inputs. It moved the ports' input buffers to RVT or LVT, and the trunk buffers of
-``u_port0..3`` to SLVT, and still left three:
+3 ps target. It moved ten cells on their paths to RVT or LVT, eight input buffers among them (those of
+``eg_ready[0..5]`` included), and the trunk buffers of ``u_port0..3`` to SLVT, and still left three:
 
 ::
 
@@ -51,8 +51,8 @@ to SLVT, ``clktrunk_14`` to RVT), which left a gap of 2.7 ps. The hold step at F
 Hold buffers
 ------------
 
-The window of these inputs is narrow. In the flow's sessions ``eg_ready[2]`` had 20.0 ps of setup at SS and -3.04 ps
-of hold at FF. A BUFx2 SLVT at the partition pin gave 9.4 ps at FF but cost 17.4 ps at SS (setup +2.6 ps), since the
+The window of these inputs is narrow. In a session of each corner on the routed database after the swaps,
+``eg_ready[2]`` had 20.0 ps of setup at SS and -3.04 ps of hold at FF. A BUFx2 SLVT at the partition pin gave 9.4 ps at FF but cost 17.4 ps at SS (setup +2.6 ps), since the
 cells' delay at SS is about twice that at FF. The new step ``flow/hold_buffer.tcl`` therefore places a buffer at each
 endpoint still under the target and, where a cell drives that endpoint alone, moves the cell to a faster flavour. Of
 its options it takes the one of least delay that reaches the target at FF, and the SS session checks setup (margin
