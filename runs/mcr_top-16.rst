@@ -52,8 +52,9 @@ Hold buffers
 ------------
 
 The window of these inputs is narrow. In a session of each corner on the routed database after the swaps,
-``eg_ready[2]`` had 20.0 ps of setup at SS and -3.04 ps of hold at FF. A BUFx2 SLVT at the partition pin gave 9.4 ps at FF but cost 17.4 ps at SS (setup +2.6 ps), since the
-cells' delay at SS is about twice that at FF. The new step ``flow/hold_buffer.tcl`` therefore places a buffer at each
+``eg_ready[2]`` had 20.0 ps of setup at SS and -3.04 ps of hold at FF. In the step's first trial, a BUFx2 SLVT at
+the partition pin gave 9.4 ps at FF but cost 17.4 ps at SS (setup +2.6 ps), since the cells' delay at SS is about
+twice that at FF. The new step ``flow/hold_buffer.tcl`` therefore places a buffer at each
 endpoint still under the target and, where a cell drives that endpoint alone, moves the cell to a faster flavour. Of
 its options it takes the one of least delay that reaches the target at FF, and the SS session checks setup (margin
 5 ps):
