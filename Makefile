@@ -78,6 +78,7 @@ port-route: $(PORT_OUT)/6_final.gds
 $(PORT_OUT)/6_final.gds: build/stamps/port_route.sha $(PORT_OUT)/3_place.odb
 	rm -f $(PORT_OUT)/[456]_* $(PORT_WORK)/logs/asap7/mcr_port/base/[456]_*
 	$(ORFS) $(PORT_FLOW) finish
+	scripts/gds_dates.py $@
 
 # ECO on the routed partition (flow/eco.tcl, which serves both levels): a session at SS (setup by sizing), one at FF
 # (hold buffers, slew), then detailed routing of every net from its guides, fill, the flow's final report and GDS (run
@@ -97,6 +98,7 @@ $(PORT_ECO)/6_final.gds: build/stamps/port_eco.sha $(PORT_OUT)/6_final.gds
 	done
 	cp $(PORT_ECO)/6_1_fill.sdc $(PORT_ECO)/6_final.sdc
 	$(ORFS) $(PORT_FLOW) FLOW_VARIANT=eco SKIP_REPORT_METRICS=0 do-6_report do-gds
+	scripts/gds_dates.py $@
 
 # the same ECO on the routed top
 # Only the wires of the nets on new, resized or moved cells are taken out; when the router stops on the kept wires,
@@ -121,6 +123,7 @@ $(TOP_ECO)/6_final.gds: build/stamps/top_eco.sha $(TOP_OUT)/6_final.gds
 	    RUN_LOG_NAME_STEM=6_0_eco_route_all
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(ORFS) $(TOP_FLOW) FLOW_VARIANT=eco SKIP_REPORT_METRICS=0 do-6_report do-gds
+	scripts/gds_dates.py $@
 
 # partition views for the top, one corner a session, from the routed partition and its extracted parasitics
 # The views are written to a scratch folder, and each is moved in only when its content changed, so that the top is
@@ -181,6 +184,7 @@ $(TOP_OUT)/6_final.gds: build/stamps/top_route.sha $(TOP_OUT)/3_place.odb
 	    RUN_LOG_NAME_STEM=6_hold_buffer_$$step || { rm -f $@; exit 1; }; \
 	done
 	$(ORFS) $(TOP_FLOW) do-gds || { rm -f $@; exit 1; }
+	scripts/gds_dates.py $@ || { rm -f $@; exit 1; }
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF and SDC a mode
 # The views are taken from the routed layouts as they stand, so this never starts the flow. A stamp holds the hashes

@@ -1,9 +1,9 @@
 # MCR_BUFFER_STEP picks the session: fast places a buffer before each endpoint that the flavour swaps left under the
 # hold target at FF, slow steps back to options of less delay while setup at SS into the endpoint is under the margin,
 # route places and routes the buffers on the routed database and writes its netlist, DEF and SPEF.
-# The inputs from the egress links into the west partitions have a window of about 16 ps of setup at SS and 3 ps of
-# hold at FF once the views carry the derate (mcr_top-16). The flow's repair keeps 15 ps of setup, and the swaps had
-# nothing left to slow, so eg_ready[0], [2] and [3] stayed up to 3 ps under the bar at FF.
+# The egress inputs eg_ready into the partitions have a window of about 16 ps of setup at SS and 3 ps of hold at FF
+# once the views carry the derate (mcr_top-16). The flow's repair keeps 15 ps of setup, and the swaps had nothing left
+# to slow, so eg_ready[0], [2] and [3] stayed up to 3 ps under the bar at FF.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set step $::env(MCR_BUFFER_STEP)

@@ -38,9 +38,9 @@ mkdir -p $output $work
 
 # notes for the manifest
 declare -A notes
-notes[$level.gds]="from the routed layout; the SRAM cells are empty because the kit has no GDS for fakeregfile_128x64"
+notes[$level.gds]="from the routed layout, dates cleared; the SRAM cells are empty because the kit has no GDS for fakeregfile_128x64"
 if [ $level = mcr_top ]; then
-  notes[$level.gds]="from the routed layout with the routed partition merged in; the SRAM cells are empty because the kit has no GDS for fakeregfile_128x64"
+  notes[$level.gds]="from the routed layout with the routed partition merged in, dates cleared; the SRAM cells are empty because the kit has no GDS for fakeregfile_128x64"
 fi
 notes[$level.lef]="abstract written at the slow corner"
 notes[${level}_slow.lib]="SS, 0.63 V, 100 C, from the extracted SPEF"
