@@ -17,11 +17,14 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-**Signed off: SIGNOFF PASS at both levels from one `make signoff`, and every own check passes.** The one
-`make signoff SIGNOFF_FLAGS=--record` ran on the layouts of mcr_port-14 and mcr_top-16, started at commit 6eb3f5a
-with the views of `make views-commit` and the removed pending row in the tree (committed as 96543c8). It took 96 min
-and exited with code 0: partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), with `make -k checks`
-beside the top's run. Its figures are in `runs/signoff.csv`.
+**Not signed off.** No `make signoff` has yet taken both levels from a clean checkout with an empty build folder to
+GDS and through sign-off. The figures below come from one `make signoff SIGNOFF_FLAGS=--record` on the layouts of
+mcr_port-14 and mcr_top-16, which gave SIGNOFF PASS at both levels (29 and 30 checks) with every own check passing.
+That run began at commit 6eb3f5a with uncommitted views in the tree, on a build folder that already held both routed
+levels, so it rebuilt no level; and the top's hold-buffer step and its GDS were run on mcr_top-16's routed database
+with the make rule's commands, not by `make top-route` from the start. The GDS hashes in `views/manifest.tsv` also
+hold the dates of stream-out, which no rebuild repeats; since commit 446d67a every GDS is written with its dates
+cleared (`scripts/gds_dates.py`). `signoff/pending` holds the miss.
 
 This state holds the RTL of commit 431d3da, the last change to `rtl/`. Release 1.0 (commit 115d71c) is not signed
 off: its flat timing check failed.
@@ -46,10 +49,9 @@ What is open, with its reason (each stands in `signoff/pending` or is named here
   registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs
   (release 1.0).
 - Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
-- The hold-buffer step's detailed routing walks the whole top for 12 nets (43 min at 12 threads), and the
-  step was run on mcr_top-16's routed database by the make rule's commands, not by a `make top-route` from the start.
-  Its DEF was written again in a session of its own after the first sign-off found the GDS short of wires (the step
-  now writes the DEF before the extraction).
+- The hold-buffer step's detailed routing walks the whole top for 12 nets (43 min at 12 threads). On mcr_top-16 its
+  DEF was written again in a session of its own after the first sign-off found the GDS short of wires (the step now
+  writes the DEF before the extraction).
 - The full ECO targets (`make port-eco`, `make top-eco`, `flow/eco.tcl` steps `slow`, `fast` and `route`, unchanged
   since commit 215631a) and the partition's slew step (`flow/eco.tcl` step `slew`, as run at commit 1ce905e on
   mcr_port-13 and taken back) are not part of `make signoff` or CI, and the present layouts do not use them.
@@ -58,7 +60,7 @@ What is open, with its reason (each stands in `signoff/pending` or is named here
 - `.ci/run` exited with code 0 on a clean clone of commit 6eb3f5a in 20 min 45 s with an empty HOME, at nice 19 beside
   a sign-off run. The later commits change documents, records, views and pending rows.
 
-Every figure below comes from the one `make signoff` on mcr_port-14 and mcr_top-16, except the latency and the read
+Every figure below comes from that `make signoff` on mcr_port-14 and mcr_top-16, except the latency and the read
 bound, which come from Verilator runs of the bench at commit 431d3da.
 
 | Target | Limit | Measured | Run |
