@@ -260,6 +260,16 @@ in release-1.0.
      - pass
      - 3,661.9
      - nets held to 64 loads in repair (no pin over the slew limit, worst 0.274 ns) and setup repaired 10 ps above the bar
+   * - mcr_port-15
+     - RTL of 431d3da
+     - GDS, ``make signoff`` from a clean checkout (commit 446d67a): SIGNOFF PASS (29 checks)
+     - +5.9 at SS, sign-off
+     - 0
+     - +5.3 at FF, +26.4 at SS, sign-off; 1,583 hold buffers after the tree, 141 after global route
+     - 0
+     - pass
+     - 3,661.9
+     - an empty build folder at another checkout path repeats mcr_port-14: every view equal, the GDS once its dates are cleared (record: mcr_top-17)
    * - mcr_top-11
      - RTL, frozen
      - GDS, routed clean (second attempt), sign-off: 26 checks pass, and drc in a run of its own
@@ -320,6 +330,16 @@ in release-1.0.
      - pass
      - 4,538.2
      - views with the derate's loss and undriven inputs; flat timing passes (setup +0.8 ps, hold +1.7 ps)
+   * - mcr_top-17
+     - RTL of 431d3da
+     - GDS, ``make signoff`` from a clean checkout (commit 446d67a): SIGNOFF FAIL, 29 checks pass, ``rebuilt`` fails on the manifest's GDS hashes
+     - +4.0 at SS, sign-off
+     - 0
+     - +2.0 at FF, +22.9 at SS, sign-off; 2,345 hold buffers after the tree, 91 after global route
+     - 0
+     - pass
+     - 4,538.2
+     - an empty build folder at another checkout path repeats mcr_top-16, hold-buffer step included: every view equal, the GDS once its dates are cleared
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

@@ -66,4 +66,7 @@ bytes, from byte 16 on, where the library header keeps its dates; whether every 
 looked into. The top's
 synthesis in the same clone gave the same cells of each type, but with differently numbered anonymous nets once the
 checkout path is replaced (6,064 lines of ``diff`` output, none once the net numbers are masked), so a top rebuilt at another path may not repeat mcr_top-13 exactly;
-the top was not rebuilt.
+the top was not rebuilt. Later trials point to another cause (mcr_top-17): the first synthesis of a clean build runs
+without the partition's abstract, and synthesis with and without it numbers the nets differently, while two
+syntheses at two checkout paths, both with or both without the abstract, give the same netlist once the path is
+masked. The top of mcr_top-17, rebuilt at another path, repeats mcr_top-16 in every view but the GDS dates.

@@ -17,20 +17,22 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 
 ## Status
 
-**Not signed off.** No `make signoff` has yet taken both levels from a clean checkout with an empty build folder to
-GDS and through sign-off. The figures below come from one `make signoff SIGNOFF_FLAGS=--record` on the layouts of
-mcr_port-14 and mcr_top-16, which gave SIGNOFF PASS at both levels (29 and 30 checks) with every own check passing.
-That run began at commit 6eb3f5a with uncommitted views in the tree, on a build folder that already held both routed
-levels, so it rebuilt no level; and the top's hold-buffer step and its GDS were run on mcr_top-16's routed database
-with the make rule's commands, not by `make top-route` from the start. The GDS hashes in `views/manifest.tsv` also
-hold the dates of stream-out, which no rebuild repeats; since commit 446d67a every GDS is written with its dates
-cleared (`scripts/gds_dates.py`). `signoff/pending` holds the miss.
+**Not signed off.** One `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10` ran in a clean clone of commit 446d67a
+with an empty build folder (runs mcr_port-15 and mcr_top-17, 5 h 17 min; make exited with code 2, since the top's
+sign-off failed). It built both levels from synthesis to GDS, and they repeat mcr_port-14 and mcr_top-16: every view
+that sign-off compares is equal, but for the GDS dates. The partition gave SIGNOFF PASS (29 checks). The top gave
+SIGNOFF FAIL: 29 checks pass, and `rebuilt` fails on `views/manifest.tsv`, whose committed GDS hashes are of streams
+that still held their dates of stream-out (since commit 446d67a every GDS is written with its dates cleared,
+`scripts/gds_dates.py`). Every own check passed. Its figures are in `runs/signoff.csv`, and the miss stands in
+`signoff/pending` (row clean_rebuild). The views of that run are now committed; no `make signoff` has yet run from a
+clean checkout of a commit that holds them.
 
 This state holds the RTL of commit 431d3da, the last change to `rtl/`. Release 1.0 (commit 115d71c) is not signed
 off: its flat timing check failed.
 
-The partition's layout was built by `make port-route` at commit fbb3add (mcr_port-14). Its timing views, and with
-them the top, changed twice since (mcr_top-16):
+The layouts are those of mcr_port-14 (`make port-route` at commit fbb3add) and mcr_top-16, as the clean run rebuilt
+them (mcr_port-15, mcr_top-17). Against mcr_port-14, the partition's timing views, and with them the top, changed
+twice (mcr_top-16):
 
 - The views are written with every input undriven, and each input's setup and hold values are raised by what the
   constraints' derate costs its worst path inside the level (`flow/views.tcl`). The writer applies no derate and
@@ -49,18 +51,16 @@ What is open, with its reason (each stands in `signoff/pending` or is named here
   registers that no output reads while they are idle; no output of the block differs in any cycle of the twelve runs
   (release 1.0).
 - Scan chain 35 runs from `axi_clk` flops into `clk` flops without a lockup; shift hold across it passes in sign-off.
-- The hold-buffer step's detailed routing walks the whole top for 12 nets (43 min at 12 threads). On mcr_top-16 its
-  DEF was written again in a session of its own after the first sign-off found the GDS short of wires (the step now
-  writes the DEF before the extraction).
+- The hold-buffer step's detailed routing walks the whole top for 12 nets (36.5 min at 12 threads in mcr_top-17).
 - The full ECO targets (`make port-eco`, `make top-eco`, `flow/eco.tcl` steps `slow`, `fast` and `route`, unchanged
   since commit 215631a) and the partition's slew step (`flow/eco.tcl` step `slew`, as run at commit 1ce905e on
   mcr_port-13 and taken back) are not part of `make signoff` or CI, and the present layouts do not use them.
 - The integration notes' pin map, power and scan table, the power-integrity note and the top budgets come from
   mcr_top-13 and mcr_port-11 unless they name a later run.
-- `.ci/run` exited with code 0 on a clean clone of commit 6eb3f5a in 20 min 45 s with an empty HOME, at nice 19 beside
-  a sign-off run. The later commits change documents, records, views and pending rows.
+- `.ci/run` exited with code 0 on a clean clone of commit cfbf3f4 in 19 min 51 s with an empty HOME, at nice 19 beside
+  the clean run's partition flow. The later commits change documents, records, views and pending rows.
 
-Every figure below comes from that `make signoff` on mcr_port-14 and mcr_top-16, except the latency and the read
+Every figure below comes from the clean `make signoff` (mcr_port-15, mcr_top-17), except the latency and the read
 bound, which come from Verilator runs of the bench at commit 431d3da.
 
 | Target | Limit | Measured | Run |
@@ -68,27 +68,27 @@ bound, which come from Verilator runs of the bench at commit 431d3da.
 | Throughput, power-virus run | 8.0 cycles a flit | 8.0 | sign-off bench, `+test=workload` |
 | Latency, last beat to closing flit, 1 to 1028 dwords | 24 cycles | 23 on `u_port0` and `u_port7` | testbench `+test=latency` (Verilator, commit 431d3da) |
 | Read answered behind writes | 2 writes (the specification, Registers) | 2 | testbench `+test=read_waits` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | mcr_port-14 |
-| Setup at SS, partition | 0 | +5.9 ps | sign-off, mcr_port-14 |
-| Hold at SS and FF, partition | 0 | +26.4 and +5.3 ps | sign-off, mcr_port-14 |
-| Slew, partition | 0.32 ns | 0.274 ns (SS), no pin over | sign-off electrical, mcr_port-14 |
-| Static IR drop, partition, sign-off | 0.6% | VDD 0.43%, VSS 0.42% at 58.6 mW | sign-off ir, mcr_port-14 |
-| Partition utilization, routed | 53% | 52.8% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-14 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | mcr_top-16 |
-| Setup at SS, top | 0 | +4.0 ps (`eg_ready[1]` into `u_port1`) | sign-off, mcr_top-16 |
-| Hold at SS and FF, top | 0 | +22.9 ps and +2.0 ps (func and shift; FF on `eg_ready[7]` into `u_port7`) | sign-off, mcr_top-16 |
-| Slew, top, ports and partition pins included | 0.32 ns | 0.276 ns at worst (`u_ingress/_5990_/A2`, FF) | sign-off electrical, mcr_top-16 |
-| Port-register skew, top | 47.1 ps | within the limit (the figure was not read out for this run) | sign-off clocks, mcr_top-16 |
-| Static IR drop, top, sign-off | 1.8% | VDD 0.51% (3.6 mV), VSS 0.52% (3.6 mV) at 488 mW | sign-off ir, mcr_top-16 |
-| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.1 mV; partition alone 16.7 mV | `scripts/ir_map.sh`, mcr_port-14 and mcr_top-16 |
-| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 47.6 ps at SS and 46.3 ps at FF, `axi_clk` 8.4 ps at SS | `scripts/flat_timing.sh`, mcr_top-16 |
-| Flat timing across the hierarchy | 0 | setup +0.8 ps at SS; hold +1.7 ps at FF, +25.7 ps at SS | `scripts/flat_timing.sh`, mcr_top-16 |
-| SLVT share | 32% of cells a level | partition 22.0%, top 23.9% | `scripts/cell_report.sh`, mcr_port-14 and mcr_top-16 |
-| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-16 |
-| Global route overflow, top | 0 | 0 (usage 15.6%) | flow, mcr_top-16 |
-| DRC, top | no class beyond a stock block's | pass (59 min) | sign-off drc, mcr_top-16 |
-| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-14 and mcr_top-16 |
-| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-14 and mcr_top-16 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | mcr_port-15 |
+| Setup at SS, partition | 0 | +5.9 ps | sign-off, mcr_port-15 |
+| Hold at SS and FF, partition | 0 | +26.4 and +5.3 ps | sign-off, mcr_port-15 |
+| Slew, partition | 0.32 ns | 0.274 ns (SS), no pin over | sign-off electrical, mcr_port-15 |
+| Static IR drop, partition, sign-off | 0.6% | VDD 0.43%, VSS 0.42% at 58.6 mW | sign-off ir, mcr_port-15 |
+| Partition utilization, routed | 53% | 52.8% of the core (105.192 x 90.18 um) | `scripts/cell_report.sh`, mcr_port-15 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, `rebuilt` fails on the manifest's GDS hashes | mcr_top-17 |
+| Setup at SS, top | 0 | +4.0 ps (`eg_ready[1]` into `u_port1`) | sign-off, mcr_top-17 |
+| Hold at SS and FF, top | 0 | +22.9 ps and +2.0 ps (func and shift; FF on `eg_ready[7]` into `u_port7`) | sign-off, mcr_top-17 |
+| Slew, top, ports and partition pins included | 0.32 ns | 0.276 ns at worst (`u_ingress/_5990_/A2`, FF) | sign-off electrical, mcr_top-17 |
+| Port-register skew, top | 47.1 ps | 14.9 ps (`clk`, SS) | sign-off clocks, mcr_top-17 |
+| Static IR drop, top, sign-off | 1.8% | VDD 0.51% (3.6 mV), VSS 0.52% (3.6 mV) at 488 mW | sign-off ir, mcr_top-17 |
+| Static IR drop at 1.25 x virus power, own map | 21 mV stacked over both levels | 18.1 mV; partition alone 16.7 mV | `scripts/ir_map.sh`, mcr_port-15 and mcr_top-17 |
+| Skew across all registers, `clk` and `axi_clk` | 100 ps | `clk` 47.6 ps at SS and 46.3 ps at FF, `axi_clk` 8.4 ps at SS | `scripts/flat_timing.sh`, mcr_top-17 |
+| Flat timing across the hierarchy | 0 | setup +0.8 ps at SS; hold +1.7 ps at FF, +25.7 ps at SS | `scripts/flat_timing.sh`, mcr_top-17 |
+| SLVT share | 32% of cells a level | partition 22.0%, top 23.9% | `scripts/cell_report.sh`, mcr_port-15 and mcr_top-17 |
+| Die area, top | at most 98,000 um2 | 97,092 um2 (970.92 x 100 um) | sign-off goals, mcr_top-17 |
+| Global route overflow, top | 0 | 0 (usage 15.6%) | flow, mcr_top-17 |
+| DRC, top | no class beyond a stock block's | pass (48 min) | sign-off drc, mcr_top-17 |
+| Scan shift through every chain, final netlists | pass | partition 4 chains, 3,166 bits; top 36 chains, 38,423 bits | `scripts/scan_shift.sh`, mcr_port-15 and mcr_top-17 |
+| No unknown control output after reset (Icarus) | pass | partition and top pass on their routed netlists | `scripts/reset_xcheck.sh`, mcr_port-15 and mcr_top-17 |
 | RTL coverage (lines, branches) | 90% | 100%, 99.4% at the top; 100%, 100% in the partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off mutants |
 
@@ -102,9 +102,9 @@ partitions' pins stay on the top's tracks.
 
 ## Sign-off and own checks
 
-On the present layouts `make signoff` gives the results of the status above (mcr_port-14, mcr_top-16). The open
-items are in `signoff/pending` with their figures, and the records of mcr_port-14 and mcr_top-16 in `runs/`
-give their causes.
+The clean `make signoff` gave the results of the status above (mcr_port-15, mcr_top-17). The open items are in
+`signoff/pending` with their figures; the records of mcr_port-14, mcr_top-16 and mcr_top-17 in `runs/` give their
+causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
@@ -144,8 +144,10 @@ Thread counts are pinned, because the tools repeat a run exactly only at the sam
 top at 8 up to placement and at 12 from the clock tree on. The partition took 60 min from synthesis to GDS alone
 (mcr_port-13), and 83 min beside a second flow run (mcr_port-14); the top took 103 min from the partition's views to
 GDS, 62 of them in detailed routing (mcr_top-15). In mcr_top-16 it took 104 min, and the hold-buffer step another
-46 min. In mcr_top-14 a restart repeated the first start to the first pass of detailed routing, violation for
-violation.
+46 min. The clean `make signoff` (mcr_port-15, mcr_top-17) took 5 h 17 min at `SIGNOFF_CORES=10`: the partition 78
+min, the top 136 min from the partition's GDS to its own (the hold-buffer step 41 of them), the views 13 min, and
+sign-off with the own checks 90 min. In mcr_top-14 a restart repeated the first start to the first pass of detailed
+routing, violation for violation.
 
 ## Repository
 
