@@ -6,7 +6,8 @@ the working tree's, with ``build/`` a link to an empty folder. It built both lev
 hand-off views, and ran sign-off of the partition, then of the top with the own checks beside it. Commit 446d67a holds
 every change to the flow: the hold-buffer step as committed (``flow/hold_buffer.tcl``, with its DEF written before the
 extraction) and the clearing of GDS dates (``scripts/gds_dates.py``). It holds the committed views of mcr_port-14 and
-mcr_top-16. For the first 20 minutes ``.ci/run`` ran beside it at nice 19; nothing else ran.
+mcr_top-16. Beside it ran ``.ci/run`` at nice 19 for its first 20 minutes and one KLayout stream-out of 8 s (below);
+nothing else.
 
 Partition (mcr_port-15)
 -----------------------
