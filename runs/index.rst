@@ -269,7 +269,7 @@ in release-1.0.
      - 0
      - pass
      - 3,661.9
-     - an empty build folder at another checkout path repeats mcr_port-14: every view equal, the GDS once its dates are cleared (record: mcr_top-17)
+     - an empty build folder at another checkout path repeats mcr_port-14: every compared view equal but the GDS hash, whose committed value held the dates (record: mcr_top-17)
    * - mcr_top-11
      - RTL, frozen
      - GDS, routed clean (second attempt), sign-off: 26 checks pass, and drc in a run of its own
@@ -339,7 +339,7 @@ in release-1.0.
      - 0
      - pass
      - 4,538.2
-     - an empty build folder at another checkout path repeats mcr_top-16, hold-buffer step included: every view equal, the GDS once its dates are cleared
+     - an empty build folder at another checkout path repeats mcr_top-16, hold-buffer step included: every compared view equal but the GDS hash, whose committed value held the dates
 
 The routed top of mcr_top-08, with the partitions as grey blocks and the centre region between ``u_port3`` and
 ``u_port4``, drawn by ``make pictures``:

@@ -43,7 +43,8 @@ Views
 files, at each level) equals the committed view of mcr_port-14 and mcr_top-16 byte for byte. In the manifest, the
 netlists, physical netlists and SPEF have the committed hashes too. Only the two GDS lines differ: the committed
 hashes are of streams that still held their dates, and the notes now say that the dates are cleared. The GDS files
-have the committed sizes (39,571,672 and 114,287,344 bytes). No view holds the checkout path.
+have the committed sizes (39,571,672 and 114,287,344 bytes). The dated streams are no longer on hand, so whether
+the dates are all that differs was not compared. No view holds the checkout path.
 
 Synthesis and the checkout path
 -------------------------------
@@ -75,7 +76,8 @@ The top gave SIGNOFF FAIL with 29 checks passing and one failing:
             fail views/manifest.tsv: differs from build/views/manifest.tsv
 
 Its LEF, three Liberty views and two SDC files passed. The manifest differs in its two GDS lines only (hashes of the
-dated streams, and the notes), as the views above show. Every other figure is mcr_top-16's:
+dated streams, and the notes), as the views above show. Every figure that mcr_top-16's record gives is the same; the
+port-register skew, not read out there, is read out here:
 
 =====================  =======================================================================
 Item                   Figure

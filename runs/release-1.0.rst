@@ -69,4 +69,4 @@ checkout path is replaced (6,064 lines of ``diff`` output, none once the net num
 the top was not rebuilt. Later trials point to another cause (mcr_top-17): the first synthesis of a clean build runs
 without the partition's abstract, and synthesis with and without it numbers the nets differently, while two
 syntheses at two checkout paths, both with or both without the abstract, give the same netlist once the path is
-masked. The top of mcr_top-17, rebuilt at another path, repeats mcr_top-16 in every view but the GDS dates.
+masked. The top of mcr_top-17, rebuilt at another path, repeats mcr_top-16 in every view but the GDS hash.

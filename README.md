@@ -9,9 +9,10 @@ The block is built in ASAP7 at 1.0625 GHz (941 ps) as a top, `mcr_top`, and eigh
 
 ![routed top](doc/images/mcr_top_routed.png)
 
-The routed top of mcr_top-16: the eight partitions in grey, the top's own cells in the 90 um centre region between
-`u_port3` and `u_port4`, coloured by unit, and the band along the south edge with only repeaters, port buffers and the
-clock trunk. Its global-route congestion map, drawn from the router's own gcell usage (the partitions count as full):
+The routed top of mcr_top-17 (the picture drawn from it is byte-identical to mcr_top-16's): the eight partitions in
+grey, the top's own cells in the 90 um centre region between `u_port3` and `u_port4`, coloured by unit, and the band
+along the south edge with only repeaters, port buffers and the clock trunk. Its global-route congestion map, drawn
+from the router's own gcell usage (the partitions count as full):
 
 ![top congestion](doc/images/mcr_top_congestion.png)
 
@@ -20,9 +21,9 @@ clock trunk. Its global-route congestion map, drawn from the router's own gcell 
 **Not signed off.** One `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10` ran in a clean clone of commit 446d67a
 with an empty build folder (runs mcr_port-15 and mcr_top-17, 5 h 17 min; make exited with code 2, since the top's
 sign-off failed). It built both levels from synthesis to GDS, and they repeat mcr_port-14 and mcr_top-16: every view
-that sign-off compares is equal, but for the GDS dates. The partition gave SIGNOFF PASS (29 checks). The top gave
-SIGNOFF FAIL: 29 checks pass, and `rebuilt` fails on `views/manifest.tsv`, whose committed GDS hashes are of streams
-that still held their dates of stream-out (since commit 446d67a every GDS is written with its dates cleared,
+that sign-off compares is equal but the manifest's GDS hashes. The partition gave SIGNOFF PASS (29 checks). The top
+gave SIGNOFF FAIL: 29 checks pass, and `rebuilt` fails on `views/manifest.tsv`, whose committed GDS hashes are of
+streams that still held their dates of stream-out (since commit 446d67a every GDS is written with its dates cleared,
 `scripts/gds_dates.py`). Every own check passed. Its figures are in `runs/signoff.csv`, and the miss stands in
 `signoff/pending` (row clean_rebuild). The views of that run are now committed; no `make signoff` has yet run from a
 clean checkout of a commit that holds them.
@@ -108,9 +109,9 @@ causes.
 
 ![routed partition](doc/images/mcr_port_routed.png)
 
-The routed partition of run mcr_port-14, cells coloured by unit over the grey filler: the four
-SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and the egress
-registers under the north edge.
+The routed partition of run mcr_port-15 (the same picture as mcr_port-14's), cells coloured by unit over the grey
+filler: the four SRAMs as two back-to-back pairs on the south side, the lane registers at the east (inner) edge, and
+the egress registers under the north edge.
 
 The project's own checks, which the command does not make, are in `scripts/`: flat timing and skew across
 the hierarchy (`flat_timing.sh`), the SLVT share, utilization and outline (`cell_report.sh`), static IR maps of the
