@@ -59,7 +59,7 @@ What is open, with its reason (each stands in `signoff/pending` or is named here
 - The integration notes' pin map, power and scan table, the power-integrity note and the top budgets come from
   mcr_top-13 and mcr_port-11 unless they name a later run.
 - `.ci/run` exited with code 0 on a clean clone of commit 5e4389c in 20 min 58 s with an empty HOME, with nothing else
-  running. The later commit changes the README only.
+  running. The later commits change documents, records and the congestion picture.
 
 Every figure below comes from the clean `make signoff` (mcr_port-15, mcr_top-17), except the latency and the read
 bound, which come from Verilator runs of the bench at commit 431d3da.
